@@ -1,0 +1,1 @@
+rtl/aqm_pkg.sv
