@@ -1,1 +1,2 @@
 rtl/aqm_pkg.sv
+rtl/aqm_clock_gate.sv
