@@ -1,0 +1,186 @@
+Lombok-AQM design review
+========================
+
+Lombok-AQM is a latency-based VOQ admission engine with four queue-state
+banks and a decision unit, built in ASAP7 at 850 MHz. Before design work
+began, its plan was checked against the specification by working concrete
+cases through it: traffic patterns, limits, resets and mode changes, and the
+timing, area and power budgets. A second reading of the revised plan found
+four more cases (R16 to R19). Every finding below was shown with a failing
+case, and the plan was changed before the RTL was written.
+
+The cover column names the testbench run (``+test=NAME``) or the sign-off
+check that shows the fix holding. The testbench is described in its own
+README, and the register and port behaviour it checks in the Lombok-AQM
+interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - Single-port bank macros needed a read and a write for every event.
+       With 32 VOQs of one bank all on macro 0, a bank managed about 0.5
+       events per cycle against the 0.75 needed, about 1.3 decisions per
+       cycle in all.
+     - high
+     - The banks use the kit's 1R1W ``fakeregfile_128x64``. Each macro holds
+       the whole record of 128 VOQs, and the write buffer is removed.
+     - ``+test=macro_share``, a workload whose VOQs all fall on one macro of
+       each bank
+   * - R2
+     - The write buffer could write a record back between an event's read and
+       its modify. An enqueue and a departure on one VOQ three cycles apart
+       then used stale data.
+     - high
+     - Removed with the write buffer (R1).
+     - ``+test=same_voq``, event pairs on one VOQ at spacings of 1 to 6
+       cycles on both lanes
+   * - R3
+     - At the specified load about half the requests are dropped, so a bank
+       sees 0.5 enqueues, 0.25 departures and 0.25 corrections per cycle plus
+       sweeps. With one issue slot the engine reached 1.68 decisions and 0.87
+       departures per cycle.
+     - high
+     - Two issue lanes, one for enqueues and departures and one for
+       corrections, sweeps, management and initialization. They issue in the
+       same cycle when they use different macros.
+     - ``+test=workload``, drop fraction near one half with sweeps on
+   * - R4
+     - The event bus carried one payload. Pipe 0 to bank 0, pipe 1 to bank 1
+       and a departure to bank 2 in one cycle left two of them waiting, so
+       the engine handled one event per cycle.
+     - high
+     - Three payloads on the bus, each with a valid bit for each bank, 97
+       wires in all.
+     - ``+test=workload``
+   * - R5
+     - The plan promised request order across pipes, but a pipe-1 request on
+       a VOQ could be counted before an earlier pipe-0 request that waited
+       behind a burst.
+     - medium
+     - Order is promised within one pipe only. The counting order across
+       pipes, and between an enqueue and a departure on one VOQ, is free, and
+       each delay matches the order chosen.
+     - ``+test=same_voq``, both pipes on one VOQ
+   * - R6
+     - The LFSR stepped once per decision, so consecutive values shared 9 of
+       10 compared bits. At a drop probability of 102/1024 a drop followed a
+       drop about half the time. A zero seed locked the LFSR.
+     - medium
+     - Each lane's LFSR advances 20 steps per decision through a leap-forward
+       network. Each lane has its own seed, and a zero seed loads
+       0x9E3779B9.
+     - ``+test=lfsr``, drop, mark and back-to-back drop fractions against the
+       set probabilities, and a zero seed
+   * - R7
+     - The probability was clamped at 1023 and compared with ``rnd < p``, so
+       one packet in 1,024 passed a 100% drop setting.
+     - low
+     - Probabilities run from 0 to 1024. Because ``base`` has 10 bits, 1024
+       is reached only where the delay exceeds the segment's start.
+     - ``+test=profile``, profiles at p = 0 and p = 1024
+   * - R8
+     - Depth wrapped at 2^22. 257 enqueues of 16,383 bytes into a paused VOQ
+       left a depth of 16,127, so the engine admitted freely into a full VOQ.
+     - high
+     - Depth saturates. An enqueue that would pass 2^22 - 1 is dropped as an
+       overflow, leaves the depth unchanged and sends no correction.
+     - ``+test=overflow``
+   * - R9
+     - Ready registers with a synchronous reset stayed high at the first edge
+       after ``rst_n`` fell, so a request was taken and lost.
+     - medium
+     - The readies and decision valids are forced low as soon as ``rst_n``
+       falls, and stay low until initialization ends.
+     - ``+test=core_reset``, reset asserted between edges in mid-traffic
+   * - R10
+     - A reset pulse between two edges released the top two cycles before the
+       partitions, so the top took stale credits and decisions and its
+       in-flight count wrapped.
+     - medium
+     - Every level enters and leaves reset on the same edge, through the same
+       number of register stages.
+     - ``+test=core_reset``, a pulse shorter than one clock period in
+       mid-traffic
+   * - R11
+     - With ``rst_n`` held, and ``clk`` running or stopped, an APB access
+       never completed.
+     - medium
+     - A core-ready level, cleared asynchronously by ``rst_n`` and
+       synchronized to ``pclk``, completes the access at once with
+       ``apb_pslverr``.
+     - ``+test=core_reset``, accesses during a held core reset and in the
+       first cycle after it
+   * - R12
+     - A north or south pin at 240 to 267 um was legal in the base outline but
+       fell in the eastern 12% of the narrower one.
+     - medium
+     - North and south pins lie within 88% of the narrower outline's width.
+     - the floorplan check in CI, on both revisions
+   * - R13
+     - The accumulator saturated at 2^18 bytes per pass. A VOQ sending 1,500
+       bytes every 10 cycles moved 614,400 bytes in a pass, so its delay read
+       2.34 times high.
+     - medium
+     - The accumulator and rate count 64-byte units.
+     - ``+test=rates``, that departure rate against the reference model
+   * - R14
+     - The typical-only macro model understated the read at SS (about 316 ps
+       against 240), and the modify stage with the sweep average missed by
+       about 14 ps.
+     - medium
+     - The constraints derate the macros to 1.45 times typical at SS and 0.75
+       at FF, and the sweep average takes a second cycle.
+     - the bank's routed timing at SS, and ``+test=same_voq`` for an event
+       right behind a sweep
+   * - R15
+     - Reserving a third of the width as M7 bands left 30 to 89 um spans with
+       no feed from M8, for 8 to 17 mV of drop.
+     - medium
+     - The reservation is a fixed third of every M7 track period, feeds to
+       the partitions' M6 straps are at most 16 um apart, M6 straps are wider
+       over the 64x256 macros, and the IR split is 0.7% per partition and
+       1.3% at the top.
+     - the IR check at every level, and the M7 reservation check
+   * - R16
+     - Both pipes sending to one congested VOQ kept its bank's event lane on
+       one macro in every cycle. Maintenance work on that macro never issued,
+       the correction queue overflowed, the sweep stopped and a record read
+       there hung.
+     - high
+     - A result credit is held until its packet is kept or its correction is
+       written. When the maintenance lane's next request has waited 8 cycles,
+       the event lane may not issue to that request's macro.
+     - ``+test=congested``, then a record read that returns depth 0
+   * - R17
+     - The rate had no fraction bits. With two 64-byte departures per pass and
+       ``ewma_shift`` of 3 a rate starting at zero stayed at zero, and at
+       1,500 bytes it settled 15% low.
+     - medium
+     - The accumulator has 14 bits and the rate 22 bits with 8 fraction bits,
+       in the same 36 bits, and the divisor is scaled to match.
+     - ``+test=rates``, slow VOQs checked by record reads
+   * - R18
+     - A sweep writes one cycle late. An event issued on the same macro in the
+       next cycle wrote in the same cycle, and one of the two writes was lost.
+     - high
+     - In the cycle after a sweep issues, neither lane issues to that sweep's
+       macro.
+     - ``+test=macro_share`` with a sweep interval of 1, checked by record
+       reads
+   * - R19
+     - An APB reset during a slow record read let the next access raise its
+       request before the old one finished. The old acknowledge then
+       completed the new access, which was never performed.
+     - medium
+     - The core notes a request that falls before its access completes,
+       finishes that access without acknowledging it, and only then takes a
+       new request.
+     - ``+test=apb_reset``, a reset during a record read and the first access
+       after it
