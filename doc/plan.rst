@@ -1,0 +1,700 @@
+Lombok-AQM plan
+===============
+
+Lombok-AQM is the latency-based VOQ admission engine of the switch chip's
+deep-buffer datapath. The chip carries eight engines, one for each pair of
+ingress pipes. Each engine keeps admission state for 2,048 VOQs, takes two
+enqueue requests and one departure in every cycle, and returns a tagged
+accept, mark or drop decision to each pipe. It predicts a packet's queueing
+delay as the VOQ's byte depth divided by its measured departure rate and
+compares a profile's drop and mark probabilities at that delay with
+pseudo-random numbers.
+
+The engine is built in ASAP7 at 850 MHz as a top level, ``lombok_aqm``, with
+two kinds of hardened partition. It is signed off in a full outline first and
+then released in a narrower one. Everything that you see at its ports and
+registers, including the arithmetic of every update, is specified in the
+Lombok-AQM interface. This plan covers how the engine is built, clocked and
+laid out, and derives its sizes and margins.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target
+     - value
+   * - core clock ``clk``
+     - 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, with 5% OCV
+   * - hold
+     - at SS and at FF (0.77 V, 0 C)
+   * - clock uncertainty
+     - 35 ps setup, 8 ps hold
+   * - APB clock ``pclk``
+     - 100 MHz, asynchronous to ``clk``
+   * - modes
+     - ``func``, and ``shift`` at 100 MHz
+   * - throughput
+     - two decisions and one departure per cycle, VOQs spread evenly
+   * - request-to-decision latency
+     - at most 28 cycles, uncontended
+   * - utilization
+     - 54% in the banks, 52% in the decision unit
+   * - channels between partitions
+     - at most 12 um wide
+   * - static IR drop
+     - at most 2% of the supply per rail, all levels together
+   * - SLVT cells
+     - at most 25% of the cells
+   * - outline
+     - about 1.6:1, wide east to west
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 48 20
+
+   * - module
+     - instances
+     - contents
+     - cells, planned
+   * - ``lombok_aqm``
+     - 1
+     - ingress and departure steering with credits, the event bus, the
+       spine stages, the decision return, the APB bridge and register
+       block, reset synchronizers
+     - 12,000
+   * - ``aqm_bank``
+     - 4 (``u_bank0`` to ``u_bank3``)
+     - three event queues, the correction queue, the event and maintenance
+       issue lanes, the sweep, the divider, four ``fakeregfile_128x64``
+     - 19,000 each
+   * - ``aqm_decision``
+     - 1 (``u_decision``)
+     - four decision lanes, each with a ``fakeram7_64x256`` profile replica,
+       the profile staging row
+     - 21,000
+
+That is 52,000 unique and 109,000 placed cells, with 20 macros. The bank is
+instantiated four times with no parameter override, so nothing inside it
+depends on which bank it is. The widths and sizes of every unit are set once
+in ``aqm_pkg``.
+
+Function
+--------
+
+Bank b holds the VOQs whose ``voq[1:0]`` equals b. Within the bank, the local
+index is ``voq[10:2]``, the macro is ``local[1:0] ^ local[3:2]`` and the word
+is ``local[8:2]``. The exclusive OR spreads strided sets of VOQs over the
+four macros. Each macro holds the whole 64-bit record of 128 VOQs
+(``{depth[21:0], acc[13:0], rate[21:0], profile[5:0]}``), so two events on
+different VOQs can use two macros in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 16 46
+
+   * - event
+     - source
+     - lane
+     - update
+   * - enqueue
+     - pipe 0 or 1
+     - event
+     - add the length to the depth, then divide
+   * - departure
+     - egress
+     - event
+     - subtract the length, add 64-byte units to the accumulator
+   * - correction
+     - decision lane
+     - maintenance
+     - subtract the length
+   * - sweep
+     - sweep timer
+     - maintenance
+     - fold the accumulator into the averaged rate, clear it
+   * - management
+     - register block
+     - maintenance
+     - read the record, or write the profile index
+   * - initialization
+     - reset
+     - maintenance
+     - write zero
+
+Two issue lanes are needed, because at the specified load a bank sees more
+than one event per cycle. When two requests and one departure of equal size
+arrive in every cycle, half of the requests must be dropped in steady state.
+Each bank then sees 0.5 enqueues and 0.25 departures per cycle on its event
+lane, and 0.25 corrections per cycle plus sweeps on its maintenance lane.
+
+The event lane takes its three event queues in round robin. The maintenance
+lane takes initialization first, then corrections, management and sweeps. A
+sweep that has waited longer than one sweep interval is promoted above
+management. Both lanes issue in the same cycle when they use different
+macros. When they need the same macro the maintenance lane waits, with two
+exceptions:
+
+* When the maintenance lane's next request has waited ``MAINT_WAIT_LIMIT``
+  (8) cycles, the event lane may not issue to that request's macro. Without
+  this, traffic to one congested VOQ starves corrections, sweeps and record
+  reads in its macro.
+* In the cycle after a sweep issues, neither lane issues to that sweep's
+  macro, because the sweep writes one cycle late and the macro has one write
+  port. This also holds an event on the swept VOQ back by one cycle.
+
+A bank holds a credit for every result between itself and its decision lane
+(``RESULT_CREDITS``, 24). The event lane issues an enqueue only while it holds
+a free credit. The credit returns when the lane keeps the packet or drops it
+on overflow, or when the bank writes the packet's correction. The correction
+queue has one entry for each credit, so a correction is never refused.
+
+Lane N of the decision unit serves bank N. It reads the row of its own
+profile replica that the result's profile index selects, chooses the drop
+and mark segments, interpolates both probabilities and compares them with its
+own LFSR. A profile commit writes the staging row into all four replicas in
+one cycle and stalls every lane for that cycle.
+
+The top steers each request by ``voq[1:0]`` and sends it only while it holds a
+credit for the target bank's queue and its pipe has fewer than 32 requests in
+flight. The three event streams travel east on a broadcast bus of three
+payloads (31, 31 and 23 bits), each with a valid bit for every bank, 97 wires
+in all. Decisions from the four lanes enter two return queues, one for each
+pipe, which take up to four decisions per cycle and deliver one. The register
+block sits in the core domain behind the APB bridge and reaches the banks
+through management events, so every record access is ordered with traffic.
+
+Pipeline and latency
+--------------------
+
+Each bank lane has three stages. Issue picks one event and registers its
+macro, word and forwarding matches. Read presents the word to the macro's
+read port. Modify takes the read data, or the newer copy of the record from
+either lane's modify stage in the cycle before, applies the update and writes
+the record back. The depth add behind this forwarding multiplexer is the
+bank's critical path and must close in one cycle. The sweep's average takes a
+second modify cycle.
+
+The divider computes the delay as a 12-bit quotient, two quotient bits per
+stage, in six registered stages. Its result goes to the decision lane under
+result credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - stage
+     - cycles
+   * - ingress register and steering
+     - 2
+   * - event bus to the bank
+     - 1
+   * - bank queue, bypassed when empty
+     - 1
+   * - issue, read, modify
+     - 3
+   * - divider
+     - 6
+   * - result register and spine stage
+     - 2
+   * - lane input and profile read
+     - 2
+   * - segment select
+     - 1
+   * - interpolation
+     - 2
+   * - verdict
+     - 1
+   * - return queue and output register
+     - 2
+   * - total
+     - 23
+
+The uncontended latency is 23 cycles, or 24 when the request's macro has just
+been swept, against the specification's 28. The five spare cycles are kept
+for timing repair on the spine or the divider.
+
+The in-flight limit follows from the latency. At one request per cycle and 23
+cycles of latency, a pipe has 23 requests in flight, so ``INFLIGHT_MAX`` of 32
+leaves 9 cycles of queueing before its ready falls. The return queues hold 32
+entries each, so the decision return never stalls.
+
+The result credits cover the loop from a bank's issue through the divider,
+the spine, the lane and back, about 20 cycles for a kept packet and a few more
+for a dropped one, whose credit returns only when its correction is written.
+With 24 credits a bank can issue about one enqueue per cycle around that loop,
+twice the 0.5 per cycle that it needs.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 18 18 32
+
+   * - macro
+     - count
+     - ports
+     - footprint
+     - wrapper
+   * - ``fakeregfile_128x64``
+     - 16
+     - 1R1W
+     - 8.36 x 33.6 um
+     - ``aqm_sram_128x64``, four in each bank
+   * - ``fakeram7_64x256``
+     - 4
+     - single port
+     - 33.25 x 46.8 um
+     - ``aqm_sram_64x256``, one in each decision lane
+
+Both macros give registered read data 218 ps after the clock at the typical
+corner, and have all their pins on the M4 west edge. Both clocks of the 128x64
+macro take ``clk``. The kit gives them a typical timing view only and no GDS,
+so they are black boxes in the merged layout. The kit's behavioural models do
+not match the LEF pins, so the project writes its own models in ``macros/``.
+
+Sign-off asks for a derate of at least 10% on an instance that has only a
+typical view. The kit's own cells are about 1.45 times slower at SS than at
+TT and about 0.75 times as slow at FF (the flip-flop's clock-to-output is
+52 ps at SS, 37 ps at TT and 28 ps at FF). A 10% derate would leave the macro
+read about 75 ps faster at SS than the logic around it. The constraints
+therefore derate the macros' arcs to 1.45 times their typical delay at SS and
+0.75 times at FF, which gives a read of about 316 ps at SS. Every timing
+figure on a path through a macro rests on this derate and is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 1.176 ns
+     - 10 ns
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis,
+and in ``shift`` both are held at 1. Every clock has 35 ps of setup and 8 ps
+of hold uncertainty and 5% OCV derates. The partitions see only ``clk``,
+because every register that APB writes lives in the core domain. The only
+crossings are the APB bridge's request and acknowledge, the core-ready level
+and the resets, and each passes a two-flop synchronizer (``aqm_sync``).
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
+asserted asynchronously and released through a two-stage synchronizer in the
+top (``aqm_reset_sync``). The core synchronizer feeds one more top register,
+which drives the ``rst_n`` pin of every partition. Each partition captures its
+pin in one register and uses that as the synchronous reset of everything
+inside. The top's own core registers take the reset through a register of
+the same depth, so every level enters and leaves reset on the same edge and a
+pulse shorter than one clock cannot release the top while a partition still
+runs. Every other register has a synchronous reset, because no ASAP7 scan
+flip-flop has an asynchronous one. In ``test_mode`` the synchronizers are
+bypassed so that the reset pins control the registers directly.
+
+The core-ready level is a top register, cleared asynchronously by ``rst_n``
+and set when every bank and the decision unit report that initialization has
+finished. The request readies, ``dep_ready`` and both decision valids are
+gated by it, so they fall as soon as ``rst_n`` falls and stay low through
+initialization even for a pulse shorter than one clock. It reaches the
+``pclk`` side of the APB bridge through its own synchronizer.
+
+The bridge uses a four-phase request and acknowledge handshake. The ``pclk``
+side holds the address, write flag and write data stable while its request is
+high, and the core side holds read data and error while its acknowledge is
+high. The ``pclk`` side raises a new request only when the synchronized
+acknowledge is low. The core side completes an access whose request has
+fallen early, discards its result without acknowledging it, and only then
+takes a new request. After its own reset, it waits to see the request low
+once before it takes one. A reset of either side therefore can neither repeat
+an access nor complete one with another's result.
+
+Scan and clock gating
+---------------------
+
+Every register is on a scan chain except the reset synchronizers' flip-flops
+and the core-ready register, which have an asynchronous clear, and the first
+stage of each synchronizer. The flow swaps flip-flops for ``SDFHx1`` scan
+flip-flops after the floorplan and stitches the chains by location after the
+first global placement. Each partition declares ``scan_in[1:0]`` and
+``scan_out[1:0]`` in its RTL, with the outputs tied low until stitching.
+
+The top has eight chains. Chains 0 to 6 take the ``clk`` registers, each made
+of partition chains and top registers joined so that the lengths match, and
+chain 7 takes the ``pclk`` registers. No chain mixes the two clocks. A chain
+that leaves a partition passes a ``DLLx1`` lockup latch. With ``F`` scan
+flip-flops on ``clk``, a shift takes about ``F / 7`` cycles of 10 ns.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``aqm_clock_gate``,
+with the test enable on ``scan_en``. Every register group of 16 bits or more
+that shares one load enable sits behind one gate, which covers the event and
+correction queue entries, the return queue entries, the staging row and the
+management and record registers.
+
+Sizes and margins
+-----------------
+
+The figures in this section that rest on the first synthesis are planned
+values, marked as such. The floorplan script computes the sizes from the same
+formulas with the measured cell area, and the measured values are recorded
+with the runs.
+
+Event queue depth
+^^^^^^^^^^^^^^^^^
+
+``EVENT_QUEUE_DEPTH`` is the design's sizing parameter. Sustained rate holds
+at any depth that covers the credit loop from the top's counter through the
+event bus, the bank's input register and queue, and the credit pulse back to
+the counter, about 6 cycles. The accepted range of 8 to 32 covers it, and
+burst tolerance grows with depth. The bank's cell count grows about linearly
+with depth::
+
+   N_bank(D) = N_fixed + D * n_entry
+
+where ``n_entry`` is the cells of one entry in each of the three queues (85
+bits with their write enables and read multiplexers, about 210 cells,
+planned). The first synthesis is run at two depths to measure ``n_entry`` and
+``N_fixed``, and ``D`` is then set within 8 to 32 so that ``N_bank`` comes
+nearest 19,000. The planned depth is 16.
+
+Partition areas
+^^^^^^^^^^^^^^^
+
+Utilization is the standard-cell area, taps included and fill and decap
+excluded, over the partition's core area less its macros and their halos, on
+the final routed database. It is held to 54% in the banks and 52% in the
+decision unit, each within one point, in both revisions. The core area of a
+partition is therefore::
+
+   A_core = N * a / u + n_macro * (w + 2h) * (d + 2h)
+
+with ``N`` cells of mean routed area ``a``, utilization ``u``, and macros of
+``w`` by ``d`` with a halo ``h`` on every side. The mean cell area includes
+scan flip-flops and the buffers and clock tree that the flow adds after
+synthesis. It is planned at 0.125 um2, from a logic mix with about one sixth
+scan flip-flops (``SDFHx1``, 0.36 um2) and the rest small gates (0.04 to 0.13
+um2), and is replaced by the measured value after the first placement. The
+halo is planned at 2.16 um (eight rows), wide enough for the hold buffers that
+the macro pins need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - bank
+     - decision unit
+   * - cells ``N``, planned
+     - 19,000
+     - 21,000
+   * - cell area ``N * a``, planned
+     - 2,375 um2
+     - 2,625 um2
+   * - free area at ``u``
+     - 4,398 um2 at 54%
+     - 5,048 um2 at 52%
+   * - macros with halos
+     - 4 x 12.68 x 37.92 = 1,923 um2
+     - 4 x 37.57 x 51.12 = 7,682 um2
+   * - core area, planned
+     - 6,321 um2
+     - 12,730 um2
+   * - outline, planned
+     - 56.4 x 112.1 um
+     - 237.5 x 53.6 um
+
+Outline
+^^^^^^^
+
+The data flow runs east along the north of the block and back west along the
+south. The banks stand in a row under a north channel that carries the event
+bus. The decision unit lies below them, lane N under bank N, so each spine is
+a short vertical crossing of the middle channel. A strip along the west edge
+holds the top's ingress, departure and return logic and the APB bridge, next
+to their pins.
+
+::
+
+              north: APB, scan, clocks and resets, west of 235 um only
+    +---------+-----------------------------------+--------+
+    |         | north channel: event bus (12 um)  |        |
+    |  top    +--------+--------+--------+--------+  east  |
+    |  west   | bank 0 | bank 1 | bank 2 | bank 3 |  strip |
+    |  strip  |        |        |        |        |  (12%, |
+    |  30 um  +--------+--------+--------+--------+  base  |
+    |         | middle channel: spine (12 um)     |  only) |
+    |         +-----------------------------------+        |
+    |         | decision unit: lane 0 .. lane 3   |        |
+    +---------+-----------------------------------+--------+
+    west: requests (north half), decisions (south half)
+    south: departures, western end
+
+The outline follows from the partitions. With the bank row ``4 * W_bank + 3 *
+g`` wide, gaps ``g`` of 4 um between the banks and a west strip of 30 um::
+
+   W = (W_strip + 4 * W_bank + 3 * g) / 0.88
+   H = c_north + H_bank + c_middle + H_decision
+
+With the planned partition outlines, the row is 237.5 um, so the narrower
+outline is 30 + 237.5 = 267.5 um wide and the base outline, with the eastern
+12% added, 304 um. The height is 12 + 112.1 + 12 + 53.6 = 189.7 um. The
+planned outlines are therefore 304 by 190 um for the base and 268 by 190 um
+for the revision, an aspect ratio of 1.6 in the base. The decision unit is
+as wide as the bank row, which leaves it 2.5 um of height above its macros and
+their halos.
+
+The top's 12,000 cells (1,500 um2, planned) are placed in the west strip and
+the two channels, about 11,400 um2, so the top is sparse and its routing, not
+its area, sets the strip's width.
+
+Channels
+^^^^^^^^
+
+The partitions route up to M6, and the top routes M7 vertically only, so every
+east-west wire of the top runs in a channel on M4 (48 nm pitch) or M6 (64 nm
+pitch). That is 36.5 tracks per um of channel. Planned at half of those tracks
+for signals, a channel of width ``c`` carries ``18 * c`` wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - wires east of bank 0
+     - north channel
+     - middle channel
+   * - event bus, three payloads and the valids of banks 1 to 3
+     - 94
+     -
+   * - event credits, three per bank
+     - 9
+     -
+   * - management request, broadcast with a valid per bank
+     - 19
+     -
+   * - configuration, broadcast
+     - 43
+     -
+   * - resets, scan enable
+     - 4
+     -
+   * - management read data, done and ready, 66 per bank
+     -
+     - 198
+   * - total
+     - 169
+     - 198
+   * - channel width at 18 wires per um
+     - 9.4 um
+     - 11.0 um
+
+So the bank's management read data leaves from its south edge, with the
+result and correction pins, and runs west in the middle channel, which
+otherwise carries only vertical spine wires. With all management pins on the
+north edge, the north channel would need 367 wires and 20 um. Both channels
+are planned at the 12 um limit, which leaves room for the spine registers in
+the middle channel and for the top's cells along both.
+
+M7 reservation
+^^^^^^^^^^^^^^
+
+The chip reserves a third of the M7 tracks over the whole block for the
+descriptor manager's buses. The reservation is a fixed third of every M7 track
+period, not wide bands, so that the power feeds from M8 reach every partition.
+The period is the power feed pitch of 16 um, which is 250 M7 tracks at 64 nm.
+In each period, 84 consecutive tracks (5.38 um, 33.6%) are blocked for the
+descriptor manager, one M7 feed strap of 0.544 um takes about 10 tracks, and
+the remaining 156 are free for the top's vertical signals. The blocked band
+starts at the same offset in every period, from the block's west edge, so the
+descriptor manager sees a regular grid.
+
+Power
+^^^^^
+
+The partitions have M1 and M2 rails with M5 and M6 straps. The top's M8 and
+M9 mesh feeds the partitions' M6 straps through M7 at a pitch of 16 um or
+less, with wider M6 straps over the 64x256 macros. Power enters at the chip's
+bumps over the block, which sign-off takes as the power sources.
+
+Static IR drop may take 2% of the supply on each rail, and the drops of the
+levels add, so the limit is shared out. A partition's drop runs from the M7
+feeds through its own straps to its rails, at most half a feed pitch (8 um)
+from a feed. The top's drop runs from the bumps through M9 and M8 to the
+feeds across the whole block, so it gets the larger share. The split is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - level
+     - share of the supply
+     - at 0.7 V
+   * - each partition
+     - 0.7%
+     - 4.9 mV
+   * - top
+     - 1.3%
+     - 9.1 mV
+   * - together
+     - 2.0%
+     - 14.0 mV
+
+The analysis uses 3 mW for each 128x64 macro and 5 mW for each 64x256 macro at
+full load (68 mW for the 20 macros) and the workload's activity for the logic.
+The split is checked against the first IR run of each level's grid, and
+changed there if one level cannot meet its share.
+
+Threshold voltage
+^^^^^^^^^^^^^^^^^
+
+The chip's leakage budget allows at most 25% SLVT cells. Each level is held to
+25% on its own, so the block meets the limit in either revision whatever the
+mix of levels. LVT is the base flavour. SLVT comes only from timing repair,
+mainly on the divider's subtract chains and the bank's modify stage.
+
+Port budgets
+------------
+
+The top's port budgets are the specification's. The internal share of each is
+what is left of the period after the external delay and the 35 ps of setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 22 20
+
+   * - ports
+     - external delay
+     - internal share
+     - edge
+   * - ``reqN_valid``, ``reqN_data``
+     - 530 ps in
+     - 611 ps
+     - west, north half
+   * - ``reqN_ready``
+     - 530 ps out
+     - 611 ps
+     - west, north half
+   * - ``decN_valid``, ``decN_data``
+     - 590 ps out
+     - 551 ps
+     - west, south half
+   * - ``dep_valid``, ``dep_data``
+     - 640 ps in
+     - 501 ps
+     - south, west end
+   * - ``dep_ready``
+     - 640 ps out
+     - 501 ps
+     - south, west end
+   * - ``apb_*``
+     - 4 ns in and out on ``pclk``
+     - 5.97 ns
+     - north, west part
+   * - clocks, resets, scan
+     -
+     -
+     - north, west part
+
+Every port has a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. The departure
+budget is the tightest, because the egress credit unit sits across the die,
+so the departure pins sit at the western end of the south edge, next to the
+west strip that registers them.
+
+Every partition port is driven from a register and captured by a register,
+with nothing between the register and the pin, and the spine adds one top
+register on each crossing. A crossing between a partition and the top is
+therefore one register-to-register path with a period of 1,176 ps, less 35 ps
+of uncertainty and 60 ps for the clock arrival at the two levels' port
+registers, which sign-off holds within 30 ps of each level's mean. That
+leaves 1,081 ps for the clock-to-output, the wires on both sides and the
+setup. The partitions take half of the period as their external delay:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - partition ports
+     - input delay (min, max)
+     - output delay (min, max)
+   * - every ``aqm_bank`` and ``aqm_decision`` port on ``clk``
+     - 0, 588 ps
+     - 0, 588 ps
+
+The partition's own side then has 553 ps, and the top's side 528 ps, where a
+flip-flop's clock-to-output and a 12 um channel crossing take well under
+200 ps at SS. With minimum delays of 0, each side fixes hold on its own half of
+a crossing.
+
+The partition ports are grouped by prefix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 12 50
+
+   * - partition
+     - group
+     - edge
+     - contents
+   * - ``aqm_bank``
+     - ``ev_``
+     - north
+     - event bus in, two 31-bit requests and a 23-bit departure with valids
+   * - ``aqm_bank``
+     - ``evc_``
+     - north
+     - one credit pulse per event queue
+   * - ``aqm_bank``
+     - ``mg_`` requests, ``cfg_``, ``rst_n``
+     - north
+     - management requests and static configuration
+   * - ``aqm_bank``
+     - ``res_``, ``resc_``, ``cor_``
+     - south
+     - 51-bit results out, credits and 23-bit corrections in
+   * - ``aqm_bank``
+     - ``mg_done``, ``mg_rdata``, ``mg_ready``
+     - south
+     - management completion and the 64-bit record
+   * - ``aqm_decision``
+     - ``resN_``, ``rescN_``, ``corN_``
+     - north, under bank N
+     - results in, credits and corrections out
+   * - ``aqm_decision``
+     - ``ret_``, ``prf_``, ``cfg_``, ``rst_n``
+     - west
+     - decisions to the return, profile and seed access
+
+Outline revision
+----------------
+
+The descriptor manager has grown, so a second revision gives up a strip 12%
+of the block's width along the east edge, 36 um of the base's 304. The base
+already places every partition and every top cell west of that strip, and
+the east strip holds only the top's grid and fill. In the revision:
+
+* The RTL and the signed-off bank partition are frozen and reused unchanged.
+* The top and the decision unit are implemented again, in the narrower
+  outline, with the decision unit in its base position and pins.
+* Every west, north and south pin keeps its exact position. North and south
+  pins lie within the western 88% of the narrower outline (235 um), so they
+  stay clear of the eastern 12% in both revisions.
+* The utilization and channel limits hold as in the base, and the M7
+  reservation covers the narrower outline.
+
+The revision is measured by comparing pin positions between the two
+databases and by a bank GDS identical to the base's.
