@@ -1,2 +1,16 @@
 rtl/aqm_pkg.sv
 rtl/aqm_clock_gate.sv
+rtl/aqm_sync.sv
+rtl/aqm_reset_sync.sv
+rtl/aqm_top_reset.sv
+rtl/aqm_top_skid.sv
+rtl/aqm_top_ingress.sv
+rtl/aqm_top_inflight.sv
+rtl/aqm_top_event_bus.sv
+rtl/aqm_top_spine.sv
+rtl/aqm_top_return_queue.sv
+rtl/aqm_top_return.sv
+rtl/aqm_apb_pclk.sv
+rtl/aqm_apb_core.sv
+rtl/aqm_regs.sv
+rtl/lombok_aqm.sv
