@@ -23,10 +23,11 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Every port runs straight between a register and the pin, with the same split as the banks. The
-# top's side takes 60% of the period and the partition keeps 40% less the setup uncertainty, which
-# also covers the return of lane 3 running west inside the partition (about 200 um).
-set top_share [expr {round(0.6 * $period)}]
+# Every port runs straight between a register and the pin, so a crossing is one register-to-register
+# path. The top's side takes half of the period as this level's external delay, which leaves the
+# partition the other half less the setup uncertainty. Both halves are over twice what the longest
+# wire on either side needs at SS (the event bus and credits of bank 3 at the top, about 250 um).
+set top_share [expr {round(0.5 * $period)}]
 
 # Reset from the top's reset stage
 set_input_delay {*}$core -max $top_share [get_ports rst_n]
