@@ -155,8 +155,9 @@ interface.
        there hung.
      - high
      - A result credit is held until its packet is kept or its correction is
-       written. When the maintenance lane's next request has waited 8 cycles,
-       the event lane may not issue to that request's macro.
+       written. A correction, management access or sweep that has waited 8
+       cycles goes first in the maintenance lane, and its macro is closed to
+       the event lane.
      - ``+test=congested``, then a record read that returns depth 0
    * - R17
      - The rate had no fraction bits. With two 64-byte departures per pass and

@@ -271,14 +271,16 @@ rate with the last pass's departures.
 Sweeps
 ^^^^^^
 
-While ``sweep_enable`` is 1, each bank sweeps one of its 512 VOQs every
-``SWEEP_INTERVAL`` cycles on average, taking its local indices (``voq[10:2]``)
-in increasing order and wrapping from 511 to 0. A pass over a bank is
-therefore 512 times ``SWEEP_INTERVAL`` cycles, 4,096 cycles at the reset value.
-A sweep can be held back by traffic in its bank, so the cycle at which a given
-VOQ is swept is not fixed, and the order in which a sweep and an event on the
-same VOQ are counted is free. Clearing ``sweep_enable`` stops the sweeps, and
-setting it again resumes them. Which VOQ comes first after the change is free.
+While ``sweep_enable`` is 1, each bank asks for one sweep every
+``SWEEP_INTERVAL`` cycles and sweeps its 512 VOQs by local index
+(``voq[10:2]``) in increasing order, wrapping from 511 to 0. A pass over a bank
+is nominally 512 times ``SWEEP_INTERVAL`` cycles, 4,096 cycles at the reset
+value. A sweep can be held back by traffic in its bank, and an interval that
+ends while its sweep still waits adds no second sweep, so a busy pass takes
+longer. The cycle at which a given VOQ is swept is therefore not fixed, and
+the order in which a sweep and an event on the same VOQ are counted is free.
+Clearing ``sweep_enable`` stops the sweeps, and setting it again resumes them
+at the next local index.
 
 Predicted delay
 ^^^^^^^^^^^^^^^
@@ -641,7 +643,8 @@ APB reset
 
 A reset on ``presetn`` alone returns the ``pclk`` side of the bridge to idle.
 Core registers, records and profiles keep their values, and traffic goes on.
-While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low.
+From the first ``pclk`` edge after ``presetn`` falls until it is released,
+``apb_pready`` and ``apb_pslverr`` are low.
 
 An access that is in progress when ``presetn`` falls is abandoned. If it had
 reached the core, the core completes it and discards its result, so a write

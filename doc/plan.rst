@@ -140,10 +140,11 @@ management. Both lanes issue in the same cycle when they use different
 macros. When they need the same macro the maintenance lane waits, with two
 exceptions:
 
-* When the maintenance lane's next request has waited ``MAINT_WAIT_LIMIT``
-  (8) cycles, the event lane may not issue to that request's macro. Without
-  this, traffic to one congested VOQ starves corrections, sweeps and record
-  reads in its macro.
+* A maintenance source (corrections, management or sweeps) whose request has
+  waited ``MAINT_WAIT_LIMIT`` (8) cycles goes ahead of the other maintenance
+  work, and its macro is closed to the event lane. Without this, traffic to
+  one congested VOQ starves corrections, sweeps and record reads in its
+  macro.
 * In the cycle after a sweep issues, neither lane issues to that sweep's
   macro, because the sweep writes one cycle late and the macro has one write
   port. This also holds an event on the swept VOQ back by one cycle.
@@ -622,7 +623,10 @@ therefore one register-to-register path with a period of 1,176 ps, less 35 ps
 of uncertainty and 60 ps for the clock arrival at the two levels' port
 registers, which sign-off holds within 30 ps of each level's mean. That
 leaves 1,081 ps for the clock-to-output, the wires on both sides and the
-setup. The partitions take half of the period as their external delay:
+setup. The top's side holds the long wires, up to about 250 um from the west
+strip to bank 3 on the event bus and its credits, while a partition's side
+runs only from a register to its own pin. The top therefore takes 60% of the
+period as the partitions' external delay:
 
 .. list-table::
    :header-rows: 1
@@ -632,13 +636,13 @@ setup. The partitions take half of the period as their external delay:
      - input delay (min, max)
      - output delay (min, max)
    * - every ``aqm_bank`` and ``aqm_decision`` port on ``clk``
-     - 0, 588 ps
-     - 0, 588 ps
+     - 0, 706 ps
+     - 0, 706 ps
 
-The partition's own side then has 553 ps, and the top's side 528 ps, where a
-flip-flop's clock-to-output and a 12 um channel crossing take well under
-200 ps at SS. With minimum delays of 0, each side fixes hold on its own half of
-a crossing.
+The partition's own side then has 435 ps and the top's side 646 ps. A
+flip-flop's clock-to-output and the wire to a pin take well under 200 ps at
+SS. With minimum delays of 0, each side fixes hold on its own half of a
+crossing.
 
 The partition ports are grouped by prefix:
 
