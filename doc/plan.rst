@@ -623,10 +623,7 @@ therefore one register-to-register path with a period of 1,176 ps, less 35 ps
 of uncertainty and 60 ps for the clock arrival at the two levels' port
 registers, which sign-off holds within 30 ps of each level's mean. That
 leaves 1,081 ps for the clock-to-output, the wires on both sides and the
-setup. The top's side holds the long wires, up to about 250 um from the west
-strip to bank 3 on the event bus and its credits, while a partition's side
-runs only from a register to its own pin. The top therefore takes 60% of the
-period as the partitions' external delay:
+setup. The partitions take half of the period as their external delay:
 
 .. list-table::
    :header-rows: 1
@@ -636,12 +633,14 @@ period as the partitions' external delay:
      - input delay (min, max)
      - output delay (min, max)
    * - every ``aqm_bank`` and ``aqm_decision`` port on ``clk``
-     - 0, 706 ps
-     - 0, 706 ps
+     - 0, 588 ps
+     - 0, 588 ps
 
-The partition's own side then has 435 ps and the top's side 646 ps. A
-flip-flop's clock-to-output and the wire to a pin take well under 200 ps at
-SS. With minimum delays of 0, each side fixes hold on its own half of a
+The partition's own side then has 553 ps and the top's side 528 ps. Each is
+over twice what the longest wire on its side needs at SS, which is the event
+bus and its credits to bank 3 at the top (about 250 um from the west strip)
+and the return of lane 3 running west inside the decision unit (about
+200 um). With minimum delays of 0, each side fixes hold on its own half of a
 crossing.
 
 The partition ports are grouped by prefix:
