@@ -367,9 +367,10 @@ A lane decides each result in this order:
 3. Otherwise it is marked if ``rnd[19:10] < p_mark``.
 4. Otherwise it is accepted.
 
-An enqueue counts in the depth as soon as it is counted. When its packet is
-dropped for any reason other than overflow, the lane sends a correction of the
-same length back to the VOQ, which takes the packet out of the depth again.
+An enqueue adds to the depth when it is counted, whatever its verdict turns
+out to be. When its packet is dropped for any reason other than overflow, the
+lane sends a correction of the same length back to the VOQ, which takes the
+packet out of the depth again.
 
 Registers
 ---------
