@@ -2,6 +2,14 @@ rtl/aqm_pkg.sv
 rtl/aqm_clock_gate.sv
 rtl/aqm_sync.sv
 rtl/aqm_reset_sync.sv
+rtl/aqm_sram_128x64.sv
+rtl/aqm_bank_queue.sv
+rtl/aqm_bank_issue.sv
+rtl/aqm_bank_event_modify.sv
+rtl/aqm_bank_maint_modify.sv
+rtl/aqm_bank_sweep.sv
+rtl/aqm_bank_divider.sv
+rtl/aqm_bank.sv
 rtl/aqm_top_reset.sv
 rtl/aqm_top_skid.sv
 rtl/aqm_top_ingress.sv
