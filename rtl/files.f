@@ -2,6 +2,13 @@ rtl/aqm_pkg.sv
 rtl/aqm_clock_gate.sv
 rtl/aqm_sync.sv
 rtl/aqm_reset_sync.sv
+rtl/aqm_sram_64x256.sv
+rtl/aqm_decision_lfsr.sv
+rtl/aqm_decision_fifo.sv
+rtl/aqm_decision_probability.sv
+rtl/aqm_decision_control.sv
+rtl/aqm_decision_lane.sv
+rtl/aqm_decision.sv
 rtl/aqm_sram_128x64.sv
 rtl/aqm_bank_queue.sv
 rtl/aqm_bank_issue.sv
