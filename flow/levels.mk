@@ -1,0 +1,90 @@
+# Floorplan and placement of each level
+
+BUILD ?= build
+PNR_LEVELS = aqm_bank aqm_decision
+PYTHON ?= python3
+
+# Flow settings that the platform would overwrite if set in the level's
+# configuration. DFFHQx4 has no scan twin, and the clock gate stays the
+# wrapper's own cell.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*
+
+define level_rules
+NETLIST_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
+SDC_$(1) ?= constraints/$(1)_func.sdc
+
+FLOW_ARGS_$(1) = \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$$(NETLIST_$(1)) \
+  SDC_FILE=$(CURDIR)/$$(SDC_$(1)) \
+  FLOORPLAN_MK=$(CURDIR)/$(BUILD)/$(1)/pnr/floorplan.mk \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+RESULTS_$(1) = $(BUILD)/$(1)/pnr/results/asap7/$(1)/base
+REPORTS_$(1) = $(BUILD)/$(1)/pnr/reports/asap7/$(1)/base
+
+FLOORPLAN_INPUTS_$(1) = \
+  $$(NETLIST_$(1)) $$(SDC_$(1)) \
+  flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/common/asap7.mk \
+  flow/floorplan.py flow/pin_groups.tcl flow/scan_chains.tcl flow/scan_swap.tcl \
+  flow/partition_grid.tcl flow/levels.mk tools/pnr.mk
+
+PLACE_INPUTS_$(1) = \
+  $(BUILD)/$(1)/pnr/floorplan.done flow/scan_stitch.tcl flow/place_report.tcl
+
+.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1)
+floorplan-$(1): $(BUILD)/$(1)/pnr/floorplan.done
+place-$(1): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.png
+check-floorplan-$(1): $(BUILD)/$(1)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --config flow/$(1)/config.mk
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call level_rules,$(level))))
+
+# Keep a digest of each stage's inputs, rewritten only when their content
+# changes, so that a stage reruns on a real change and not on a touch.
+$(BUILD)/%/pnr/floorplan.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FLOORPLAN_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "floorplan-$*: inputs changed"; fi
+
+$(BUILD)/%/pnr/place.inputs: $(BUILD)/%/pnr/floorplan.done FORCE
+	@sha256sum $(PLACE_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "place-$*: inputs changed"; fi
+
+# Outline from the netlist, then the stock floorplan stages
+$(BUILD)/%/pnr/floorplan.done: $(BUILD)/%/pnr/floorplan.inputs
+	$(PYTHON) flow/floorplan.py --config flow/$*/config.mk \
+	  --netlist $(NETLIST_$*) \
+	  --out $(BUILD)/$*/pnr/floorplan.mk --report $(BUILD)/$*/pnr/floorplan.txt
+	mkdir -p $(RESULTS_$*)
+	cp $(NETLIST_$*) $(RESULTS_$*)/1_2_yosys.v
+	cp $(SDC_$*) $(RESULTS_$*)/1_2_yosys.sdc
+	$(call pnr_flow,$*,do-1_synth do-floorplan)
+	sha256sum $(RESULTS_$*)/2_floorplan.odb > $@
+
+# Placement stages, a database saved after each, then the timing report
+$(BUILD)/%/pnr/place.done: $(BUILD)/%/pnr/place.inputs
+	$(call pnr_flow,$*,do-place)
+	grep -E '^(setup|hold) ' $(REPORTS_$*)/3_place_timing.rpt
+	sha256sum $(RESULTS_$*)/3_place.odb > $@
+
+$(BUILD)/%/placed.def: $(BUILD)/%/pnr/place.done
+	RESULTS_DIR=$(CURDIR)/$(RESULTS_$*) DEF_OUT=$(CURDIR)/$@ $(call pnr_script,flow/write_def.tcl)
+
+$(BUILD)/%/placed.png: $(BUILD)/%/placed.def flow/layout_picture.tcl
+	LEVEL=$* DEF_IN=$(CURDIR)/$< IMAGE_OUT=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/layout_picture.tcl
+
+# Show that the check fails on a floorplan that breaks each rule
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	$(PYTHON) scripts/check_floorplan.py --level aqm_bank --config flow/aqm_bank/config.mk \
+	  --def tests/cases/floorplan_bad_bank.def > $(BUILD)/check_floorplan_bad.log; test $$? -eq 1
+	grep -q '7 rule(s) missed' $(BUILD)/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the check fails on the bad floorplan as it should"
+
+.PRECIOUS: $(BUILD)/%/pnr/floorplan.inputs $(BUILD)/%/pnr/place.inputs \
+  $(BUILD)/%/pnr/floorplan.done $(BUILD)/%/pnr/place.done
+
+.PHONY: FORCE
+FORCE:
