@@ -27,11 +27,23 @@ module aqm_bank_queue #(
   logic                 pop_stored;
   logic [DEPTH-1:0][WIDTH-1:0] storage;
   logic [DEPTH-1:0]     entry_clk;
+  logic [WIDTH-1:0]     stored;
+
+  // Select the oldest stored entry
+  // The select names only real entries, so a depth that is no power of two reads no undefined word.
+  always_comb begin
+    stored = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_pointer == POINTER_W'(entry)) begin
+        stored = storage[entry];
+      end
+    end
+  end
 
   // Present the arriving entry while the queue is empty
   assign empty = count == '0;
   assign head_valid = empty ? in_valid : 1'b1;
-  assign head_data = empty ? in_data : storage[read_pointer];
+  assign head_data = empty ? in_data : stored;
 
   // Store an entry unless it leaves in the cycle it arrives
   assign push = in_valid & ~(empty & pop);
