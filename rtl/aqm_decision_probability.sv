@@ -12,8 +12,9 @@ module aqm_decision_probability
   localparam int SEGMENTS = 4;
   localparam int BASE_W = 10;
   localparam int SLOPE_W = 10;
-  localparam int PRODUCT_W = SLOPE_W + DELAY_W;
-  localparam int SCALED_W = PRODUCT_W - SLOPE_SHIFT;
+  localparam int SCALED_W = SLOPE_W + DELAY_W - SLOPE_SHIFT;
+  localparam int HIGH_W = SCALED_W;
+  localparam int LOW_W = SLOPE_W + SLOPE_SHIFT;
   localparam logic [PROB_W-1:0] CERTAIN = PROB_W'(1024);
   localparam logic [SCALED_W:0] SUM_CERTAIN = (SCALED_W + 1)'(CERTAIN);
 
@@ -31,8 +32,10 @@ module aqm_decision_probability
   logic [DELAY_W-1:0]  select_offset;
   logic [BASE_W-1:0]   select_base;
   logic [SLOPE_W-1:0]  select_slope;
-  logic [PRODUCT_W-1:0] product;
-  logic [SCALED_W-1:0] product_scaled;
+  logic [HIGH_W-1:0]   high_product;
+  logic [LOW_W-1:0]    low_product;
+  logic [SCALED_W-1:0] product_high;
+  logic [SLOPE_W-1:0]  product_low;
   logic [BASE_W-1:0]   product_base;
   logic [SCALED_W:0]   sum;
 
@@ -92,16 +95,20 @@ module aqm_decision_probability
     select_slope <= chosen_slope;
   end
 
-  // Product stage
-  assign product = PRODUCT_W'(select_slope) * PRODUCT_W'(select_offset);
+  // Split the offset at SLOPE_SHIFT, so that the shift falls on the low
+  // product alone and the two halves fit in one stage each.
+  assign high_product = HIGH_W'(select_slope) * HIGH_W'(select_offset[DELAY_W-1:SLOPE_SHIFT]);
+  assign low_product = LOW_W'(select_slope) * LOW_W'(select_offset[SLOPE_SHIFT-1:0]);
 
+  // Product stage
   always_ff @(posedge clk) begin
-    product_scaled <= SCALED_W'(product >> SLOPE_SHIFT);
+    product_high <= high_product;
+    product_low <= SLOPE_W'(low_product >> SLOPE_SHIFT);
     product_base <= select_base;
   end
 
   // Add the base and saturate
-  assign sum = (SCALED_W + 1)'(product_scaled) + (SCALED_W + 1)'(product_base);
+  assign sum = (SCALED_W + 1)'(product_high) + (SCALED_W + 1)'(product_low) + (SCALED_W + 1)'(product_base);
 
   always_ff @(posedge clk)
     probability <= (sum >= SUM_CERTAIN) ? CERTAIN : sum[PROB_W-1:0];
