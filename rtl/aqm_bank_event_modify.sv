@@ -42,7 +42,6 @@ module aqm_bank_event_modify
   localparam int SUM_W = DEPTH_W + 1;
   localparam int UNITS_W = LEN_W - 5;
 
-
   // Prepare the operands during the read
   // An enqueue adds the length and a departure adds its negation, so one adder serves both.
   logic                     read_valid;
@@ -59,7 +58,7 @@ module aqm_bank_event_modify
   logic [UNITS_W-1:0]       read_units;
   logic [UNITS_W-1:0]       length_units;
 
-  // Round the length to 64-byte units
+  // Round the length to the nearest 64-byte unit
   assign length_units = UNITS_W'(ev_length[LEN_W-1:6]) + UNITS_W'(ev_length[5]);
 
   always_ff @(posedge clk) begin
