@@ -11,7 +11,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*
 
 define level_rules
 NETLIST_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
-SDC_$(1) ?= constraints/$(1)_func.sdc
+SDC_$(1) ?= constraints/$(1).func.sdc
 
 FLOW_ARGS_$(1) = \
   SYNTH_NETLIST_FILES=$(CURDIR)/$$(NETLIST_$(1)) \
@@ -28,11 +28,15 @@ FLOORPLAN_INPUTS_$(1) = \
   flow/floorplan.py flow/pin_groups.tcl flow/scan_chains.tcl flow/scan_swap.tcl \
   flow/partition_grid.tcl flow/levels.mk tools/pnr.mk
 
-PLACE_INPUTS_$(1) = \
-  $(BUILD)/$(1)/pnr/floorplan.done flow/scan_stitch.tcl flow/place_report.tcl
+GLOBAL_PLACE_INPUTS_$(1) = \
+  $(BUILD)/$(1)/pnr/floorplan.done flow/scan_stitch.tcl flow/global_place_check.tcl
 
-.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1)
+PLACE_INPUTS_$(1) = \
+  $(BUILD)/$(1)/pnr/global_place.done flow/place_report.tcl
+
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1)
 floorplan-$(1): $(BUILD)/$(1)/pnr/floorplan.done
+global-place-$(1): $(BUILD)/$(1)/pnr/global_place.done
 place-$(1): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.png
 check-floorplan-$(1): $(BUILD)/$(1)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --config flow/$(1)/config.mk
@@ -46,24 +50,41 @@ $(BUILD)/%/pnr/floorplan.inputs: FORCE
 	@sha256sum $(FLOORPLAN_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "floorplan-$*: inputs changed"; fi
 
-$(BUILD)/%/pnr/place.inputs: $(BUILD)/%/pnr/floorplan.done FORCE
+$(BUILD)/%/pnr/global_place.inputs: $(BUILD)/%/pnr/floorplan.done FORCE
+	@sha256sum $(GLOBAL_PLACE_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "global-place-$*: inputs changed"; fi
+
+$(BUILD)/%/pnr/place.inputs: $(BUILD)/%/pnr/global_place.done FORCE
 	@sha256sum $(PLACE_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "place-$*: inputs changed"; fi
 
-# Outline from the netlist, then the stock floorplan stages
+# Outline from the netlist, then the stock floorplan stages. The flow reads
+# the constraints through a one-line file that sources them where they
+# stand, because they source their neighbours by their own folder.
 $(BUILD)/%/pnr/floorplan.done: $(BUILD)/%/pnr/floorplan.inputs
 	$(PYTHON) flow/floorplan.py --config flow/$*/config.mk \
 	  --netlist $(NETLIST_$*) \
 	  --out $(BUILD)/$*/pnr/floorplan.mk --report $(BUILD)/$*/pnr/floorplan.txt
 	mkdir -p $(RESULTS_$*)
 	cp $(NETLIST_$*) $(RESULTS_$*)/1_2_yosys.v
-	cp $(SDC_$*) $(RESULTS_$*)/1_2_yosys.sdc
+	echo "source $(CURDIR)/$(SDC_$*)" > $(RESULTS_$*)/1_2_yosys.sdc
 	$(call pnr_flow,$*,do-1_synth do-floorplan)
 	sha256sum $(RESULTS_$*)/2_floorplan.odb > $@
 
-# Placement stages, a database saved after each, then the timing report
+# Global placement, then checks that fail on a constraint that matches
+# nothing, an untimed endpoint, an illegal macro or a loose supply. The
+# check writes the netlist and layout of this stage.
+$(BUILD)/%/pnr/global_place.done: $(BUILD)/%/pnr/global_place.inputs
+	$(call pnr_flow,$*,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call pnr_flow,$*,run RUN_SCRIPT=$(CURDIR)/flow/global_place_check.tcl RUN_LOG_NAME_STEM=3_3_place_gp_check \
+	  FLOW_SDC=$(CURDIR)/$(SDC_$*) GLOBAL_PLACE_NETLIST=$(CURDIR)/$(BUILD)/$*/global_place.v \
+	  GLOBAL_PLACE_DEF=$(CURDIR)/$(BUILD)/$*/global_place.def)
+	sha256sum $(RESULTS_$*)/3_3_place_gp.odb > $@
+
+# Placement to legal sites, a database saved after each stage, then the
+# timing report
 $(BUILD)/%/pnr/place.done: $(BUILD)/%/pnr/place.inputs
-	$(call pnr_flow,$*,do-place)
+	$(call pnr_flow,$*,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	grep -E '^(setup|hold) ' $(REPORTS_$*)/3_place_timing.rpt
 	sha256sum $(RESULTS_$*)/3_place.odb > $@
 
@@ -83,8 +104,9 @@ check-floorplan-bad:
 	grep -q '7 rule(s) missed' $(BUILD)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check fails on the bad floorplan as it should"
 
-.PRECIOUS: $(BUILD)/%/pnr/floorplan.inputs $(BUILD)/%/pnr/place.inputs \
-  $(BUILD)/%/pnr/floorplan.done $(BUILD)/%/pnr/place.done
+.PRECIOUS: $(BUILD)/%/pnr/floorplan.inputs $(BUILD)/%/pnr/global_place.inputs \
+  $(BUILD)/%/pnr/place.inputs $(BUILD)/%/pnr/floorplan.done \
+  $(BUILD)/%/pnr/global_place.done $(BUILD)/%/pnr/place.done
 
 .PHONY: FORCE
 FORCE:

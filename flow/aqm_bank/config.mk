@@ -10,7 +10,7 @@ export MACRO_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # Netlist and constraints come from synthesis
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/aqm_bank/synth/aqm_bank.v
-export SDC_FILE ?= $(PROJECT_ROOT)/constraints/aqm_bank_func.sdc
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/aqm_bank.func.sdc
 
 # Floorplan
 # The outline comes from flow/floorplan.py, which sizes the core for the
