@@ -390,9 +390,9 @@ module aqm_regs (
       count_mark <= '0;
       count_drop <= '0;
     end else begin
-      count_accept <= (clear_counts[0] ? 32'd0 : count_accept) + 32'(add_accept);
-      count_mark <= (clear_counts[1] ? 32'd0 : count_mark) + 32'(add_mark);
-      count_drop <= (clear_counts[2] ? 32'd0 : count_drop) + 32'(add_drop);
+      count_accept <= clear_counts[0] ? 32'(add_accept) : count_accept + 32'(add_accept);
+      count_mark <= clear_counts[1] ? 32'(add_mark) : count_mark + 32'(add_mark);
+      count_drop <= clear_counts[2] ? 32'(add_drop) : count_drop + 32'(add_drop);
     end
   end
 

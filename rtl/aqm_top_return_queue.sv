@@ -17,11 +17,12 @@ module aqm_top_return_queue (
   localparam int DATA_W = RET_W - 1;
 
   logic [DATA_W-1:0]  entry [ENTRIES];
-  logic [PTR_W-1:0]   write_ptr;
+  logic [ENTRIES-1:0] write_slot;
+  logic [ENTRIES-1:0] rotated [BANKS+1];
+  logic [ENTRIES-1:0] target [BANKS];
   logic [PTR_W-1:0]   read_ptr;
   logic [PTR_W:0]     count;
   logic [1:0]         offset [BANKS];
-  logic [PTR_W-1:0]   slot [BANKS];
   logic [2:0]         arrivals;
   logic [ENTRIES-1:0] entry_write;
   logic [DATA_W-1:0]  entry_next [ENTRIES];
@@ -39,8 +40,17 @@ module aqm_top_return_queue (
       offset[lane] = offset[lane-1] + 2'(lane_valid[lane-1]);
     end
     arrivals = 3'(offset[BANKS-1]) + 3'(lane_valid[BANKS-1]);
+  end
+
+  // Rotate the one-hot write slot. The targets come from a choice of four
+  // rotations rather than an adder and a decoder, because the entry clock
+  // gates need their enables early.
+  always_comb begin
+    for (int step = 0; step <= BANKS; step++) begin
+      rotated[step] = ENTRIES'({write_slot, write_slot} >> (ENTRIES - step));
+    end
     for (int lane = 0; lane < BANKS; lane++) begin
-      slot[lane] = write_ptr + PTR_W'(offset[lane]);
+      target[lane] = rotated[3'(offset[lane])];
     end
   end
 
@@ -50,7 +60,7 @@ module aqm_top_return_queue (
       entry_write[index] = 1'b0;
       entry_next[index] = '0;
       for (int lane = 0; lane < BANKS; lane++) begin
-        if (lane_valid[lane] && slot[lane] == PTR_W'(index)) begin
+        if (lane_valid[lane] && target[lane][index]) begin
           entry_write[index] = 1'b1;
           entry_next[index] = entry_next[index] | lane_data[lane];
         end
@@ -97,12 +107,12 @@ module aqm_top_return_queue (
   // Move the pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
+      write_slot <= ENTRIES'(1);
       read_ptr <= '0;
       count <= '0;
       out_valid <= 1'b0;
     end else begin
-      write_ptr <= write_ptr + PTR_W'(arrivals);
+      write_slot <= rotated[arrivals];
       read_ptr <= read_ptr + PTR_W'(read);
       count <= count + (PTR_W+1)'(arrivals) - (PTR_W+1)'(read);
       out_valid <= read;
