@@ -51,7 +51,7 @@ module aqm_apb_pclk (
   assign complete = refuse | finish;
   assign rdata_next = (finish && !pwrite) ? bridge_rdata : 32'h0;
 
-  // Request and completion
+  // Raise the request and complete the access
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       bridge_req <= 1'b0;
@@ -84,7 +84,7 @@ module aqm_apb_pclk (
     bridge_wdata <= pwdata;
   end
 
-  // Read data
+  // Return the read data
   aqm_clock_gate u_rdata_gate (
     .clk         (pclk),
     .enable      (complete | !rst_n),

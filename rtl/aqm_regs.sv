@@ -119,7 +119,6 @@ module aqm_regs (
   logic [1:0]              profile_op_next;
   logic [8:0]              profile_addr_next;
   logic [BANKS-1:0]        seed_load;
-  logic [1:0]              count_clear;
   logic [2:0]              clear_counts;
   logic [1:0]              add_accept;
   logic [1:0]              add_mark;
@@ -146,9 +145,8 @@ module aqm_regs (
   assign is_profile_data = access_addr == ADDR_PROFILE_DATA;
   assign is_record_read = access_addr == ADDR_RECORD_READ;
   assign is_record_profile = access_addr == ADDR_RECORD_PROFILE;
-  assign is_record_field = access_addr[9:2] == ADDR_RECORD_DEPTH[9:2] && access_addr[1:0] >= 2'd2
-                        || access_addr[9:2] == ADDR_RECORD_RATE[9:2] && access_addr[1:0] <= 2'd1;
-  assign is_count = access_addr[9:2] == ADDR_COUNT_ACCEPT[9:2] && access_addr[1:0] != 2'd3;
+  assign is_record_field = access_addr >= ADDR_RECORD_DEPTH && access_addr <= ADDR_RECORD_PROFILE_INDEX;
+  assign is_count = access_addr >= ADDR_COUNT_ACCEPT && access_addr <= ADDR_COUNT_DROP;
 
   assign known = is_id | is_control | is_sweep_interval | is_rate_floor | is_status | is_seed
                | is_profile_stage | is_profile_commit | is_profile_read | is_profile_data
@@ -185,7 +183,7 @@ module aqm_regs (
     end
   end
 
-  // Control register
+  // Write the control register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_enable <= 1'b1;
@@ -196,7 +194,7 @@ module aqm_regs (
     end
   end
 
-  // Sweep interval
+  // Write the sweep interval
   aqm_clock_gate u_interval_gate (
     .clk         (clk),
     .enable      ((write_access & is_sweep_interval) | !rst_n),
@@ -212,7 +210,7 @@ module aqm_regs (
     end
   end
 
-  // Rate floor
+  // Write the rate floor
   aqm_clock_gate u_floor_gate (
     .clk         (clk),
     .enable      ((write_access & is_rate_floor) | !rst_n),
@@ -228,7 +226,7 @@ module aqm_regs (
     end
   end
 
-  // Seed copies for read-back
+  // Keep the seeds for read-back
   for (genvar lane = 0; lane < BANKS; lane++) begin : g_seed
     logic [31:0] value;
 
@@ -252,7 +250,7 @@ module aqm_regs (
     assign seed[lane] = value;
   end
 
-  // Management request to one bank
+  // Send a management request to one bank
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (!rst_n) begin
@@ -282,7 +280,7 @@ module aqm_regs (
     end
   end
 
-  // Profile operation
+  // Send a profile operation
   always_comb begin
     profile_op_next = OP_STAGE;
     profile_addr_next = {6'd0, access_addr[2:0]};
@@ -342,7 +340,7 @@ module aqm_regs (
     end
   end
 
-  // Record read back
+  // Keep the record read
   aqm_clock_gate u_record_gate (
     .clk         (clk),
     .enable      ((record_finish & is_record_read) | !rst_n),
@@ -358,7 +356,7 @@ module aqm_regs (
     end
   end
 
-  // Profile word read back
+  // Keep the profile word read
   aqm_clock_gate u_profile_data_gate (
     .clk         (clk),
     .enable      ((profile_finish & is_profile_read) | !rst_n),
@@ -376,10 +374,9 @@ module aqm_regs (
 
   // Count delivered decisions. A write clears the counter, and decisions
   // delivered in the same cycle count after the clear.
-  assign count_clear = access_addr[1:0];
-  assign clear_counts[0] = write_access & is_count & (count_clear == 2'd0);
-  assign clear_counts[1] = write_access & is_count & (count_clear == 2'd1);
-  assign clear_counts[2] = write_access & is_count & (count_clear == 2'd2);
+  assign clear_counts[0] = write_access & (access_addr == ADDR_COUNT_ACCEPT);
+  assign clear_counts[1] = write_access & (access_addr == ADDR_COUNT_MARK);
+  assign clear_counts[2] = write_access & (access_addr == ADDR_COUNT_DROP);
   assign add_accept = 2'(dec0_valid && dec0_verdict == 2'd0) + 2'(dec1_valid && dec1_verdict == 2'd0);
   assign add_mark = 2'(dec0_valid && dec0_verdict == 2'd1) + 2'(dec1_valid && dec1_verdict == 2'd1);
   assign add_drop = 2'(dec0_valid && dec0_verdict == 2'd2) + 2'(dec1_valid && dec1_verdict == 2'd2);
@@ -396,7 +393,7 @@ module aqm_regs (
     end
   end
 
-  // Read data and error
+  // Select the read data and error
   always_comb begin
     access_rdata = 32'd0;
     if (!access_write) begin

@@ -34,7 +34,7 @@ module aqm_top_event_bus (
   logic req1_gated_clk;
   logic dep_gated_clk;
 
-  // Valid bits and credits
+  // Register the valid bits and credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_req0_valid <= '0;
@@ -53,7 +53,7 @@ module aqm_top_event_bus (
     end
   end
 
-  // Pipe 0 payload
+  // Register the pipe 0 payload
   aqm_clock_gate u_req0_gate (
     .clk         (clk),
     .enable      ((|issue_req0_valid) | !rst_n),
@@ -69,7 +69,7 @@ module aqm_top_event_bus (
     end
   end
 
-  // Pipe 1 payload
+  // Register the pipe 1 payload
   aqm_clock_gate u_req1_gate (
     .clk         (clk),
     .enable      ((|issue_req1_valid) | !rst_n),
@@ -85,7 +85,7 @@ module aqm_top_event_bus (
     end
   end
 
-  // Departure payload
+  // Register the departure payload
   aqm_clock_gate u_dep_gate (
     .clk         (clk),
     .enable      ((|issue_dep_valid) | !rst_n),

@@ -52,7 +52,7 @@ module aqm_top_reset (
   // the captured partition readies still hold their old value until then.
   assign ready_set = (&mg_ready_capture) & prf_ready_capture & rst_core_n & rst_stage_n & core_sync_n;
 
-  // Core ready, cleared as soon as the pin falls
+  // Clear core ready as soon as the pin falls
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
@@ -61,7 +61,7 @@ module aqm_top_reset (
     end
   end
 
-  // Running flag for the core logic
+  // Flag the core logic as running
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       running <= 1'b0;

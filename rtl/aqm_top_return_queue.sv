@@ -119,7 +119,7 @@ module aqm_top_return_queue (
     end
   end
 
-  // Output register
+  // Load the output register
   aqm_clock_gate u_out_gate (
     .clk         (clk),
     .enable      (read | !rst_n),

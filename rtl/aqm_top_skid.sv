@@ -41,7 +41,7 @@ module aqm_top_skid #(
     end
   end
 
-  // Valid flags and ready
+  // Update the valid flags and ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -54,7 +54,7 @@ module aqm_top_skid #(
     end
   end
 
-  // Head data
+  // Load the head
   aqm_clock_gate u_head_gate (
     .clk         (clk),
     .enable      (head_load | !rst_n),
@@ -72,7 +72,7 @@ module aqm_top_skid #(
     end
   end
 
-  // Spare data
+  // Load the spare
   aqm_clock_gate u_spare_gate (
     .clk         (clk),
     .enable      (spare_load | !rst_n),

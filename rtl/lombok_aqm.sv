@@ -135,7 +135,7 @@ module lombok_aqm (
   logic [3:0]               cfg_ewma_shift;
   logic [21:0]              cfg_rate_floor;
 
-  // Resets and core ready
+  // Synchronize the resets
   aqm_top_reset u_reset (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -160,7 +160,7 @@ module lombok_aqm (
   assign dec0_valid = dec0_valid_reg & core_ready & rst_n;
   assign dec1_valid = dec1_valid_reg & core_ready & rst_n;
 
-  // Ingress pipes and departures
+  // Steer the ingress pipes and departures
   aqm_top_ingress #(
     .DATA_W (33)
   ) u_ingress0 (
@@ -227,7 +227,7 @@ module lombok_aqm (
     .issue_data    (issue_dep_data)
   );
 
-  // Event bus
+  // Broadcast events to the banks
   aqm_top_event_bus u_event_bus (
     .clk              (clk),
     .rst_n            (rst_core_n),
@@ -252,7 +252,7 @@ module lombok_aqm (
     .credit_dep       (credit_dep)
   );
 
-  // Banks
+  // Instantiate the banks
   aqm_bank u_bank0 (
     .clk                (clk),
     .rst_n              (rst_stage_n),
@@ -385,7 +385,7 @@ module lombok_aqm (
     .cfg_rate_floor     (cfg_rate_floor)
   );
 
-  // Spine stages
+  // Register the spine
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_spine
     aqm_top_spine u_spine (
       .clk             (clk),
@@ -403,7 +403,7 @@ module lombok_aqm (
     );
   end
 
-  // Decision unit
+  // Instantiate the decision unit
   aqm_decision u_decision (
     .clk         (clk),
     .rst_n       (rst_stage_n),
@@ -441,7 +441,7 @@ module lombok_aqm (
     .prf_ready   (prf_ready)
   );
 
-  // Decision return
+  // Return the decisions
   aqm_top_return u_return (
     .clk        (clk),
     .rst_n      (rst_core_n),
@@ -454,7 +454,7 @@ module lombok_aqm (
     .dec1_data  (dec1_data)
   );
 
-  // APB bridge
+  // Bridge APB into the core domain
   aqm_apb_pclk u_apb_pclk (
     .pclk         (pclk),
     .rst_n        (apb_rst_n),
@@ -497,7 +497,7 @@ module lombok_aqm (
     .access_error (access_error)
   );
 
-  // Register block
+  // Instantiate the register block
   aqm_regs u_regs (
     .clk                (clk),
     .rst_n              (rst_core_n),
@@ -533,7 +533,7 @@ module lombok_aqm (
     .cfg_rate_floor     (cfg_rate_floor)
   );
 
-  // Scan chains are stitched in the layout
+  // Leave scan out low until the chains are stitched
   assign scan_out = 8'h00;
 
 endmodule
