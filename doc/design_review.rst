@@ -31,16 +31,16 @@ interface.
      - high
      - The banks use the kit's 1R1W ``fakeregfile_128x64``. Each macro holds
        the whole record of 128 VOQs, and the write buffer is removed.
-     - ``+test=macro_share``, a workload whose VOQs all fall on one macro of
-       each bank
+     - ``+test=macro``, a workload whose VOQs all fall on one macro of each
+       bank
    * - R2
      - The write buffer could write a record back between an event's read and
        its modify. An enqueue and a departure on one VOQ three cycles apart
        then used stale data.
      - high
      - Removed with the write buffer (R1).
-     - ``+test=same_voq``, event pairs on one VOQ at spacings of 1 to 6
-       cycles on both lanes
+     - ``+test=order``, event pairs on one VOQ at spacings of 1 to 6 cycles
+       on both lanes
    * - R3
      - At the specified load about half the requests are dropped, so a bank
        sees 0.5 enqueues, 0.25 departures and 0.25 corrections per cycle plus
@@ -67,7 +67,7 @@ interface.
      - Order is promised within one pipe only. The counting order across
        pipes, and between an enqueue and a departure on one VOQ, is free, and
        each delay matches the order chosen.
-     - ``+test=same_voq``, both pipes on one VOQ
+     - ``+test=order``, both pipes on one VOQ
    * - R6
      - The LFSR stepped once per decision, so consecutive values shared 9 of
        10 compared bits. At a drop probability of 102/1024 a drop followed a
@@ -84,7 +84,7 @@ interface.
      - low
      - Probabilities run from 0 to 1024. Because ``base`` has 10 bits, 1024
        is reached only where the delay exceeds the segment's start.
-     - ``+test=profile``, profiles at p = 0 and p = 1024
+     - ``+test=lfsr``, profiles at p = 0 and p = 1024
    * - R8
      - Depth wrapped at 2^22. 257 enqueues of 16,383 bytes into a paused VOQ
        left a depth of 16,127, so the engine admitted freely into a full VOQ.
@@ -98,7 +98,7 @@ interface.
      - medium
      - The readies and decision valids are forced low as soon as ``rst_n``
        falls, and stay low until initialization ends.
-     - ``+test=core_reset``, reset asserted between edges in mid-traffic
+     - ``+test=reset``, reset asserted between edges in mid-traffic
    * - R10
      - A reset pulse between two edges released the top two cycles before the
        partitions, so the top took stale credits and decisions and its
@@ -106,7 +106,7 @@ interface.
      - medium
      - Every level enters and leaves reset on the same edge, through the same
        number of register stages.
-     - ``+test=core_reset``, a pulse shorter than one clock period in
+     - ``+test=reset``, a pulse shorter than one clock period in
        mid-traffic
    * - R11
      - With ``rst_n`` held, and ``clk`` running or stopped, an APB access
@@ -115,21 +115,22 @@ interface.
      - A core-ready level, cleared asynchronously by ``rst_n`` and
        synchronized to ``pclk``, completes the access at once with
        ``apb_pslverr``.
-     - ``+test=core_reset``, accesses during a held core reset and in the
-       first cycle after it
+     - ``+test=reset``, accesses during a held core reset, with ``clk``
+       running and stopped, and in the first cycle after it
    * - R12
      - A north or south pin at 240 to 267 um was legal in the base outline but
        fell in the eastern 12% of the narrower one.
      - medium
      - North and south pins lie within 88% of the narrower outline's width.
-     - the floorplan check in CI, on both revisions
+     - the floorplan check in CI (``scripts/check_floorplan.py``), on both
+       revisions
    * - R13
      - The accumulator saturated at 2^18 bytes per pass. A VOQ sending 1,500
        bytes every 10 cycles moved 614,400 bytes in a pass, so its delay read
        2.34 times high.
      - medium
      - The accumulator and rate count 64-byte units.
-     - ``+test=rates``, that departure rate against the reference model
+     - ``+test=rate``, that departure rate against the reference model
    * - R14
      - The typical-only macro model understated the read at SS (about 316 ps
        against 240), and the modify stage with the sweep average missed by
@@ -137,8 +138,8 @@ interface.
      - medium
      - The constraints derate the macros to 1.45 times typical at SS and 0.75
        at FF, and the sweep average takes a second cycle.
-     - the bank's routed timing at SS, and ``+test=same_voq`` for an event
-       right behind a sweep
+     - the bank's routed timing at SS, and ``+test=order`` for events right
+       behind sweeps
    * - R15
      - Reserving a third of the width as M7 bands left 30 to 89 um spans with
        no feed from M8, for 8 to 17 mV of drop.
@@ -158,7 +159,7 @@ interface.
        written. A correction, management access or sweep that has waited 8
        cycles goes first in the maintenance lane, and its macro is closed to
        the event lane.
-     - ``+test=congested``, then a record read that returns depth 0
+     - ``+test=congest``, then a record read that returns depth 0
    * - R17
      - The rate had no fraction bits. With two 64-byte departures per pass and
        ``ewma_shift`` of 3 a rate starting at zero stayed at zero, and at
@@ -166,15 +167,15 @@ interface.
      - medium
      - The accumulator has 14 bits and the rate 22 bits with 8 fraction bits,
        in the same 36 bits, and the divisor is scaled to match.
-     - ``+test=rates``, slow VOQs checked by record reads
+     - ``+test=rate``, slow VOQs checked by record reads
    * - R18
      - A sweep writes one cycle late. An event issued on the same macro in the
        next cycle wrote in the same cycle, and one of the two writes was lost.
      - high
      - In the cycle after a sweep issues, neither lane issues to that sweep's
        macro.
-     - ``+test=macro_share`` with a sweep interval of 1, checked by record
-       reads
+     - ``+test=order``, sweeps in every cycle against traffic on every
+       macro, checked by record reads
    * - R19
      - An APB reset during a slow record read let the next access raise its
        request before the old one finished. The old acknowledge then
@@ -183,5 +184,5 @@ interface.
      - The core notes a request that falls before its access completes,
        finishes that access without acknowledging it, and only then takes a
        new request.
-     - ``+test=apb_reset``, a reset during a record read and the first access
+     - ``+test=apb``, an APB reset during a record read and the first access
        after it

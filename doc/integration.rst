@@ -25,11 +25,11 @@ moving a wire that reaches the west, north or south edge.
      - outline, planned
      - content
    * - base
-     - 304 x 190 um
+     - 304 x 191 um
      - every partition and top cell west of 268 um, the eastern strip holding
        only the power grid and fill
    * - narrow
-     - 268 x 190 um
+     - 268 x 191 um
      - the frozen bank GDS reused, the top and the decision unit implemented
        again, every pin in its base position
 

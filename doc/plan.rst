@@ -379,19 +379,35 @@ Partition areas
 Utilization is the standard-cell area, taps included and fill and decap
 excluded, over the partition's core area less its macros and their halos, on
 the final routed database. It is held to 54% in the banks and 52% in the
-decision unit, each within one point, in both revisions. The core area of a
-partition is therefore::
+decision unit, each within one point, in both revisions. The floorplan is
+sized before placement, so the synthesized area is grown by what the flow
+adds later::
 
-   A_core = N * a / u + n_macro * (w + 2h) * (d + 2h)
+   A_cells = (A_synth + A_scan) * (1 + g) + A_taps
+   A_core  = A_cells / u + A_macros
+   A_die   = (W_core + 2m) * (H_core + 2m)
 
-with ``N`` cells of mean routed area ``a``, utilization ``u``, and macros of
-``w`` by ``d`` with a halo ``h`` on every side. The mean cell area includes
-scan flip-flops and the buffers and clock tree that the flow adds after
-synthesis. It is planned at 0.125 um2, from a logic mix with about one sixth
-scan flip-flops (``SDFHx1``, 0.36 um2) and the rest small gates (0.04 to 0.13
-um2), and is replaced by the measured value after the first placement. The
-halo is planned at 2.16 um (eight rows), wide enough for the hold buffers that
-the macro pins need.
+``A_synth`` is the synthesized cell area, ``A_scan`` the area that swapping
+every flip-flop for its scan twin adds, ``g`` the allowance of 15% for the
+clock tree, buffering and timing repair, and ``u`` the utilization target.
+``A_macros`` is the area of the macros with their halos, and ``m`` the core
+margin of 1.08 um.
+
+In a bank, the four 128x64 macros stand in two columns of two, against the
+partition's west and east core edges with the pipeline between them. The
+western column is mirrored so that the M4 pins of both columns face the
+logic, and no macro is rotated. Each column has a halo of 2.16 um on its
+inner side and 1.08 um above and below, so it blocks ``(8.36 + 2.16)`` by
+``(34.56 + 33.6 + 2.16)`` um, the lower macro's height being rounded up to
+the 2.16 um macro grid. In the decision unit, each lane's 64x256 macro sits at
+the lane's east end with its pins facing the lane's logic, and blocks
+``(33.25 + 8.64)`` by ``48.96`` um with its halos. The halos leave room for
+the hold buffers that the macro pins need.
+
+The grown cell area is planned at 0.125 um2 per cell, from a logic mix with
+about one sixth scan flip-flops (``SDFHx1``, 0.36 um2) and the rest small
+gates (0.04 to 0.13 um2). It is replaced by the measured synthesized area
+after the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -400,24 +416,24 @@ the macro pins need.
    * - figure
      - bank
      - decision unit
-   * - cells ``N``, planned
+   * - cells, planned
      - 19,000
      - 21,000
-   * - cell area ``N * a``, planned
+   * - ``A_cells``, planned
      - 2,375 um2
      - 2,625 um2
-   * - free area at ``u``
+   * - ``A_cells / u``
      - 4,398 um2 at 54%
      - 5,048 um2 at 52%
-   * - macros with halos
-     - 4 x 12.68 x 37.92 = 1,923 um2
-     - 4 x 37.57 x 51.12 = 7,682 um2
-   * - core area, planned
-     - 6,321 um2
-     - 12,730 um2
-   * - outline, planned
-     - 56.4 x 112.1 um
-     - 237.5 x 53.6 um
+   * - ``A_macros``
+     - 2 x 10.52 x 70.32 = 1,480 um2
+     - 4 x 41.89 x 48.96 = 8,204 um2
+   * - ``A_core``, planned
+     - 5,878 um2
+     - 13,252 um2
+   * - die, planned
+     - 56.4 x 110.6 um
+     - 237.5 x 58.5 um
 
 Outline
 ^^^^^^^
@@ -433,7 +449,7 @@ to their pins.
 
               north: APB, scan, clocks and resets, west of 235 um only
     +---------+-----------------------------------+--------+
-    |         | north channel: event bus (12 um)  |        |
+    |         | north channel: event bus (10 um)  |        |
     |  top    +--------+--------+--------+--------+  east  |
     |  west   | bank 0 | bank 1 | bank 2 | bank 3 |  strip |
     |  strip  |        |        |        |        |  (12%, |
@@ -451,16 +467,18 @@ g`` wide, gaps ``g`` of 4 um between the banks and a west strip of 30 um::
    W = (W_strip + 4 * W_bank + 3 * g) / 0.88
    H = c_north + H_bank + c_middle + H_decision
 
-With the planned partition outlines, the row is 237.5 um, so the narrower
-outline is 30 + 237.5 = 267.5 um wide and the base outline, with the eastern
-12% added, 304 um. The height is 12 + 112.1 + 12 + 53.6 = 189.7 um. The
-planned outlines are therefore 304 by 190 um for the base and 268 by 190 um
-for the revision, an aspect ratio of 1.6 in the base. The decision unit is
-as wide as the bank row, which leaves it 2.5 um of height above its macros and
-their halos.
+The bank's width is set by the row, (237.5 - 3 * 4) / 4 = 56.4 um, and its
+height follows from its area. The decision unit is as wide as the row. The
+narrower outline is then 30 + 237.5 = 267.5 um wide, and the base outline,
+with the eastern 12% added, 304 um. With a north channel of 10 um and a middle
+channel of 12 um (see Channels below), the height is 10 + 110.6 + 12 + 58.5 =
+191.1 um. The planned outlines are therefore 304 by 191 um for the base and
+268 by 191 um for the revision, an aspect ratio of 1.6 in the base, against
+the first cut of 304 by 190 um. The figures are replaced by the measured
+ones after the first synthesis.
 
 The top's 12,000 cells (1,500 um2, planned) are placed in the west strip and
-the two channels, about 11,400 um2, so the top is sparse and its routing, not
+the two channels, about 11,000 um2, so the top is sparse and its routing, not
 its area, sets the strip's width.
 
 Channels
@@ -506,9 +524,10 @@ for signals, a channel of width ``c`` carries ``18 * c`` wires.
 So the bank's management read data leaves from its south edge, with the
 result and correction pins, and runs west in the middle channel, which
 otherwise carries only vertical spine wires. With all management pins on the
-north edge, the north channel would need 367 wires and 20 um. Both channels
-are planned at the 12 um limit, which leaves room for the spine registers in
-the middle channel and for the top's cells along both.
+north edge, the north channel would need 367 wires and 20 um. The north
+channel is planned at 10 um and the middle channel at the 12 um limit, which
+leaves room for the spine registers in the middle channel and for the top's
+cells along both.
 
 M7 reservation
 ^^^^^^^^^^^^^^
