@@ -18,8 +18,8 @@ Ports
 ``clk`` runs at 850 MHz (1.176 ns) and ``pclk`` at 100 MHz, asynchronous to
 ``clk``. An input delay is the time after the clock edge at which the input
 arrives at the block. An output delay is the time that the receiver needs
-before the next clock edge. Every input is driven by a ``BUFx2_ASAP7_75t_R``
-and every output drives 5 fF.
+before the next clock edge. The inputs are driven by a ``BUFx2_ASAP7_75t_R``
+and the outputs drive 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -184,14 +184,14 @@ A request of pipe N transfers at a rising edge of ``clk`` at which
 ``reqN_valid`` and ``reqN_ready`` are both high. A departure transfers in the
 same way on ``dep_valid`` and ``dep_ready``. The source may raise, hold or
 withdraw ``valid`` and change ``data`` in any cycle, because the engine samples
-the payload only at a transfer. Every ready output comes from a register, so
-it never depends on ``valid`` in the same cycle.
+the payload only at a transfer. The ready outputs come from registers, so
+they do not depend on ``valid`` in the same cycle.
 
 Every request that transfers gets one decision on ``decN`` of the pipe that it
 came in on, carrying its tag, unless a core reset comes first. A decision is
 delivered in a cycle in which ``decN_valid`` is high and is seen at the edge
 that ends that cycle. Decisions have no ready, so you must take one on each
-pipe in every cycle. ``decN_data`` has no meaning while ``decN_valid`` is low.
+pipe in any cycle. ``decN_data`` has no meaning while ``decN_valid`` is low.
 
 A request is in flight from the edge at which it transfers to the edge at which
 its decision is delivered. The engine holds at most 32 requests of one pipe in
@@ -201,7 +201,7 @@ and does not count against this limit.
 The engine steers requests and departures to one of four banks by
 ``voq[1:0]``. A request that waits for room in its bank holds its pipe's ready
 low, so requests behind it wait too, while the other pipe and the departures go
-on. Ready can fall for other internal reasons, but every request and departure
+on. Ready can fall for other internal reasons, but a request or departure
 that is offered is taken within a bounded time while ``clk`` runs.
 
 The request-to-decision latency is the number of ``clk`` edges from the one at
@@ -240,7 +240,7 @@ The engine keeps one record for each VOQ. All values are unsigned integers.
      - 6
      - the row of the profile table that the VOQ uses
 
-A core reset sets every field of every record to zero. The record changes only
+A core reset sets all fields of all records to zero. The record changes only
 through the events below. An event is *counted* when the engine applies it to
 the record, one event at a time for each VOQ.
 
@@ -308,8 +308,8 @@ Profiles
 The profile table has 64 rows of 256 bits, and the engine keeps four identical
 replicas of it. A row holds eight 32-bit segments, segment ``s`` in bits
 ``[32s+31:32s]``. Segments 0 to 3 give the drop probability and segments 4 to 7
-the mark probability. A core reset writes zero to every row, which accepts
-every packet that does not overflow.
+the mark probability. A core reset writes zero to all rows, which accepts
+all packets that do not overflow.
 
 .. list-table::
    :header-rows: 1
@@ -345,11 +345,11 @@ Random numbers
 ^^^^^^^^^^^^^^
 
 Each bank's results are decided by one decision lane (lane N for bank N), and
-every lane has its own 32-bit Fibonacci LFSR. One step is::
+each lane has a 32-bit Fibonacci LFSR of its own. One step is::
 
    s = {s[30:0], s[31] ^ s[21] ^ s[1] ^ s[0]}
 
-The LFSR advances 20 steps for every decision that the lane makes, overflow
+The LFSR advances 20 steps for each decision that the lane makes, overflow
 drops included, and ``rnd[19:0]`` is bits [19:0] of the new state. After a core
 reset, lane N starts from ``0x9E3779B9 ^ N``. Writing ``v`` to ``SEED_N`` sets
 lane N's state to ``v``, or to ``0x9E3779B9`` when ``v`` is 0. For example,
@@ -377,7 +377,7 @@ Registers
 
 The registers are 32 bits wide at byte addresses on the APB. Address bits
 [1:0] are ignored. Bits outside the listed fields read as 0, and writing them
-has no effect. Every register that APB writes lives in the core domain, and a
+has no effect. The registers that APB writes live in the core domain, and a
 core reset returns it to its reset value.
 
 .. list-table::
@@ -514,7 +514,7 @@ access has a setup cycle with ``apb_psel`` high and ``apb_penable`` low,
 followed by access cycles with both high. You must hold the address, write
 flag and write data stable until the access completes. An access completes in
 the access cycle in which ``apb_pready`` is high. ``apb_pslverr`` and, for a
-read, ``apb_prdata`` are valid in that cycle only. Every access has wait
+read, ``apb_prdata`` are valid in that cycle only. All accesses have wait
 states, because the bridge hands it to the core domain and waits for the
 result. Only one access is in progress at a time.
 
@@ -531,8 +531,8 @@ Requests that meet
 
 The engine counts events on each VOQ one at a time. Wherever two requests can
 reach the same VOQ, record word, bank queue, decision lane or pipe at once, the
-table gives the outcome. Where it says that the order is free, every order
-that keeps each source's own order is correct, and each decision's delay must
+table gives the outcome. Where it says that the order is free, any order
+that keeps the order of each source is correct, and each decision's delay must
 match the depth and rate of the order that the engine chose.
 
 .. list-table::
@@ -596,10 +596,10 @@ match the depth and rate of the order that the engine chose.
 
 Maintenance work (corrections, sweeps and record accesses) always makes
 progress, even when the traffic of both pipes goes to one VOQ. An enqueue is
-counted before its decision is delivered, so every event that transfers after
+counted before its decision is delivered, so an event that transfers after
 a decision is delivered is counted after that decision's enqueue. Once no
-request or departure has transferred for 64 cycles and every decision has been
-delivered, every event and correction has been counted, and a record read
+request or departure has transferred for 64 cycles and all decisions have been
+delivered, all events and corrections have been counted, and a record read
 returns the final depth.
 
 Resets
@@ -616,8 +616,8 @@ From the moment ``rst_n`` falls, without waiting for a clock edge,
 ``dec1_valid`` are low. They stay low until the reset has been released and the
 engine has initialized. A core reset alone does the following:
 
-* It returns every register in the core domain to its reset value, clears every
-  record and writes zero to every profile row in all four replicas. The record
+* It returns the registers of the core domain to their reset values, clears
+  all records and writes zero to all profile rows in the four replicas. The record
   clear takes 128 cycles and the profile clear 64, in parallel.
 * Requests in flight when ``rst_n`` falls get no decision, and departures not
   yet counted are lost. The in-flight counts start again from 0.
@@ -632,7 +632,7 @@ do not rise again when ``rst_n`` rises. The engine enters and leaves reset on
 the same edge at every level, so no decision of a request taken before the
 pulse appears afterwards.
 
-In the first cycle after ``rst_n`` rises, every ready is still low, so a
+In the first cycle after ``rst_n`` rises, the readies are still low, so a
 request or departure offered then waits. It is taken once the readies rise,
 no later than 256 cycles after ``rst_n`` rises. An APB access that starts in
 the first ``pclk`` cycle after ``rst_n`` rises completes with ``apb_pslverr``
