@@ -77,13 +77,15 @@ def main():
     args = parser.parse_args()
 
     config = read_config(args.config)
-    for key in ("UTILIZATION_TARGET", "GROWTH_ALLOWANCE", "CORE_ASPECT", "CORE_MARGIN_UM",
+    for key in ("UTILIZATION_TARGET", "GROWTH_ALLOWANCE", "CORE_MARGIN_UM",
                 "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "MACRO_ARRANGEMENT"):
         if key not in config:
             sys.exit(f"floorplan: {args.config} does not set {key}")
+    if ("CORE_ASPECT" in config) == ("DIE_WIDTH_UM" in config):
+        sys.exit(f"floorplan: {args.config} sets neither or both of CORE_ASPECT and DIE_WIDTH_UM")
     target = float(config["UTILIZATION_TARGET"]) / 100.0
     growth = float(config["GROWTH_ALLOWANCE"]) / 100.0
-    aspect = float(config["CORE_ASPECT"])
+    aspect = float(config.get("CORE_ASPECT", "0"))
     margin = float(config["CORE_MARGIN_UM"])
     halo_x = float(config["MACRO_ROWS_HALO_X"])
     halo_y = float(config["MACRO_ROWS_HALO_Y"])
@@ -141,10 +143,10 @@ def main():
         master = next(iter(macros))
         macro_width, macro_height = sizes[master]
         blocked_width = macro_width + 2 * halo_x
-        blocked_height = macro_height + 2 * halo_y
+        blocked_height = snap_up(margin, MACRO_GRID) - margin + macro_height + halo_y
         blocked = 4 * blocked_width * blocked_height
         min_width = 4 * (blocked_width + 14.0)
-        min_height = blocked_height
+        min_height = blocked_height + 10 * ROW_HEIGHT
     else:
         sys.exit(f"floorplan: unknown MACRO_ARRANGEMENT {arrangement}")
 
@@ -156,10 +158,14 @@ def main():
     for _ in range(10):
         free = (grown + taps * tap_area) / target
         core_area = free + blocked
-        width = max(math.sqrt(core_area / aspect), min_width)
-        height = max(core_area / width, min_height)
-        width = snap_up(width, SITE_WIDTH * 2)
-        height = snap_up(height, ROW_HEIGHT * 2)
+        if aspect:
+            width = snap_up(max(math.sqrt(core_area / aspect), min_width), SITE_WIDTH * 2)
+        else:
+            width = float(config["DIE_WIDTH_UM"]) - 2 * margin
+            width = math.floor(width / (SITE_WIDTH * 2) + 1e-9) * SITE_WIDTH * 2
+            if width < min_width:
+                sys.exit(f"floorplan: DIE_WIDTH_UM leaves a core {width:.1f} um wide, under {min_width:.1f}")
+        height = snap_up(max(core_area / width, min_height), ROW_HEIGHT)
         rows = round(height / ROW_HEIGHT)
         segments = rows + (round(blocked_height / ROW_HEIGHT) if arrangement == "columns" else 0)
         new_taps = segments * 2 + math.ceil(rows * width / TAP_DISTANCE)

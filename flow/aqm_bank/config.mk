@@ -17,7 +17,7 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/aqm_bank.func.sdc
 # utilization target on the routed database after the growth allowance.
 export UTILIZATION_TARGET = 54
 export GROWTH_ALLOWANCE = 15
-export CORE_ASPECT = 2.2
+export CORE_ASPECT = 1.75
 export CORE_MARGIN_UM = 1.08
 export MACRO_ARRANGEMENT = columns
 export FLOORPLAN_MK ?= $(PROJECT_ROOT)/build/aqm_bank/pnr/floorplan.mk
