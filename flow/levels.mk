@@ -34,6 +34,9 @@ GLOBAL_PLACE_INPUTS_$(1) = \
 PLACE_INPUTS_$(1) = \
   $(BUILD)/$(1)/pnr/global_place.done flow/place_report.tcl
 
+# Let synthesis make the netlist first, where a rule for it exists
+$(BUILD)/$(1)/pnr/floorplan.inputs: $$(NETLIST_$(1))
+
 .PHONY: floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1)
 floorplan-$(1): $(BUILD)/$(1)/pnr/floorplan.done
 global-place-$(1): $(BUILD)/$(1)/pnr/global_place.done
