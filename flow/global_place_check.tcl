@@ -90,7 +90,7 @@ puts "global place check: supplies checked, [llength $loose] loose pins"
 # Keep the netlist for equivalence and the layout for the early sign-off
 estimate_parasitics -placement
 puts "global place check: setup wns [format %.1f [sta::worst_slack -max]] ps"
-write_verilog -remove_cells [get_lib_cells TAPCELL*] $::env(GLOBAL_PLACE_NETLIST)
+write_verilog -remove_cells {TAPCELL*} $::env(GLOBAL_PLACE_NETLIST)
 write_def $::env(GLOBAL_PLACE_DEF)
 
 if { [llength $failures] > 0 } {

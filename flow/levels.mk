@@ -41,8 +41,9 @@ $(BUILD)/$(1)/pnr/floorplan.inputs: $$(NETLIST_$(1))
 floorplan-$(1): $(BUILD)/$(1)/pnr/floorplan.done
 global-place-$(1): $(BUILD)/$(1)/pnr/global_place.done
 place-$(1): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.png
-check-floorplan-$(1): $(BUILD)/$(1)/placed.def
-	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --config flow/$(1)/config.mk
+check-floorplan-$(1): $(BUILD)/$(1)/pnr/global_place.done
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/global_place.def \
+	  --config flow/$(1)/config.mk
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call level_rules,$(level))))
 
