@@ -1,0 +1,32 @@
+# Checks that sign-off does not make
+
+include tools/checks.mk
+
+BUILD ?= build
+PYTHON ?= python3
+CHECKS_DIR = $(BUILD)/checks
+CHECK_LEVELS = aqm_bank aqm_decision lombok_aqm
+
+# Netlists of each level by stage, where they exist
+synth_netlist = $(BUILD)/$(1)/synth/$(1).v
+final_netlist = $(BUILD)/signoff/$(1)/layout/final.v
+netlist_args = $(strip $(foreach level,$(CHECK_LEVELS),\
+  $(if $(wildcard $(call $(1)_netlist,$(level))),--netlist $(level)=$(call $(1)_netlist,$(level)))))
+
+FOUR_STATE = $(PYTHON) scripts/four_state.py --simulator '$(CHECK_SIMULATOR)'
+
+.PHONY: check-four-state check-four-state-bad
+check-four-state:
+	$(FOUR_STATE) --work $(CHECKS_DIR)/four_state/rtl
+	$(if $(call netlist_args,synth),$(FOUR_STATE) --work $(CHECKS_DIR)/four_state/synth $(call netlist_args,synth),\
+	  @echo "check-four-state: no synthesized netlist yet, RTL only")
+	$(if $(call netlist_args,final),$(FOUR_STATE) --work $(CHECKS_DIR)/four_state/final $(call netlist_args,final),\
+	  @echo "check-four-state: no final netlist yet")
+
+# Show that the check fails on a top whose pready has no reset
+check-four-state-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(FOUR_STATE) --work $(CHECKS_DIR)/four_state/bad --design tests/cases/four_state_unreset.sv \
+	  > $(CHECKS_DIR)/four_state_bad.log; test $$? -eq 1
+	grep -q 'FAIL apb_pready unknown' $(CHECKS_DIR)/four_state_bad.log
+	@echo "check-four-state-bad: the check fails on the unreset pready as it should"
