@@ -30,3 +30,18 @@ check-four-state-bad:
 	  > $(CHECKS_DIR)/four_state_bad.log; test $$? -eq 1
 	grep -q 'FAIL apb_pready unknown' $(CHECKS_DIR)/four_state_bad.log
 	@echo "check-four-state-bad: the check fails on the unreset pready as it should"
+
+# Count each level from its latest layout, or else its netlist
+slvt_source = $(firstword $(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/placed.def) $(wildcard $(call synth_netlist,$(1))))
+
+.PHONY: check-slvt check-slvt-bad
+check-slvt:
+	$(PYTHON) scripts/slvt_share.py $(foreach level,$(CHECK_LEVELS),$(if $(call slvt_source,$(level)),--level $(level)=$(call slvt_source,$(level))))
+
+# Show that the check fails where a bank is 30% SLVT
+check-slvt-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/slvt_share.py $(foreach level,$(CHECK_LEVELS),--level $(level)=tests/cases/slvt_heavy.v) \
+	  > $(CHECKS_DIR)/slvt_bad.log; test $$? -eq 1
+	grep -q 'FAIL 2 of 4 over' $(CHECKS_DIR)/slvt_bad.log
+	@echo "check-slvt-bad: the check fails on the SLVT-heavy bank as it should"
