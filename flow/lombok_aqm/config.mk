@@ -1,0 +1,49 @@
+# Top level
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
+
+export DESIGN_NAME = lombok_aqm
+export DESIGN_NICKNAME = lombok_aqm
+
+# Netlist and constraints come from synthesis
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/lombok_aqm/synth/lombok_aqm.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/lombok_aqm.func.sdc
+
+# Partitions enter as hardened blocks, by the views of their own runs
+export BANK_VIEWS ?= $(PROJECT_ROOT)/build/aqm_bank/views
+export DECISION_VIEWS ?= $(PROJECT_ROOT)/build/aqm_decision/views
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/aqm_bank.lef $(DECISION_VIEWS)/aqm_decision.lef
+export PARTITION_SLOW_LIBS ?= $(BANK_VIEWS)/aqm_bank_slow.lib $(DECISION_VIEWS)/aqm_decision_slow.lib
+export PARTITION_FAST_LIBS ?= $(BANK_VIEWS)/aqm_bank_fast.lib $(DECISION_VIEWS)/aqm_decision_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
+
+# Floorplan
+# Outline, partition placements, pin windows and the M7 period come from
+# flow/geometry.py, which is where the block's sizes are derived.
+export GEOMETRY_MK ?= $(PROJECT_ROOT)/build/lombok_aqm/pnr/geometry.mk
+-include $(GEOMETRY_MK)
+export MACRO_PLACEMENT_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/partitions.tcl
+export IO_CONSTRAINTS = $(FLOW_SOURCE_DIR)/lombok_aqm/pins.tcl
+
+# No rows in the 4.32 um gaps between banks, and one empty row along the
+# partitions' north and south edges so that no rail touches them
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 0.27
+
+# The channels are where the spine and event bus stages belong, so the
+# partitions get no placement halo beyond that row
+export MACRO_PLACE_HALO = 0 0
+
+# Power grid: the M7 reservation goes in first, so that no strap can take
+# a reserved track
+export PRE_PDN_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/reserve_m7.tcl
+export PDN_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/grid.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_DETAIL_PLACE_TCL = $(FLOW_SOURCE_DIR)/place_report.tcl
