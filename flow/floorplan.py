@@ -13,6 +13,10 @@ SITE_WIDTH = 0.054
 MACRO_GRID = 2.16
 TAP_DISTANCE = 25.0
 
+# A partition's width steps by 0.432 um, common to the sites and the M3 to
+# M5 tracks, so that its pins stay on the top's tracks wherever it stands
+PARTITION_GRID = 0.432
+
 # Scan flops that replace each flop of the netlist
 SCAN_TWIN = {
     "DFFHQNx1": "SDFHx1",
@@ -68,6 +72,108 @@ def snap_up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
 
 
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def need(config, path, *keys):
+    for key in keys:
+        if key not in config:
+            sys.exit(f"floorplan: {path} does not set {key}")
+    return [config[key] for key in keys]
+
+
+def cell_summary(counts, sizes, classes):
+    """Standard-cell area, its growth by scan flops, and the blocks used."""
+    summary = {"cells": 0, "area": 0.0, "scan": 0.0, "flops": 0, "blocks": {}}
+    for master, count in counts.items():
+        width, height = sizes[master]
+        if classes.get(master) == "BLOCK":
+            summary["blocks"][master] = count
+            continue
+        summary["cells"] += count
+        summary["area"] += width * height * count
+        stem, _, flavour = master.partition("_ASAP7_75t_")
+        if stem in SCAN_TWIN:
+            twin = f"{SCAN_TWIN[stem]}_ASAP7_75t_{flavour}"
+            summary["scan"] += (sizes[twin][0] - width) * height * count
+            summary["flops"] += count
+    return summary
+
+
+def estimate_taps(rows, width, segments):
+    return segments * 2 + math.ceil(rows * width / TAP_DISTANCE)
+
+
+def partition_outline(config, path, summary, sizes, tap_area):
+    """Core of a partition sized for its utilization target after routing."""
+    target, growth, margin, halo_x, halo_y, arrangement = need(
+        config, path, "UTILIZATION_TARGET", "GROWTH_ALLOWANCE", "CORE_MARGIN_UM",
+        "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "MACRO_ARRANGEMENT")
+    target, growth, margin = float(target) / 100, float(growth) / 100, float(margin)
+    halo_x, halo_y = float(halo_x), float(halo_y)
+    if ("CORE_ASPECT" in config) == ("DIE_WIDTH_UM" in config):
+        sys.exit(f"floorplan: {path} sets neither or both of CORE_ASPECT and DIE_WIDTH_UM")
+    blocks = summary["blocks"]
+    if len(blocks) != 1 or sum(blocks.values()) != 4:
+        sys.exit(f"floorplan: {arrangement} wants four macros of one master, got {blocks}")
+    macro_width, macro_height = sizes[next(iter(blocks))]
+
+    if arrangement == "columns":
+        # Two columns against the west and east core edges, two macros high
+        stack_height = snap_up(macro_height, MACRO_GRID) + macro_height
+        blocked_width = 2 * (macro_width + halo_x)
+        blocked_height = stack_height + 2 * halo_y
+        blocked = blocked_width * blocked_height
+        min_width = blocked_width + 14.0
+        min_height = blocked_height + 10 * ROW_HEIGHT
+        cut_rows = round(blocked_height / ROW_HEIGHT)
+    elif arrangement == "lanes":
+        # One macro at the east end of each of four lanes, on the core's floor
+        blocked_width = macro_width + 2 * halo_x
+        blocked_height = snap_up(margin, MACRO_GRID) - margin + macro_height + halo_y
+        blocked = 4 * blocked_width * blocked_height
+        min_width = 4 * (blocked_width + 14.0)
+        min_height = blocked_height + 10 * ROW_HEIGHT
+        cut_rows = 4 * round(blocked_height / ROW_HEIGHT)
+    else:
+        sys.exit(f"floorplan: unknown MACRO_ARRANGEMENT {arrangement}")
+
+    # Size the core, taps included, until the estimate settles
+    grown = (summary["area"] + summary["scan"]) * (1.0 + growth)
+    taps = 0
+    for _ in range(10):
+        core_area = (grown + taps * tap_area) / target + blocked
+        if "CORE_ASPECT" in config:
+            width = max(math.sqrt(core_area / float(config["CORE_ASPECT"])), min_width)
+            width = snap_up(width + 2 * margin, PARTITION_GRID) - 2 * margin
+        else:
+            width = snap_down(float(config["DIE_WIDTH_UM"]), PARTITION_GRID) - 2 * margin
+            if width < min_width:
+                sys.exit(f"floorplan: DIE_WIDTH_UM leaves a core {width:.1f} um wide, under {min_width:.1f}")
+        height = snap_up(max(core_area / width, min_height), ROW_HEIGHT)
+        rows = round(height / ROW_HEIGHT)
+        new_taps = estimate_taps(rows, width, rows + cut_rows)
+        if new_taps == taps:
+            break
+        taps = new_taps
+
+    free = width * height - blocked
+    lines = [
+        f"taps (estimate)              {taps} cells, {taps * tap_area:.1f} um2",
+        f"growth allowance             {growth * 100:.0f}% of cells and scan, "
+        f"{grown - summary['area'] - summary['scan']:.1f} um2",
+        f"macros and halos             {blocked:.1f} um2 ({arrangement})",
+        f"utilization target           {target * 100:.1f}% on the routed database",
+        f"core                         {width:.3f} x {height:.3f} um, {width * height:.1f} um2",
+        f"core less macros and halos   {free:.1f} um2",
+        f"utilization after placement  "
+        f"{(summary['area'] + summary['scan'] + taps * tap_area) / free * 100:.1f}% (expected)",
+        f"utilization after routing    {(grown + taps * tap_area) / free * 100:.1f}% (with the allowance)",
+    ]
+    return width + 2 * margin, height + 2 * margin, margin, lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True)
@@ -75,21 +181,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
-
     config = read_config(args.config)
-    for key in ("UTILIZATION_TARGET", "GROWTH_ALLOWANCE", "CORE_MARGIN_UM",
-                "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "MACRO_ARRANGEMENT"):
-        if key not in config:
-            sys.exit(f"floorplan: {args.config} does not set {key}")
-    if ("CORE_ASPECT" in config) == ("DIE_WIDTH_UM" in config):
-        sys.exit(f"floorplan: {args.config} sets neither or both of CORE_ASPECT and DIE_WIDTH_UM")
-    target = float(config["UTILIZATION_TARGET"]) / 100.0
-    growth = float(config["GROWTH_ALLOWANCE"]) / 100.0
-    aspect = float(config.get("CORE_ASPECT", "0"))
-    margin = float(config["CORE_MARGIN_UM"])
-    halo_x = float(config["MACRO_ROWS_HALO_X"])
-    halo_y = float(config["MACRO_ROWS_HALO_Y"])
-    arrangement = config["MACRO_ARRANGEMENT"]
 
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
@@ -104,104 +196,31 @@ def main():
     counts = read_instances(args.netlist, sizes)
     if not counts:
         sys.exit(f"floorplan: no library cells found in {args.netlist}")
-    cell_area = 0.0
-    scan_area = 0.0
-    flops = 0
-    macros = {}
-    for master, count in counts.items():
-        width, height = sizes[master]
-        if classes.get(master) == "BLOCK":
-            macros[master] = count
-            continue
-        cell_area += width * height * count
-        stem, _, flavour = master.partition("_ASAP7_75t_")
-        if stem in SCAN_TWIN:
-            twin = f"{SCAN_TWIN[stem]}_ASAP7_75t_{flavour}"
-            scan_area += (sizes[twin][0] - width) * height * count
-            flops += count
-    cells = sum(count for master, count in counts.items() if master not in macros)
-    print(f"floorplan: {cells} cells, {cell_area:.1f} um2, {flops} flops, "
-          f"macros {macros}")
+    summary = cell_summary(counts, sizes, classes)
+    print(f"floorplan: {summary['cells']} cells, {summary['area']:.1f} um2, "
+          f"{summary['flops']} flops, blocks {summary['blocks']}")
 
-    # Blocked area of the macro arrangement
-    if arrangement == "columns":
-        # two columns against the west and east core edges, two macros high
-        if len(macros) != 1 or sum(macros.values()) != 4:
-            sys.exit(f"floorplan: columns arrangement wants four macros of one master, got {macros}")
-        master = next(iter(macros))
-        macro_width, macro_height = sizes[master]
-        stack_height = snap_up(macro_height, MACRO_GRID) + macro_height
-        blocked_width = 2 * (macro_width + halo_x)
-        blocked_height = stack_height + 2 * halo_y
-        blocked = blocked_width * blocked_height
-        min_width = blocked_width + 14.0
-        min_height = blocked_height + 10 * ROW_HEIGHT
-    elif arrangement == "lanes":
-        # one macro at the east end of each of four lanes
-        if len(macros) != 1 or sum(macros.values()) != 4:
-            sys.exit(f"floorplan: lanes arrangement wants four macros of one master, got {macros}")
-        master = next(iter(macros))
-        macro_width, macro_height = sizes[master]
-        blocked_width = macro_width + 2 * halo_x
-        blocked_height = snap_up(margin, MACRO_GRID) - margin + macro_height + halo_y
-        blocked = 4 * blocked_width * blocked_height
-        min_width = 4 * (blocked_width + 14.0)
-        min_height = blocked_height + 10 * ROW_HEIGHT
-    else:
-        sys.exit(f"floorplan: unknown MACRO_ARRANGEMENT {arrangement}")
-
-    # Size the core, taps included, until the estimate settles
     tap_master = "TAPCELL_ASAP7_75t_L"
     tap_area = sizes[tap_master][0] * sizes[tap_master][1]
-    grown = (cell_area + scan_area) * (1.0 + growth)
-    taps = 0
-    for _ in range(10):
-        free = (grown + taps * tap_area) / target
-        core_area = free + blocked
-        if aspect:
-            width = snap_up(max(math.sqrt(core_area / aspect), min_width), SITE_WIDTH * 2)
-        else:
-            width = float(config["DIE_WIDTH_UM"]) - 2 * margin
-            width = math.floor(width / (SITE_WIDTH * 2) + 1e-9) * SITE_WIDTH * 2
-            if width < min_width:
-                sys.exit(f"floorplan: DIE_WIDTH_UM leaves a core {width:.1f} um wide, under {min_width:.1f}")
-        height = snap_up(max(core_area / width, min_height), ROW_HEIGHT)
-        rows = round(height / ROW_HEIGHT)
-        segments = rows + (round(blocked_height / ROW_HEIGHT) if arrangement == "columns" else 0)
-        new_taps = segments * 2 + math.ceil(rows * width / TAP_DISTANCE)
-        if new_taps == taps:
-            break
-        taps = new_taps
-    free = width * height - blocked
-    placed_use = (cell_area + scan_area + taps * tap_area) / free
-    final_use = (grown + taps * tap_area) / free
+    die_width, die_height, margin, details = partition_outline(
+        config, args.config, summary, sizes, tap_area)
 
-    die_width = width + 2 * margin
-    die_height = height + 2 * margin
     lines = [
         f"netlist                      {args.netlist}",
-        f"standard cells               {cells} cells, {cell_area:.1f} um2",
-        f"scan flop growth             {flops} flops, {scan_area:.1f} um2",
-        f"taps (estimate)              {taps} cells, {taps * tap_area:.1f} um2",
-        f"growth allowance             {growth * 100:.0f}% of cells and scan, {(grown - cell_area - scan_area):.1f} um2",
-        f"macros and halos             {blocked:.1f} um2 ({arrangement})",
-        f"utilization target           {target * 100:.1f}% on the routed database",
-        f"core                         {width:.3f} x {height:.3f} um, {width * height:.1f} um2",
-        f"core less macros and halos   {free:.1f} um2",
-        f"utilization after placement  {placed_use * 100:.1f}% (expected)",
-        f"utilization after routing    {final_use * 100:.1f}% (with the allowance)",
+        f"standard cells               {summary['cells']} cells, {summary['area']:.1f} um2",
+        f"scan flop growth             {summary['flops']} flops, {summary['scan']:.1f} um2",
+    ] + details + [
         f"die                          {die_width:.3f} x {die_height:.3f} um",
     ]
     for line in lines:
         print(f"floorplan: {line}")
-
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(args.out, "w") as handle:
         handle.write(f"# Generated by flow/floorplan.py from {os.path.basename(args.netlist)}\n")
         handle.write(f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n")
         handle.write(f"export CORE_AREA = {margin:.3f} {margin:.3f} "
-                     f"{margin + width:.3f} {margin + height:.3f}\n")
+                     f"{die_width - margin:.3f} {die_height - margin:.3f}\n")
     print(f"floorplan: wrote {args.out}")
 
 

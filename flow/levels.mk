@@ -37,8 +37,9 @@ PLACE_INPUTS_$(1) = \
 # Let synthesis make the netlist first, where a rule for it exists
 $(BUILD)/$(1)/pnr/floorplan.inputs: $$(NETLIST_$(1))
 
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) views-$(1) check-floorplan-$(1)
 floorplan-$(1): $(BUILD)/$(1)/pnr/floorplan.done
+views-$(1): $(BUILD)/$(1)/views/done
 global-place-$(1): $(BUILD)/$(1)/pnr/global_place.done
 place-$(1): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.png
 check-floorplan-$(1): $(BUILD)/$(1)/pnr/global_place.done
@@ -91,6 +92,18 @@ $(BUILD)/%/pnr/place.done: $(BUILD)/%/pnr/place.inputs
 	$(call pnr_flow,$*,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	grep -E '^(setup|hold) ' $(REPORTS_$*)/3_place_timing.rpt
 	sha256sum $(RESULTS_$*)/3_place.odb > $@
+
+# Views of the placed partition for the top: its abstract, and a timing
+# model for each corner, each corner in a session of its own so that
+# neither takes the other's clock-to-output. The constraints lose their
+# driving cells, which would otherwise count into every arc of the model.
+$(BUILD)/%/views/done: $(BUILD)/%/pnr/place.done flow/write_views.tcl
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(RESULTS_$*)/3_place.sdc > $(@D)/views.sdc
+	$(foreach corner,slow fast,$(call pnr_flow,$*,run CORNERS=$(corner) \
+	  RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
+	  VIEW_SOURCE=3_place VIEW_SDC=$(CURDIR)/$(@D)/views.sdc VIEW_DIR=$(CURDIR)/$(@D)) &&) true
+	sha256sum $(@D)/$*.lef $(@D)/$*_slow.lib $(@D)/$*_fast.lib > $@
 
 $(BUILD)/%/placed.def: $(BUILD)/%/pnr/place.done
 	RESULTS_DIR=$(CURDIR)/$(RESULTS_$*) DEF_OUT=$(CURDIR)/$@ $(call pnr_script,flow/write_def.tcl)
