@@ -45,3 +45,29 @@ check-slvt-bad:
 	  > $(CHECKS_DIR)/slvt_bad.log; test $$? -eq 1
 	grep -q 'FAIL 2 of 4 over' $(CHECKS_DIR)/slvt_bad.log
 	@echo "check-slvt-bad: the check fails on the SLVT-heavy bank as it should"
+
+# Flat timing from the final netlists and parasitics that sign-off writes
+final_parasitics = $(BUILD)/signoff/$(1)/parasitics/{corner}.spef
+FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --timer '$(CHECK_TIMER)'
+
+.PHONY: check-flat-timing check-flat-timing-synth check-flat-timing-bad
+check-flat-timing:
+	$(FLAT_TIMING) --work $(CHECKS_DIR)/flat_timing/final \
+	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(call final_netlist,$(level)) --spef $(level)=$(call final_parasitics,$(level)))
+
+# Time the synthesized netlists with ideal clocks and no wires, as a preview
+check-flat-timing-synth:
+	$(FLAT_TIMING) --work $(CHECKS_DIR)/flat_timing/synth --no-parasitics \
+	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(call synth_netlist,$(level)))
+
+# Show that the check fails on a slow path and on missing parasitics
+FLAT_TIMING_CASE = $(foreach level,$(CHECK_LEVELS),--netlist $(level)=tests/cases/flat_timing_slow.v)
+check-flat-timing-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(FLAT_TIMING) --work $(CHECKS_DIR)/flat_timing/bad --no-parasitics --modes func --corners SS $(FLAT_TIMING_CASE) \
+	  > $(CHECKS_DIR)/flat_timing_bad.log; test $$? -eq 1
+	grep -q 'FAIL func at SS: setup slack -0.5' $(CHECKS_DIR)/flat_timing_bad.log
+	$(FLAT_TIMING) --work $(CHECKS_DIR)/flat_timing/bad $(FLAT_TIMING_CASE) \
+	  > $(CHECKS_DIR)/flat_timing_missing.log; test $$? -eq 1
+	grep -q 'FAIL no parasitics given for lombok_aqm' $(CHECKS_DIR)/flat_timing_missing.log
+	@echo "check-flat-timing-bad: the check fails on the slow path and on missing parasitics as it should"
