@@ -9,7 +9,6 @@ import re
 import sys
 
 ROW_HEIGHT = 0.27
-SITE_WIDTH = 0.054
 MACRO_GRID = 2.16
 TAP_DISTANCE = 25.0
 
