@@ -10,7 +10,8 @@ set dbu [$block getDbUnitsPerMicron]
 set core_x [expr { [[$block getCoreArea] xMin] / double($dbu) }]
 set core_y [expr { [[$block getCoreArea] yMin] / double($dbu) }]
 
-# Place the M7 and M9 straps in the part of each M7 period that the
+# Place the M7 and M9 straps, whose offsets count from the core's edge to
+# the first strap's centre, in the part of each M7 period that the
 # reservation leaves. VDD sits on track 98 and VSS on track 160 of every
 # 192, so both straps are centred on tracks and clear of tracks 0 to 63.
 set track_pitch 0.064
@@ -31,15 +32,13 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 
 # M7 over the whole block, one VDD and one VSS strap in every period of
 # 12.288 um, which crosses each partition's M6 pins every 5.4 um
-add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $period \
-  -offset [expr { $vdd_centre - $m7_width / 2 - $core_x }] \
-  -spacing [expr { $vss_centre - $vdd_centre - $m7_width }]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $period -starts_with POWER \
+  -offset [expr { $vdd_centre - $core_x }] -spacing [expr { $vss_centre - $vdd_centre - $m7_width }]
 
 # M8 and M9 mesh, M9 straight above the M7 straps
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $period \
-  -offset [expr { $vdd_centre - $m9_width / 2 - $core_x }] \
-  -spacing [expr { $vss_centre - $vdd_centre - $m9_width }]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $period -starts_with POWER \
+  -offset [expr { $vdd_centre - $core_x }] -spacing [expr { $vss_centre - $vdd_centre - $m9_width }]
 
 # Vias. Arrays between M6 and M7 and between M8 and M9 need wider cut
 # pitches than pdngen's default, which break the kit's via spacing.
@@ -52,5 +51,5 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions: their M6 supply pins join the M7 straps that cross them
 define_pdn_grid -name partitions -macro -cells {aqm_bank aqm_decision} \
-  -voltage_domains CORE -halo 0 -grid_over_boundary
+  -voltage_domains CORE -halo 0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -1,0 +1,74 @@
+# Floorplan and global placement of the top
+
+TOP_REVISION ?= base
+NETLIST_lombok_aqm ?= $(BUILD)/lombok_aqm/synth/lombok_aqm.v
+SDC_lombok_aqm ?= constraints/lombok_aqm.func.sdc
+TOP_BANK_VIEWS ?= $(BUILD)/aqm_bank/views
+TOP_DECISION_VIEWS ?= $(BUILD)/aqm_decision/views
+TOP_PARTITION_LEFS = $(TOP_BANK_VIEWS)/aqm_bank.lef $(TOP_DECISION_VIEWS)/aqm_decision.lef
+TOP_GEOMETRY = $(BUILD)/lombok_aqm/pnr/geometry.mk
+
+FLOW_ARGS_lombok_aqm = \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST_lombok_aqm) \
+  SDC_FILE=$(CURDIR)/$(SDC_lombok_aqm) \
+  GEOMETRY_MK=$(CURDIR)/$(TOP_GEOMETRY) \
+  BANK_VIEWS=$(abspath $(TOP_BANK_VIEWS)) DECISION_VIEWS=$(abspath $(TOP_DECISION_VIEWS)) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+RESULTS_lombok_aqm = $(BUILD)/lombok_aqm/pnr/results/asap7/lombok_aqm/base
+
+# Digests of each stage's inputs, kept by the rules of flow/levels.mk
+FLOORPLAN_INPUTS_lombok_aqm = \
+  $(NETLIST_lombok_aqm) $(SDC_lombok_aqm) $(TOP_GEOMETRY) $(TOP_PARTITION_LEFS) \
+  flow/lombok_aqm/config.mk $(wildcard flow/lombok_aqm/*.tcl) flow/common/asap7.mk \
+  flow/pin_groups.tcl tools/pnr.mk
+GLOBAL_PLACE_INPUTS_lombok_aqm = \
+  $(BUILD)/lombok_aqm/pnr/floorplan.done flow/global_place_check.tcl
+
+.PHONY: floorplan-lombok_aqm global-place-lombok_aqm place-lombok_aqm check-top-floorplan check-top-floorplan-bad
+floorplan-lombok_aqm: $(BUILD)/lombok_aqm/pnr/floorplan.done
+global-place-lombok_aqm: $(BUILD)/lombok_aqm/pnr/global_place.done
+place-lombok_aqm: $(BUILD)/lombok_aqm/global_place.png
+
+# Outline, placements, pin windows and the M7 period of the block
+$(TOP_GEOMETRY): flow/geometry.py FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/geometry.py --make lombok_aqm --revision $(TOP_REVISION) --out $@.new > /dev/null
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "geometry: $@ changed"; fi
+
+# Floorplan, partitions, pins, the M7 reservation and the grid
+$(BUILD)/lombok_aqm/pnr/floorplan.inputs: $(TOP_GEOMETRY) $(NETLIST_lombok_aqm)
+
+$(BUILD)/lombok_aqm/pnr/floorplan.done: $(BUILD)/lombok_aqm/pnr/floorplan.inputs
+	mkdir -p $(RESULTS_lombok_aqm)
+	cp $(NETLIST_lombok_aqm) $(RESULTS_lombok_aqm)/1_2_yosys.v
+	echo "source $(CURDIR)/$(SDC_lombok_aqm)" > $(RESULTS_lombok_aqm)/1_2_yosys.sdc
+	$(call pnr_flow,lombok_aqm,do-1_synth do-floorplan)
+	sha256sum $(RESULTS_lombok_aqm)/2_floorplan.odb > $@
+
+# Global placement, then the checks of flow/global_place_check.tcl, which
+# also write this stage's netlist and layout
+$(BUILD)/lombok_aqm/pnr/global_place.done: $(BUILD)/lombok_aqm/pnr/global_place.inputs
+	$(call pnr_flow,lombok_aqm,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call pnr_flow,lombok_aqm,run RUN_SCRIPT=$(CURDIR)/flow/global_place_check.tcl RUN_LOG_NAME_STEM=3_3_place_gp_check \
+	  FLOW_SDC=$(CURDIR)/$(SDC_lombok_aqm) GLOBAL_PLACE_NETLIST=$(CURDIR)/$(BUILD)/lombok_aqm/global_place.v \
+	  GLOBAL_PLACE_DEF=$(CURDIR)/$(BUILD)/lombok_aqm/global_place.def)
+	sha256sum $(RESULTS_lombok_aqm)/3_3_place_gp.odb > $@
+
+$(BUILD)/lombok_aqm/global_place.png: $(BUILD)/lombok_aqm/pnr/global_place.done flow/lombok_aqm/picture.tcl
+	DEF_IN=$(CURDIR)/$(BUILD)/lombok_aqm/global_place.def IMAGE_OUT=$(CURDIR)/$@ \
+	  PARTITION_LEFS="$(abspath $(TOP_PARTITION_LEFS))" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/lombok_aqm/picture.tcl
+
+# Channel widths, the M7 reservation and the partitions' feeds
+check-top-floorplan: $(BUILD)/lombok_aqm/pnr/global_place.done
+	$(PYTHON) scripts/check_top_floorplan.py --def $(BUILD)/lombok_aqm/global_place.def \
+	  $(addprefix --lef ,$(TOP_PARTITION_LEFS))
+
+# Show that the check fails on a layout that breaks each rule
+check-top-floorplan-bad:
+	@mkdir -p $(BUILD)
+	$(PYTHON) scripts/check_top_floorplan.py --def tests/cases/top_floorplan_bad.def \
+	  --lef tests/cases/top_partitions_bad.lef > $(BUILD)/check_top_floorplan_bad.log; test $$? -eq 1
+	grep -q '6 rule(s) missed' $(BUILD)/check_top_floorplan_bad.log
+	@echo "check-top-floorplan-bad: the check fails on the bad top layout as it should"
