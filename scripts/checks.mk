@@ -71,3 +71,27 @@ check-flat-timing-bad:
 	  > $(CHECKS_DIR)/flat_timing_missing.log; test $$? -eq 1
 	grep -q 'FAIL no parasitics given for lombok_aqm' $(CHECKS_DIR)/flat_timing_missing.log
 	@echo "check-flat-timing-bad: the check fails on the slow path and on missing parasitics as it should"
+
+# Shift every chain of each level's latest stitched netlist, the partitions
+# alone and then the top over all of them
+stitched_netlist = $(firstword $(wildcard $(call final_netlist,$(1)) $(BUILD)/$(1)/global_place.v) $(BUILD)/$(1)/global_place.v)
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator '$(CHECK_SIMULATOR)'
+
+.PHONY: check-scan check-scan-standin check-scan-bad
+check-scan:
+	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan/aqm_bank --level aqm_bank --netlist $(call stitched_netlist,aqm_bank)
+	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan/aqm_decision --level aqm_decision --netlist $(call stitched_netlist,aqm_decision)
+	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan/lombok_aqm --level lombok_aqm \
+	  $(foreach level,$(CHECK_LEVELS),--netlist $(call stitched_netlist,$(level)))
+
+# Shift the stand-in hierarchy of eight chains with lockup latches
+check-scan-standin:
+	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan/standin --level lombok_aqm --netlist tests/cases/scan_stitched.v
+
+# Show that the check fails on a scan flop whose enable is tied low
+check-scan-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan/bad --level aqm_bank --netlist tests/cases/scan_enable_low.v \
+	  > $(CHECKS_DIR)/scan_bad.log; test $$? -eq 1
+	grep -q 'FAIL chain 0 never passes the pattern' $(CHECKS_DIR)/scan_bad.log
+	@echo "check-scan-bad: the check fails on the chain with a flop out of shift as it should"
