@@ -95,3 +95,7 @@ check-scan-bad:
 	  > $(CHECKS_DIR)/scan_bad.log; test $$? -eq 1
 	grep -q 'FAIL chain 0 never passes the pattern' $(CHECKS_DIR)/scan_bad.log
 	@echo "check-scan-bad: the check fails on the chain with a flop out of shift as it should"
+
+# Run every check on its stand-ins, which need no build
+.PHONY: check-cases
+check-cases: check-four-state-bad check-slvt-bad check-flat-timing-bad check-scan-standin check-scan-bad

@@ -18,7 +18,8 @@ foreach flavour {LVT RVT SLVT} {
 read_liberty $kit/fakeregfile_128x64.lib
 read_liberty $kit/fakeram7_64x256.lib
 
-# Link the top over every level's netlist
+# Link the top over every level's netlist. The top's comes first, so that a
+# partition's own netlist takes the place of any stub of it.
 foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
