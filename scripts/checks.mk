@@ -8,19 +8,19 @@ CHECKS_DIR = $(BUILD)/checks
 CHECK_LEVELS = aqm_bank aqm_decision lombok_aqm
 
 # Netlists of each level by stage, where they exist
-synth_netlist = $(BUILD)/$(1)/synth/$(1).v
-final_netlist = $(BUILD)/signoff/$(1)/layout/final.v
-netlist_args = $(strip $(foreach level,$(CHECK_LEVELS),\
-  $(if $(wildcard $(call $(1)_netlist,$(level))),--netlist $(level)=$(call $(1)_netlist,$(level)))))
+check_synth_netlist = $(BUILD)/$(1)/synth/$(1).v
+check_final_netlist = $(BUILD)/signoff/$(1)/layout/final.v
+check_netlist_args = $(strip $(foreach level,$(CHECK_LEVELS),\
+  $(if $(wildcard $(call check_$(1)_netlist,$(level))),--netlist $(level)=$(call check_$(1)_netlist,$(level)))))
 
 FOUR_STATE = $(PYTHON) scripts/four_state.py --simulator '$(CHECK_SIMULATOR)'
 
 .PHONY: check-four-state check-four-state-bad
 check-four-state:
 	$(FOUR_STATE) --work $(CHECKS_DIR)/four_state/rtl
-	$(if $(call netlist_args,synth),$(FOUR_STATE) --work $(CHECKS_DIR)/four_state/synth $(call netlist_args,synth),\
+	$(if $(call check_netlist_args,synth),$(FOUR_STATE) --work $(CHECKS_DIR)/four_state/synth $(call check_netlist_args,synth),\
 	  @echo "check-four-state: no synthesized netlist yet, RTL only")
-	$(if $(call netlist_args,final),$(FOUR_STATE) --work $(CHECKS_DIR)/four_state/final $(call netlist_args,final),\
+	$(if $(call check_netlist_args,final),$(FOUR_STATE) --work $(CHECKS_DIR)/four_state/final $(call check_netlist_args,final),\
 	  @echo "check-four-state: no final netlist yet")
 
 # Show that the check fails on a top whose pready has no reset
@@ -32,11 +32,11 @@ check-four-state-bad:
 	@echo "check-four-state-bad: the check fails on the unreset pready as it should"
 
 # Count each level from its latest layout, or else its netlist
-slvt_source = $(firstword $(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/placed.def) $(wildcard $(call synth_netlist,$(1))))
+check_slvt_source = $(firstword $(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/placed.def) $(wildcard $(call check_synth_netlist,$(1))))
 
 .PHONY: check-slvt check-slvt-bad
 check-slvt:
-	$(PYTHON) scripts/slvt_share.py $(foreach level,$(CHECK_LEVELS),$(if $(call slvt_source,$(level)),--level $(level)=$(call slvt_source,$(level))))
+	$(PYTHON) scripts/slvt_share.py $(foreach level,$(CHECK_LEVELS),$(if $(call check_slvt_source,$(level)),--level $(level)=$(call check_slvt_source,$(level))))
 
 # Show that the check fails where a bank is 30% SLVT
 check-slvt-bad:
@@ -47,18 +47,18 @@ check-slvt-bad:
 	@echo "check-slvt-bad: the check fails on the SLVT-heavy bank as it should"
 
 # Flat timing from the final netlists and parasitics that sign-off writes
-final_parasitics = $(BUILD)/signoff/$(1)/parasitics/{corner}.spef
+check_final_parasitics = $(BUILD)/signoff/$(1)/parasitics/{corner}.spef
 FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --timer '$(CHECK_TIMER)'
 
 .PHONY: check-flat-timing check-flat-timing-synth check-flat-timing-bad
 check-flat-timing:
 	$(FLAT_TIMING) --work $(CHECKS_DIR)/flat_timing/final \
-	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(call final_netlist,$(level)) --spef $(level)=$(call final_parasitics,$(level)))
+	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(call check_final_netlist,$(level)) --spef $(level)=$(call check_final_parasitics,$(level)))
 
 # Time the synthesized netlists with ideal clocks and no wires, as a preview
 check-flat-timing-synth:
 	$(FLAT_TIMING) --work $(CHECKS_DIR)/flat_timing/synth --no-parasitics \
-	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(call synth_netlist,$(level)))
+	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(call check_synth_netlist,$(level)))
 
 # Show that the check fails on a slow path and on missing parasitics
 FLAT_TIMING_CASE = $(foreach level,$(CHECK_LEVELS),--netlist $(level)=tests/cases/flat_timing_slow.v)
@@ -74,15 +74,15 @@ check-flat-timing-bad:
 
 # Shift every chain of each level's latest stitched netlist, the partitions
 # alone and then the top over all of them
-stitched_netlist = $(firstword $(wildcard $(call final_netlist,$(1)) $(BUILD)/$(1)/global_place.v) $(BUILD)/$(1)/global_place.v)
+check_stitched_netlist = $(firstword $(wildcard $(call check_final_netlist,$(1)) $(BUILD)/$(1)/global_place.v) $(BUILD)/$(1)/global_place.v)
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator '$(CHECK_SIMULATOR)'
 
 .PHONY: check-scan check-scan-standin check-scan-bad
 check-scan:
-	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan/aqm_bank --level aqm_bank --netlist $(call stitched_netlist,aqm_bank)
-	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan/aqm_decision --level aqm_decision --netlist $(call stitched_netlist,aqm_decision)
+	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan/aqm_bank --level aqm_bank --netlist $(call check_stitched_netlist,aqm_bank)
+	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan/aqm_decision --level aqm_decision --netlist $(call check_stitched_netlist,aqm_decision)
 	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan/lombok_aqm --level lombok_aqm \
-	  $(foreach level,$(CHECK_LEVELS),--netlist $(call stitched_netlist,$(level)))
+	  $(foreach level,$(CHECK_LEVELS),--netlist $(call check_stitched_netlist,$(level)))
 
 # Shift the stand-in hierarchy of eight chains with lockup latches
 check-scan-standin:
