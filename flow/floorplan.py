@@ -101,7 +101,9 @@ def cell_summary(counts, sizes, classes):
 
 
 def estimate_taps(rows, width, segments):
-    return segments * 2 + math.ceil(rows * width / TAP_DISTANCE)
+    # An end cap at each end of every row piece, and taps in alternate rows
+    # that leave no point more than the tap distance from one
+    return segments * 2 + math.ceil(rows * width / (4 * TAP_DISTANCE))
 
 
 def partition_outline(config, path, summary, sizes, tap_area):
@@ -119,22 +121,24 @@ def partition_outline(config, path, summary, sizes, tap_area):
     macro_width, macro_height = sizes[next(iter(blocks))]
 
     if arrangement == "columns":
-        # Two columns against the west and east core edges, two macros high
+        # Two columns against the west and east core edges, two macros high;
+        # rows beside them keep one piece between the columns
         stack_height = snap_up(macro_height, MACRO_GRID) + macro_height
         blocked_width = 2 * (macro_width + halo_x)
         blocked_height = stack_height + 2 * halo_y
         blocked = blocked_width * blocked_height
         min_width = blocked_width + 14.0
         min_height = blocked_height + 10 * ROW_HEIGHT
-        cut_rows = round(blocked_height / ROW_HEIGHT)
+        cut_rows = 0
     elif arrangement == "lanes":
-        # One macro at the east end of each of four lanes, on the core's floor
+        # One macro at the east end of each of four lanes, on the core's
+        # floor; rows beside them break into four pieces
         blocked_width = macro_width + 2 * halo_x
         blocked_height = snap_up(margin, MACRO_GRID) - margin + macro_height + halo_y
         blocked = 4 * blocked_width * blocked_height
         min_width = 4 * (blocked_width + 14.0)
         min_height = blocked_height + 10 * ROW_HEIGHT
-        cut_rows = 4 * round(blocked_height / ROW_HEIGHT)
+        cut_rows = 3 * round(blocked_height / ROW_HEIGHT)
     else:
         sys.exit(f"floorplan: unknown MACRO_ARRANGEMENT {arrangement}")
 
