@@ -87,6 +87,11 @@ M7_PERIOD_TRACKS = 192
 M7_RESERVED_TRACKS = 64
 M7_RESERVED_FIRST = 0
 
+# The grid's M7 straps, and the M9 straps straight above them, are centred
+# on these tracks of every period, clear of the reserved ones
+M7_VDD_TRACK = 98
+M7_VSS_TRACK = 160
+
 # Spine pins on the bank's south edge and lane N's north edge, in order
 BANK_SPINE_GROUPS = [
     ("res_", [("res_data", 51), ("res_valid", 1)]),
@@ -410,6 +415,8 @@ def make_variables(block, level, revision):
         "M7_PERIOD_TRACKS": str(M7_PERIOD_TRACKS),
         "M7_RESERVED_TRACKS": str(M7_RESERVED_TRACKS),
         "M7_RESERVED_FIRST": str(M7_RESERVED_FIRST),
+        "M7_VDD_TRACK": str(M7_VDD_TRACK),
+        "M7_VSS_TRACK": str(M7_VSS_TRACK),
         "CHANNEL_LIMIT_UM": f"{CHANNEL_LIMIT:.3f}",
     }
     for prefixes, edge, start, end in top_pin_windows(block):

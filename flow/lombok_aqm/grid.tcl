@@ -11,14 +11,13 @@ set core_x [expr { [[$block getCoreArea] xMin] / double($dbu) }]
 set core_y [expr { [[$block getCoreArea] yMin] / double($dbu) }]
 
 # Place the M7 and M9 straps, whose offsets count from the core's edge to
-# the first strap's centre, in the part of each M7 period that the
-# reservation leaves. VDD sits on track 98 and VSS on track 160 of every
-# 192, so both straps are centred on tracks and clear of tracks 0 to 63.
+# the first strap's centre, on the tracks of each M7 period that the block
+# geometry gives them, clear of the reserved ones
 set track_pitch 0.064
 set track_origin 0.016
 set period [expr { $::env(M7_PERIOD_TRACKS) * $track_pitch }]
-set vdd_centre [expr { $track_origin + 98 * $track_pitch }]
-set vss_centre [expr { $track_origin + 160 * $track_pitch }]
+set vdd_centre [expr { $track_origin + $::env(M7_VDD_TRACK) * $track_pitch }]
+set vss_centre [expr { $track_origin + $::env(M7_VSS_TRACK) * $track_pitch }]
 set m7_width 0.544
 set m9_width 1.6
 
@@ -35,8 +34,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $period -starts_with POWER \
   -offset [expr { $vdd_centre - $core_x }] -spacing [expr { $vss_centre - $vdd_centre - $m7_width }]
 
-# M8 and M9 mesh, M9 straight above the M7 straps
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# M8 and M9 mesh, M9 straight above the M7 straps. M8 pairs repeat every
+# 5.4 um, twice as often as M9, because M8 carries each bump's current
+# across to the M9 and M7 straps between the pads.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $period -starts_with POWER \
   -offset [expr { $vdd_centre - $core_x }] -spacing [expr { $vss_centre - $vdd_centre - $m9_width }]
 
