@@ -374,6 +374,11 @@ def report(block, revision):
     period = M7_PERIOD_TRACKS * M7_PITCH
     add(f"    period {M7_PERIOD_TRACKS} tracks ({period:.3f} um), tracks {M7_RESERVED_FIRST} to "
         f"{M7_RESERVED_FIRST + M7_RESERVED_TRACKS - 1} of each held, {len(reserved)} tracks in all")
+    add("")
+    add("Partition configurations (flow/geometry.py --make LEVEL)")
+    for level in ("aqm_bank", "aqm_decision"):
+        for key, value in make_variables(block, level, revision).items():
+            add(f"  {level:13s} {key} = {value}")
     pins, pitch = bank_spine_pins(bank.width)
     add("")
     add(f"Spine pins: {len(pins)} per bank on M5, pitch {pitch:.3f} um, "
