@@ -99,7 +99,7 @@ BANK_SPINE_GROUPS = [
     ("cor_", [("cor_data", 23), ("cor_valid", 1)]),
 ]
 SPINE_GROUP_GAP_TRACKS = 8
-SPINE_EDGE_CLEARANCE = 1.08
+SPINE_EDGE_CLEARANCE = 1.0
 
 # Top pin windows by edge and prefix
 TOP_PIN_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
