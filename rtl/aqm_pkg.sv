@@ -34,7 +34,7 @@ package aqm_pkg;
   localparam int RET_W = 20;
 
   // sizing
-  localparam int EVENT_QUEUE_DEPTH = 16;
+  localparam int EVENT_QUEUE_DEPTH = 32;
   localparam int RESULT_CREDITS = 24;
   localparam int INFLIGHT_MAX = 32;
   localparam int MAINT_WAIT_LIMIT = 8;
