@@ -1,0 +1,75 @@
+# Lombok-AQM build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD := build
+PYTHON ?= python3
+LEVELS := aqm_bank aqm_decision lombok_aqm
+
+# Tool steps first, then the layout flow that calls them
+include $(sort $(wildcard tools/*.mk))
+include $(sort $(wildcard flow/*.mk))
+
+# Floorplan from the current netlist
+$(foreach level,$(PNR_LEVELS),$(eval $(BUILD)/$(level)/pnr/floorplan.inputs: $(BUILD)/$(level)/synth/$(level).v))
+
+.PHONY: help
+help:
+	@echo "make ci          checks of every landing: bench, synthesis, bank placement, equivalence, constraints"
+	@echo "make signoff     rebuild every level to GDS and run the full sign-off"
+	@echo "make synth       synthesize every level (synth-LEVEL for one)"
+	@echo "make place-LEVEL floorplan and place a partition"
+
+# Sign-off checks on the sources alone
+define function_rules
+.PHONY: function-$(1)
+function-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff/$(1).function
+endef
+$(foreach level,$(LEVELS),$(eval $(call function_rules,$(level))))
+
+# Constraints and taps before routing, on the placed DEF where CI places the
+# level, else on its synthesized netlist
+EARLY_aqm_bank = $(BUILD)/aqm_bank/global_place.def
+EARLY_aqm_decision = $(BUILD)/aqm_decision/synth/aqm_decision.v
+EARLY_lombok_aqm = $(BUILD)/lombok_aqm/synth/lombok_aqm.v
+
+$(BUILD)/aqm_bank/global_place.def: $(BUILD)/aqm_bank/pnr/global_place.done
+
+define early_rules
+.PHONY: early-$(1)
+early-$(1): $$(EARLY_$(1))
+	signoff run signoff/$(1).toml --early $$(EARLY_$(1)) --out $(BUILD)/signoff/$(1).early
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
+
+# Every landing
+.PHONY: ci
+ci:
+	@echo "ci: bench on the RTL of each level"
+	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),function-$(level))
+	@echo "ci: synthesis of each level"
+	$(MAKE) --no-print-directory synth
+	@echo "ci: bank through global placement, and its equivalence with the RTL"
+	$(MAKE) --no-print-directory global-place-aqm_bank
+	$(MAKE) --no-print-directory eqcheck-aqm_bank
+	@echo "ci: constraints of each level"
+	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),early-$(level))
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) --no-print-directory check-floorplan-aqm_bank check-floorplan-bad
+	@echo "ci: passed"
+
+# Full rebuild and sign-off, partitions first
+.PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
+signoff: signoff-lombok_aqm
+
+signoff-aqm_bank signoff-aqm_decision: signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
+
+signoff-lombok_aqm: signoff-aqm_bank signoff-aqm_decision $(BUILD)/lombok_aqm/final.def $(BUILD)/lombok_aqm/final.gds
+	signoff run signoff/lombok_aqm.toml --out $(BUILD)/signoff/lombok_aqm
+
+.PHONY: FORCE
+FORCE:
