@@ -1,12 +1,13 @@
 # Lombok-AQM build
 
 SHELL := /bin/bash
-.SHELLFLAGS := -eo pipefail -c
+.SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := help
 
 BUILD := build
 PYTHON ?= python3
 LEVELS := aqm_bank aqm_decision lombok_aqm
+SIGNOFF_JOBS ?= 4
 
 # Tool steps first, then the layout flow that calls them
 include $(sort $(wildcard tools/*.mk))
@@ -26,7 +27,7 @@ help:
 define function_rules
 .PHONY: function-$(1)
 function-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff/$(1).function
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff/$(1).function
 endef
 $(foreach level,$(LEVELS),$(eval $(call function_rules,$(level))))
 
@@ -41,7 +42,7 @@ $(BUILD)/aqm_bank/global_place.def: $(BUILD)/aqm_bank/pnr/global_place.done
 define early_rules
 .PHONY: early-$(1)
 early-$(1): $$(EARLY_$(1))
-	signoff run signoff/$(1).toml --early $$(EARLY_$(1)) --out $(BUILD)/signoff/$(1).early
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(1).toml --early $$(EARLY_$(1)) --out $(BUILD)/signoff/$(1).early
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
@@ -66,10 +67,10 @@ ci:
 signoff: signoff-lombok_aqm
 
 signoff-aqm_bank signoff-aqm_decision: signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
-	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
+	signoff run -j $(SIGNOFF_JOBS) signoff/$*.toml --out $(BUILD)/signoff/$*
 
 signoff-lombok_aqm: signoff-aqm_bank signoff-aqm_decision $(BUILD)/lombok_aqm/final.def $(BUILD)/lombok_aqm/final.gds
-	signoff run signoff/lombok_aqm.toml --out $(BUILD)/signoff/lombok_aqm
+	signoff run -j $(SIGNOFF_JOBS) signoff/lombok_aqm.toml --out $(BUILD)/signoff/lombok_aqm
 
 .PHONY: FORCE
 FORCE:
