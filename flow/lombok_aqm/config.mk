@@ -35,6 +35,11 @@ export MACRO_ROWS_HALO_Y = 0.27
 # partitions get no placement halo beyond that row
 export MACRO_PLACE_HALO = 0 0
 
+# Scan: flops swapped after the floorplan, chains stitched by location
+# after a first placement
+export POST_FLOORPLAN_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/scan_stitch.tcl
+
 # Power grid: the M7 reservation goes in first, so that no strap can take
 # a reserved track
 export PRE_PDN_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/reserve_m7.tcl

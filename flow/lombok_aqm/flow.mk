@@ -19,7 +19,8 @@ RESULTS_lombok_aqm = $(BUILD)/lombok_aqm/pnr/results/asap7/lombok_aqm/base
 
 # Digests of each stage's inputs, kept by the rules of flow/levels.mk
 FLOORPLAN_INPUTS_lombok_aqm = \
-  $(NETLIST_lombok_aqm) $(SDC_lombok_aqm) $(TOP_GEOMETRY) $(TOP_PARTITION_LEFS) \
+  $(NETLIST_lombok_aqm) $(SDC_lombok_aqm) constraints/common.sdc \
+  $(TOP_GEOMETRY) $(TOP_PARTITION_LEFS) \
   flow/lombok_aqm/config.mk $(wildcard flow/lombok_aqm/*.tcl) flow/common/asap7.mk \
   flow/pin_groups.tcl tools/pnr.mk
 GLOBAL_PLACE_INPUTS_lombok_aqm = \
