@@ -9,6 +9,13 @@ PYTHON ?= python3
 # wrapper's own cell.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*
 
+# The outlines of every level follow from all three netlists, because the
+# bank's width is chosen for the whole block's aspect
+GEOMETRY_LEVELS = aqm_bank aqm_decision lombok_aqm
+geometry_netlist = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth/$(1).v)
+GEOMETRY_NETLISTS = $(foreach level,$(GEOMETRY_LEVELS),$(call geometry_netlist,$(level)))
+GEOMETRY_ARGS = $(foreach level,$(GEOMETRY_LEVELS),--netlist $(level)=$(call geometry_netlist,$(level)))
+
 define level_rules
 NETLIST_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
 SDC_$(1) ?= constraints/$(1).func.sdc
@@ -23,19 +30,19 @@ RESULTS_$(1) = $(BUILD)/$(1)/pnr/results/asap7/$(1)/base
 REPORTS_$(1) = $(BUILD)/$(1)/pnr/reports/asap7/$(1)/base
 
 FLOORPLAN_INPUTS_$(1) = \
-  $$(NETLIST_$(1)) $$(SDC_$(1)) \
+  $$(GEOMETRY_NETLISTS) $$(SDC_$(1)) \
   flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/common/asap7.mk \
-  flow/floorplan.py flow/pin_groups.tcl flow/scan_chains.tcl flow/scan_swap.tcl \
+  flow/geometry.py flow/pin_groups.tcl flow/scan_chains.tcl flow/scan_swap.tcl \
   flow/partition_grid.tcl flow/levels.mk tools/pnr.mk
 
 GLOBAL_PLACE_INPUTS_$(1) = \
-  $(BUILD)/$(1)/pnr/floorplan.done flow/scan_stitch.tcl flow/global_place_check.tcl
+  $(BUILD)/$(1)/pnr/floorplan.done flow/scan_stitch.tcl flow/scan_chains.tcl flow/global_place_check.tcl
 
 PLACE_INPUTS_$(1) = \
   $(BUILD)/$(1)/pnr/global_place.done flow/place_report.tcl
 
-# Let synthesis make the netlist first, where a rule for it exists
-$(BUILD)/$(1)/pnr/floorplan.inputs: $$(NETLIST_$(1))
+# Let synthesis make the netlists first, where a rule for them exists
+$(BUILD)/$(1)/pnr/floorplan.inputs: $$(GEOMETRY_NETLISTS)
 
 .PHONY: floorplan-$(1) global-place-$(1) place-$(1) views-$(1) check-floorplan-$(1)
 floorplan-$(1): $(BUILD)/$(1)/pnr/floorplan.done
@@ -63,13 +70,12 @@ $(BUILD)/%/pnr/place.inputs: $(BUILD)/%/pnr/global_place.done FORCE
 	@sha256sum $(PLACE_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "place-$*: inputs changed"; fi
 
-# Outline from the netlist, then the stock floorplan stages. The flow reads
+# Outline from the netlists, then the stock floorplan stages. The flow reads
 # the constraints through a one-line file that sources them where they
 # stand, because they source their neighbours by their own folder.
 $(BUILD)/%/pnr/floorplan.done: $(BUILD)/%/pnr/floorplan.inputs
-	$(PYTHON) flow/floorplan.py --config flow/$*/config.mk \
-	  --netlist $(NETLIST_$*) \
-	  --out $(BUILD)/$*/pnr/floorplan.mk --report $(BUILD)/$*/pnr/floorplan.txt
+	$(PYTHON) flow/geometry.py $(GEOMETRY_ARGS) --make $* \
+	  --out $(BUILD)/$*/pnr/floorplan.mk | tee $(BUILD)/$*/pnr/floorplan.txt
 	mkdir -p $(RESULTS_$*)
 	cp $(NETLIST_$*) $(RESULTS_$*)/1_2_yosys.v
 	echo "source $(CURDIR)/$(SDC_$*)" > $(RESULTS_$*)/1_2_yosys.sdc
@@ -118,7 +124,7 @@ check-floorplan-bad:
 	@mkdir -p $(BUILD)
 	$(PYTHON) scripts/check_floorplan.py --level aqm_bank --config flow/aqm_bank/config.mk \
 	  --def tests/cases/floorplan_bad_bank.def > $(BUILD)/check_floorplan_bad.log; test $$? -eq 1
-	grep -q '7 rule(s) missed' $(BUILD)/check_floorplan_bad.log
+	grep -q '8 rule(s) missed' $(BUILD)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check fails on the bad floorplan as it should"
 
 .PRECIOUS: $(BUILD)/%/pnr/floorplan.inputs $(BUILD)/%/pnr/global_place.inputs \

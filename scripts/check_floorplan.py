@@ -7,6 +7,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import geometry  # noqa: E402
+
 # Targets of the architecture plan, by level
 LEVELS = {
     "aqm_bank": {
@@ -17,6 +20,7 @@ LEVELS = {
         "chains": 2,
         "sides": {
             "ev_": {"north"}, "evc_": {"north"}, "mg_": {"north"}, "cfg_": {"north"},
+            "mg_done": {"south"}, "mg_rdata": {"south"}, "mg_ready": {"south"},
             "clk": {"north"}, "rst_n": {"north"}, "scan_": {"north"},
             "res_": {"south"}, "resc_": {"south"}, "cor_": {"south"},
         },
@@ -331,6 +335,29 @@ def check_pins(design, rules, level, revision):
            f"limit {narrow_limit:.1f} um, {len(past_narrow)} past it {past_narrow[:5]}")
 
 
+def check_pin_table(design, level):
+    """South pins of a bank, and north pins of each lane, where the block geometry puts them"""
+    if level not in geometry.PARTITIONS:
+        report("partition pin table", True, "applies to the partitions only")
+        return
+    dbu = design["dbu"]
+    die = design["die"]
+    width = (die[2] - die[0]) / dbu
+    bank_width = width if level == "aqm_bank" else geometry.bank_width_of_decision(width)
+    rows = geometry.south_pin_rows(bank_width, level)
+    off = []
+    for name, layer, x, edge in rows:
+        pin = design["pins"].get(name)
+        if pin is None or pin["location"] is None:
+            off.append(f"{name} missing")
+            continue
+        side, along = pin_side(pin["location"], die, dbu)
+        if side != edge or pin["layer"] != layer or abs(along - x) > geometry.M5_PITCH / 2:
+            off.append(f"{name} at {side} {along:.3f} on {pin['layer']}, table {edge} {x:.3f} on {layer}")
+    report("pins at the block geometry's places", not off,
+           f"{len(rows)} pins in the table, {len(off)} off it {off[:3]}")
+
+
 def check_macros(design, masters, rules):
     dbu = design["dbu"]
     die = design["die"]
@@ -492,6 +519,7 @@ def main():
     try:
         check_utilization(design, masters, config, rules, stage)
         check_pins(design, rules, args.level, args.revision)
+        check_pin_table(design, args.level)
         check_macros(design, masters, rules)
         check_layers(design, config, rules)
         check_chains(design, rules, config)

@@ -13,17 +13,17 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/aqm_bank/synth/aqm_bank.v
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/aqm_bank.func.sdc
 
 # Floorplan
-# The outline comes from flow/floorplan.py, which sizes the core for the
-# utilization target on the routed database after the growth allowance.
+# flow/geometry.py sizes the core from the netlist for the utilization
+# target on the routed database after the growth allowance, and chooses
+# the width for the whole block's aspect. Its output gives the outline
+# and the south pin windows.
 export UTILIZATION_TARGET = 54
 export GROWTH_ALLOWANCE = 15
-export CORE_ASPECT = 1.75
 export CORE_MARGIN_UM = 1.08
-export MACRO_ARRANGEMENT = columns
-export FLOORPLAN_MK ?= $(PROJECT_ROOT)/build/aqm_bank/pnr/floorplan.mk
--include $(FLOORPLAN_MK)
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
+export FLOORPLAN_MK ?= $(PROJECT_ROOT)/build/aqm_bank/pnr/floorplan.mk
+-include $(FLOORPLAN_MK)
 export MACRO_PLACEMENT_TCL = $(FLOW_SOURCE_DIR)/aqm_bank/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_SOURCE_DIR)/aqm_bank/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SOURCE_DIR)/scan_swap.tcl

@@ -13,21 +13,19 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/aqm_decision/synth/aqm_decis
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/aqm_decision.func.sdc
 
 # Floorplan
-# Lane N lies under bank N, so the outline is as wide as the row of banks
-# (four bank outlines and three channels) and its height follows from the
-# utilization target. Each replica ends its lane at the east, its pins
+# Lane N lies under bank N, so flow/geometry.py makes the outline as wide
+# as the row of banks and sizes its height from the netlist for the
+# utilization target. Its output gives the outline, the lane pitch and the
+# spine pin window. Each replica ends its lane at the east, its pins
 # facing west into the lane, with a wider halo on that side for the 521
 # pins at every M4 track.
 export UTILIZATION_TARGET = 52
 export GROWTH_ALLOWANCE = 15
-export DIE_WIDTH_UM = 246.24
-export BANK_CHANNEL_UM = 4.32
 export CORE_MARGIN_UM = 1.08
-export MACRO_ARRANGEMENT = lanes
-export FLOORPLAN_MK ?= $(PROJECT_ROOT)/build/aqm_decision/pnr/floorplan.mk
--include $(FLOORPLAN_MK)
 export MACRO_ROWS_HALO_X = 4.32
 export MACRO_ROWS_HALO_Y = 1.08
+export FLOORPLAN_MK ?= $(PROJECT_ROOT)/build/aqm_decision/pnr/floorplan.mk
+-include $(FLOORPLAN_MK)
 export MACRO_PLACEMENT_TCL = $(FLOW_SOURCE_DIR)/aqm_decision/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_SOURCE_DIR)/aqm_decision/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SOURCE_DIR)/scan_swap.tcl

@@ -15,10 +15,9 @@ if { [llength $macros] != 4 } {
 }
 set macros [lsort -dictionary -index 0 $macros]
 
-# Lane N lies under bank N: banks and channels alternate across the outline
-set die_width [expr { [[$block getDieArea] xMax] / double($dbu) }]
-set channel $::env(BANK_CHANNEL_UM)
-set bank [expr { ($die_width - 3 * $channel) / 4 }]
+# Lane N lies under bank N, one lane pitch apart
+set lane_pitch $::env(LANE_PITCH_UM)
+set lane_width $::env(LANE_WIDTH_UM)
 set core [$block getCoreArea]
 set core_right [expr { [$core xMax] / double($dbu) }]
 set core_bottom [expr { [$core yMin] / double($dbu) }]
@@ -33,7 +32,7 @@ set y [expr { ceil($core_bottom / $grid) * $grid }]
 set index 0
 foreach macro $macros {
   lassign $macro name inst
-  set lane_end [expr { min($index * ($bank + $channel) + $bank, $core_right) }]
+  set lane_end [expr { min($index * $lane_pitch + $lane_width, $core_right) }]
   set x [expr { floor(($lane_end - $width) / $site) * $site }]
   puts "decision floorplan: $name ends lane $index at ($x, $y)"
   place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact

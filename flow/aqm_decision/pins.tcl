@@ -6,16 +6,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set height [expr { [$die yMax] / double($dbu) }]
-set channel $::env(BANK_CHANNEL_UM)
-set bank [expr { ([$die xMax] / double($dbu) - 3 * $channel) / 4 }]
+lassign $::env(SPINE_PINS_UM) spine_from spine_to
 
 # Each lane takes its bank's results and returns credits and corrections
-# straight below the bank's own pins, which sit in the same order and
-# spacing on the bank's south edge
+# straight below the bank's own pins, in the same window, order and spacing
 for { set index 0 } { $index < 4 } { incr index } {
-  set from [expr { $index * ($bank + $channel) + 1.0 }]
-  set to [expr { $index * ($bank + $channel) + $bank - 1.0 }]
-  place_pin_groups north M5 $from $to [list res$index resc$index cor$index]
+  set offset [expr { $index * $::env(LANE_PITCH_UM) }]
+  place_pin_groups north M5 [expr { $offset + $spine_from }] [expr { $offset + $spine_to }] \
+    [list res$index resc$index cor$index]
 }
 
 # Decisions leave and profile access arrives on the west edge, next to the

@@ -34,7 +34,7 @@ place-lombok_aqm: $(BUILD)/lombok_aqm/global_place.png
 # Outline, placements, pin windows and the M7 period of the block
 $(TOP_GEOMETRY): flow/geometry.py FORCE
 	@mkdir -p $(@D)
-	@$(PYTHON) flow/geometry.py --make lombok_aqm --revision $(TOP_REVISION) --out $@.new > /dev/null
+	@$(PYTHON) flow/geometry.py $(GEOMETRY_ARGS) --make lombok_aqm --revision $(TOP_REVISION) --out $@.new > /dev/null
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "geometry: $@ changed"; fi
 
 # Floorplan, partitions, pins, the M7 reservation and the grid

@@ -2,6 +2,7 @@
 # The check must fail on it, and on each of these:
 #   utilization      two cells in the whole core
 #   pin sides        cor_valid on the north edge, res_valid on the west edge
+#   pin table        the same two pins away from the spine window, the rest missing
 #   pin layers       clk on M7, above the bank's M6
 #   macro rules      u_mem0 unmirrored in the western column (faces the edge),
 #                    u_mem1 turned by 90 degrees, u_mem3 off the site grid
