@@ -91,6 +91,103 @@ proc order_by_location { flops band } {
   return $ordered
 }
 
+# Flops that the synchronous reset sets to a known value. The reset
+# register's output is held asserted, scan off, and a flop counts when its
+# D input is then constant and its clock is the ungated clock port.
+proc reset_flops { } {
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm clk] getNet]
+  set asserted {}
+  foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { [[$iterm getMTerm] getName] eq "D" && [regexp {^SDF[HL]x} [[$inst getMaster] getName]] } {
+      lappend asserted [sta::db_to_sta_pin [$inst findITerm QN]]
+    }
+  }
+  if { [llength $asserted] == 0 } {
+    error "scan: no register captures rst_n"
+  }
+
+  # rst_n low leaves QN of its register high
+  foreach pin $asserted {
+    set_case_analysis 1 $pin
+  }
+  set found {}
+  foreach inst [scan_flops] {
+    if { [[$inst findITerm CLK] getNet] ne $clock_net } {
+      continue
+    }
+    set value [sta::pin_sim_logic_value [sta::db_to_sta_pin [$inst findITerm D]]]
+    if { $value eq "0" || $value eq "1" } {
+      lappend found $inst
+    }
+  }
+  foreach pin $asserted {
+    unset_case_analysis $pin
+  }
+  puts "scan: [llength $found] flops on the ungated clock take a value from the synchronous reset"
+  return $found
+}
+
+# Move the flop with a synchronous reset that lies nearest the scan output
+# to the chain's end, so that scan_out is known once reset has acted in
+# functional mode. Port registers are passed over to keep their nets short.
+proc end_on_reset_flop { members resettable scan_out chain } {
+  lassign [bterm_location $scan_out] port_x port_y
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach inst $members {
+    if { [dict exists $resettable $inst] && ![drives_port $inst] } {
+      lassign [$inst getLocation] x y
+      set distance [expr { abs($x - $port_x) + abs($y - $port_y) }]
+      if { $best < 0 || $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if { $best < 0 } {
+    error "scan: chain $chain holds no flop with a synchronous reset"
+  }
+  set inst [lindex $members $best]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts "scan: chain $chain ends on [$inst getName], [format %.1f [expr { $best_distance / double($dbu) }]] um from [$scan_out getName]"
+  return [concat [lreplace $members $best $best] [list $inst]]
+}
+
+# Whether a flop drives a functional port, directly or through the
+# inverter that restores its polarity. A scan output from an earlier stitch
+# doesn't count.
+proc drives_port { inst } {
+  set net [[$inst findITerm QN] getNet]
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$load getMaster] getName]] } {
+      foreach output [$load getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  foreach net $nets {
+    foreach bterm [$net getBTerms] {
+      if { ![string match "scan_out*" [$bterm getName]] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc bterm_location { bterm } {
+  set box [$bterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
 # Join scan_in[k] -> SI ... QN -> SI ... QN -> scan_out[k] for each chain.
 # Flops are split west to east by location, or by name while unplaced.
 proc stitch_scan_chains { chains } {
@@ -118,6 +215,10 @@ proc stitch_scan_chains { chains } {
 
   # Split the flops into chains of nearly equal length
   if { $placed } {
+    set resettable [dict create]
+    foreach inst [reset_flops] {
+      dict set resettable $inst 1
+    }
     set dbu [$block getDbUnitsPerMicron]
     set entries {}
     foreach inst $flops {
@@ -142,14 +243,13 @@ proc stitch_scan_chains { chains } {
     set first [expr { $chain * $total / $chains }]
     set last [expr { ($chain + 1) * $total / $chains - 1 }]
     set members [lrange $flops $first $last]
-    if { $placed } {
-      set members [order_by_location $members 5.4]
-    }
-
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     if { $scan_in eq "NULL" || $scan_out eq "NULL" } {
       error "scan: ports scan_in\[$chain\] and scan_out\[$chain\] are needed"
+    }
+    if { $placed } {
+      set members [end_on_reset_flop [order_by_location $members 5.4] $resettable $scan_out $chain]
     }
     set net [$scan_in getNet]
     foreach inst $members {
