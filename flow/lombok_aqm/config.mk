@@ -52,3 +52,25 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.55
 export POST_DETAIL_PLACE_TCL = $(FLOW_SOURCE_DIR)/place_report.tcl
+
+# Clock tree. The partitions' insertion delays come from the clock tree
+# paths in their timing models. The skew bound keeps the tree builder from
+# moving port registers off the mean arrival that the port budgets count
+# from, and the slew aim at SS leaves the limit at typical in hand.
+export CTS_ARGS = -max_skew 40 -max_slew 50
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/cts_repair.tcl
+export TOP_SDC ?= $(PROJECT_ROOT)/constraints/lombok_aqm.func.sdc
+
+# Timing repair at both corners. The hold margin covers the partitions'
+# views, whose paths read a few picoseconds better alone than flat.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 25
+
+# Finishing: the partitions' layouts go into the merged GDS. The static
+# drop is left to sign-off, which feeds the grid from the bumps.
+export BANK_GDS ?= $(PROJECT_ROOT)/build/aqm_bank/final.gds
+export DECISION_GDS ?= $(PROJECT_ROOT)/build/aqm_decision/final.gds
+export ADDITIONAL_GDS = $(BANK_GDS) $(DECISION_GDS)
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

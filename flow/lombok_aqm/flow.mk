@@ -6,6 +6,10 @@ SDC_lombok_aqm ?= constraints/lombok_aqm.func.sdc
 TOP_BANK_VIEWS ?= $(BUILD)/aqm_bank/views
 TOP_DECISION_VIEWS ?= $(BUILD)/aqm_decision/views
 TOP_PARTITION_LEFS = $(TOP_BANK_VIEWS)/aqm_bank.lef $(TOP_DECISION_VIEWS)/aqm_decision.lef
+TOP_PARTITION_VIEWS = $(TOP_PARTITION_LEFS) \
+  $(foreach corner,slow fast,$(TOP_BANK_VIEWS)/aqm_bank_$(corner).lib $(TOP_DECISION_VIEWS)/aqm_decision_$(corner).lib)
+TOP_BANK_GDS ?= $(BUILD)/aqm_bank/final.gds
+TOP_DECISION_GDS ?= $(BUILD)/aqm_decision/final.gds
 TOP_GEOMETRY = $(BUILD)/lombok_aqm/pnr/geometry.mk
 
 FLOW_ARGS_lombok_aqm = \
@@ -13,7 +17,8 @@ FLOW_ARGS_lombok_aqm = \
   SDC_FILE=$(CURDIR)/$(SDC_lombok_aqm) \
   GEOMETRY_MK=$(CURDIR)/$(TOP_GEOMETRY) \
   BANK_VIEWS=$(abspath $(TOP_BANK_VIEWS)) DECISION_VIEWS=$(abspath $(TOP_DECISION_VIEWS)) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  BANK_GDS=$(abspath $(TOP_BANK_GDS)) DECISION_GDS=$(abspath $(TOP_DECISION_GDS)) \
+  TOP_SDC=$(CURDIR)/$(SDC_lombok_aqm) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 RESULTS_lombok_aqm = $(BUILD)/lombok_aqm/pnr/results/asap7/lombok_aqm/base
 
@@ -26,10 +31,16 @@ FLOORPLAN_INPUTS_lombok_aqm = \
 GLOBAL_PLACE_INPUTS_lombok_aqm = \
   $(BUILD)/lombok_aqm/pnr/floorplan.done flow/global_place_check.tcl
 
-.PHONY: floorplan-lombok_aqm global-place-lombok_aqm place-lombok_aqm check-top-floorplan check-top-floorplan-bad
+.PHONY: floorplan-lombok_aqm global-place-lombok_aqm place-lombok_aqm global-route-lombok_aqm route-lombok_aqm \
+  final-lombok_aqm \
+  views-lombok_aqm check-top-floorplan check-top-floorplan-bad
 floorplan-lombok_aqm: $(BUILD)/lombok_aqm/pnr/floorplan.done
 global-place-lombok_aqm: $(BUILD)/lombok_aqm/pnr/global_place.done
 place-lombok_aqm: $(BUILD)/lombok_aqm/global_place.png
+global-route-lombok_aqm: $(BUILD)/lombok_aqm/pnr/global_route.done
+route-lombok_aqm: $(BUILD)/lombok_aqm/pnr/route.done
+final-lombok_aqm: $(BUILD)/lombok_aqm/final.def $(BUILD)/lombok_aqm/final.gds
+views-lombok_aqm: $(BUILD)/lombok_aqm/views/done
 
 # Outline, placements, pin windows and the M7 period of the block
 $(TOP_GEOMETRY): flow/geometry.py FORCE
@@ -55,6 +66,57 @@ $(BUILD)/lombok_aqm/pnr/global_place.done: $(BUILD)/lombok_aqm/pnr/global_place.
 	  FLOW_SDC=$(CURDIR)/$(SDC_lombok_aqm) GLOBAL_PLACE_NETLIST=$(CURDIR)/$(BUILD)/lombok_aqm/global_place.v \
 	  GLOBAL_PLACE_DEF=$(CURDIR)/$(BUILD)/lombok_aqm/global_place.def)
 	sha256sum $(RESULTS_lombok_aqm)/3_3_place_gp.odb > $@
+
+# Legal placement, then the clock tree with the repair behind it. The
+# partitions' timing models come in here, because the tree balances the
+# top's registers against their insertion delays.
+$(BUILD)/lombok_aqm/pnr/place.done: $(BUILD)/lombok_aqm/pnr/global_place.done flow/place_report.tcl
+	$(call pnr_flow,lombok_aqm,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	sha256sum $(RESULTS_lombok_aqm)/3_place.odb > $@
+
+$(BUILD)/lombok_aqm/pnr/cts.done: $(BUILD)/lombok_aqm/pnr/place.done $(TOP_PARTITION_VIEWS) \
+  flow/lombok_aqm/cts_repair.tcl
+	$(call pnr_flow,lombok_aqm,do-4_1_cts do-4_cts)
+	sha256sum $(RESULTS_lombok_aqm)/4_cts.odb > $@
+
+# Global routing with its repair, then detailed routing and the filler cells
+$(BUILD)/lombok_aqm/pnr/global_route.done: $(BUILD)/lombok_aqm/pnr/cts.done
+	$(call pnr_flow,lombok_aqm,do-5_1_grt)
+	sha256sum $(RESULTS_lombok_aqm)/5_1_grt.odb > $@
+
+$(BUILD)/lombok_aqm/pnr/route.done: $(BUILD)/lombok_aqm/pnr/global_route.done
+	$(call pnr_flow,lombok_aqm,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	sha256sum $(RESULTS_lombok_aqm)/5_route.odb > $@
+
+# Final database, its DEF, netlist and parasitics, and the GDS merged with
+# the partitions' own
+$(BUILD)/lombok_aqm/pnr/final.done: $(BUILD)/lombok_aqm/pnr/route.done $(TOP_BANK_GDS) $(TOP_DECISION_GDS)
+	$(call pnr_flow,lombok_aqm,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call pnr_flow,lombok_aqm,do-gds)
+	sha256sum $(RESULTS_lombok_aqm)/6_final.odb $(RESULTS_lombok_aqm)/6_final.gds > $@
+
+$(BUILD)/lombok_aqm/final.def: $(BUILD)/lombok_aqm/pnr/final.done flow/lombok_aqm/write_final.tcl
+	RESULTS_DIR=$(CURDIR)/$(RESULTS_lombok_aqm) DEF_OUT=$(CURDIR)/$@ \
+	  $(call pnr_script,flow/lombok_aqm/write_final.tcl)
+
+$(BUILD)/lombok_aqm/final.gds: $(BUILD)/lombok_aqm/pnr/final.done
+	cp $(RESULTS_lombok_aqm)/6_final.gds $@
+
+# Hand-off views: the abstract with the M7 reservation open, a timing model
+# for each corner from a session of its own and constraints without the
+# board's driving cells, which would count into every arc, and the netlist,
+# parasitics and constraints of the final database
+TOP_VIEWS = $(BUILD)/lombok_aqm/views
+$(TOP_VIEWS)/done: $(BUILD)/lombok_aqm/pnr/final.done flow/lombok_aqm/views.tcl
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(RESULTS_lombok_aqm)/6_final.sdc > $(@D)/views.sdc
+	$(foreach corner,slow fast,$(call pnr_flow,lombok_aqm,run CORNERS=$(corner) \
+	  RUN_SCRIPT=$(CURDIR)/flow/lombok_aqm/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
+	  VIEW_SDC=$(CURDIR)/$(@D)/views.sdc VIEW_DIR=$(CURDIR)/$(@D)) &&) true
+	cp $(RESULTS_lombok_aqm)/6_final.v $(@D)/lombok_aqm.v
+	cp $(RESULTS_lombok_aqm)/6_final.spef $(@D)/lombok_aqm.spef
+	cp $(RESULTS_lombok_aqm)/6_final.sdc $(@D)/lombok_aqm.sdc
+	sha256sum $(addprefix $(@D)/lombok_aqm,.lef _slow.lib _fast.lib .v .spef .sdc) > $@
 
 $(BUILD)/lombok_aqm/global_place.png: $(BUILD)/lombok_aqm/pnr/global_place.done flow/lombok_aqm/picture.tcl
 	DEF_IN=$(CURDIR)/$(BUILD)/lombok_aqm/global_place.def IMAGE_OUT=$(CURDIR)/$@ \

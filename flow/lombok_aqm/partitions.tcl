@@ -34,10 +34,26 @@ foreach name $expected {
 }
 
 # Keep logic out of the east strip of the base outline, which holds only
-# the grid and fill and is given up in the narrower revision
+# the grid and is given up in the narrower revision. Its rows are cut at
+# the narrower core's east edge, so that no tap or filler stands there.
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set narrow [expr { round($::env(NARROW_WIDTH_UM) * $dbu) }]
+set east [expr { $narrow - ([$die xMax] - [$core xMax]) }]
 if { [$die xMax] > $narrow } {
-  set keepout [odb::dbBlockage_create $block $narrow [$die yMin] [$die xMax] [$die yMax]]
-  puts "top floorplan: east strip from $::env(NARROW_WIDTH_UM) um kept free of logic"
+  set trimmed 0
+  foreach row [$block getRows] {
+    if { [[$row getBBox] xMax] <= $east } {
+      continue
+    }
+    lassign [$row getOrigin] x y
+    set sites [expr { ($east - $x) / [$row getSpacing] }]
+    set fields [list [$row getName] [$row getSite] $x $y [$row getOrient] [$row getDirection] $sites [$row getSpacing]]
+    odb::dbRow_destroy $row
+    if { $sites > 0 } {
+      odb::dbRow_create $block {*}$fields
+    }
+    incr trimmed
+  }
+  puts "top floorplan: $trimmed rows end at [expr { $east / double($dbu) }] um, east strip kept free of logic"
 }
