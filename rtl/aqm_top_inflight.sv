@@ -3,9 +3,9 @@
 module aqm_top_inflight (
   input  logic                                   clk,
   input  logic                                   rst_n,
-  input  logic                                   issue,
+  input  logic                                   accept,
   input  logic                                   retire,
-  output logic                                   room,
+  output logic                                   room_next,
   output logic [$clog2(aqm_pkg::INFLIGHT_MAX):0] count
 );
 
@@ -13,15 +13,20 @@ module aqm_top_inflight (
 
   localparam int COUNT_W = $clog2(INFLIGHT_MAX) + 1;
 
-  // Count from issue to the delivered decision
+  logic [COUNT_W-1:0] count_next;
+
+  // Count from the port transfer to the delivered decision
+  assign count_next = count + COUNT_W'(accept) - COUNT_W'(retire);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
     end else begin
-      count <= count + COUNT_W'(issue) - COUNT_W'(retire);
+      count <= count_next;
     end
   end
 
-  assign room = count < COUNT_W'(INFLIGHT_MAX);
+  // Give the registered ready the count of the next cycle
+  assign room_next = count_next < COUNT_W'(INFLIGHT_MAX);
 
 endmodule

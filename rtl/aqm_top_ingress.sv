@@ -11,7 +11,6 @@ module aqm_top_ingress #(
   input  logic [DATA_W-1:0]                       in_data,
   output logic                                    in_ready,
   input  logic [aqm_pkg::BANKS-1:0]               credit_return,
-  input  logic                                    issue_enable,
   output logic [aqm_pkg::BANKS-1:0]               issue_valid,
   output logic [DATA_W-3:0]                       issue_data
 );
@@ -52,7 +51,7 @@ module aqm_top_ingress #(
     end
   end
 
-  assign head_pop = head_valid & credit_available[head_bank] & issue_enable;
+  assign head_pop = head_valid & credit_available[head_bank];
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin

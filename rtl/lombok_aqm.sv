@@ -167,23 +167,22 @@ module lombok_aqm (
     .clk           (clk),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
-    .running       (running),
+    .running       (running & room0),
     .in_valid      (req0_valid),
     .in_data       (req0_data),
     .in_ready      (req0_ready_reg),
     .credit_return (credit_req0),
-    .issue_enable  (room0),
     .issue_valid   (issue_req0_valid),
     .issue_data    (issue_req0_data)
   );
 
   aqm_top_inflight u_inflight0 (
-    .clk    (clk),
-    .rst_n  (rst_core_n),
-    .issue  (|issue_req0_valid),
-    .retire (dec0_valid_reg),
-    .room   (room0),
-    .count  (inflight0)
+    .clk       (clk),
+    .rst_n     (rst_core_n),
+    .accept    (req0_valid & req0_ready_reg),
+    .retire    (dec0_valid_reg),
+    .room_next (room0),
+    .count     (inflight0)
   );
 
   aqm_top_ingress #(
@@ -192,23 +191,22 @@ module lombok_aqm (
     .clk           (clk),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
-    .running       (running),
+    .running       (running & room1),
     .in_valid      (req1_valid),
     .in_data       (req1_data),
     .in_ready      (req1_ready_reg),
     .credit_return (credit_req1),
-    .issue_enable  (room1),
     .issue_valid   (issue_req1_valid),
     .issue_data    (issue_req1_data)
   );
 
   aqm_top_inflight u_inflight1 (
-    .clk    (clk),
-    .rst_n  (rst_core_n),
-    .issue  (|issue_req1_valid),
-    .retire (dec1_valid_reg),
-    .room   (room1),
-    .count  (inflight1)
+    .clk       (clk),
+    .rst_n     (rst_core_n),
+    .accept    (req1_valid & req1_ready_reg),
+    .retire    (dec1_valid_reg),
+    .room_next (room1),
+    .count     (inflight1)
   );
 
   aqm_top_ingress #(
@@ -222,7 +220,6 @@ module lombok_aqm (
     .in_data       (dep_data),
     .in_ready      (dep_ready_reg),
     .credit_return (credit_dep),
-    .issue_enable  (1'b1),
     .issue_valid   (issue_dep_valid),
     .issue_data    (issue_dep_data)
   );
