@@ -219,7 +219,10 @@ def read_routing(words, special, design):
                 point = (x, y)
                 index = close + 1
             elif word == "RECT":
-                close = words.index(")", words.index(")", index) + 1)
+                # A patch is RECT ( dx1 dy1 dx2 dy2 ), or the same in two pairs
+                close = words.index(")", index)
+                if close - index - 2 < 4:
+                    close = words.index(")", close + 1)
                 values = [float(v) for v in words[index + 1:close] if v not in ("(", ")")]
                 target = design["special"] if special else design["wires"]
                 target.append((net, layer, "rect", (point[0] + values[0], point[1] + values[1]),
