@@ -135,3 +135,8 @@ check-top-floorplan-bad:
 	  --lef tests/cases/top_partitions_bad.lef > $(BUILD)/check_top_floorplan_bad.log; test $$? -eq 1
 	grep -q '6 rule(s) missed' $(BUILD)/check_top_floorplan_bad.log
 	@echo "check-top-floorplan-bad: the check fails on the bad top layout as it should"
+
+# Sign-off's feed points for the static drop, from the bump model on the
+# block's outline
+signoff/lombok_aqm.bumps.toml: $(TOP_GEOMETRY) flow/lombok_aqm/bumps.py
+	$(PYTHON) flow/lombok_aqm/bumps.py $(GEOMETRY_ARGS) --revision $(TOP_REVISION) --toml $@
