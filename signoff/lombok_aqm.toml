@@ -1,4 +1,4 @@
-include = "signoff/lombok_aqm.limits.toml"
+include = ["signoff/lombok_aqm.limits.toml", "signoff/lombok_aqm.bumps.toml"]
 design = "designs/lombok_aqm.json"
 
 [files]
