@@ -5,7 +5,14 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Take the routed parasitics where there are some, else estimate
+if { [info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne "" } {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing model with no source latency, which the top's own clock
 # tree supplies, and the abstract with every used layer blocked

@@ -1,6 +1,7 @@
 # Bank partition
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/partition.mk
 
 export DESIGN_NAME = aqm_bank
 export DESIGN_NICKNAME = aqm_bank

@@ -28,15 +28,17 @@ set height [expr { [$master getHeight] / double($dbu) }]
 # That grid is common to the rows (0.27) and the M4 tracks (0.048), so every
 # macro pin lies on a track in either orientation.
 set grid 2.16
-set site 0.054
+set column_grid 0.108
 set pitch [expr { ceil($height / $grid) * $grid }]
 set stack [expr { $pitch + $height }]
 set lower [expr { floor(($core_bottom + ($core_top - $core_bottom - $stack) / 2) / $grid) * $grid }]
 set upper [expr { $lower + $pitch }]
 
-# Mirror the western column so that its pins face east
+# Mirror the western column so that its pins face east. Both columns stand
+# on 0.108 um in x, common to the site and the M1 and M3 pitch.
 set west_x $core_left
-set east_x [expr { floor(($core_right - $width) / $site) * $site }]
+set east_x [expr { floor(($core_right - $width) / $column_grid) * $column_grid }]
+
 set slots [list \
   [list $west_x $upper MY] \
   [list $west_x $lower MY] \
@@ -49,4 +51,27 @@ foreach macro $macros slot $slots {
   puts "bank floorplan: $name at ($x, $y) $orientation"
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+}
+
+# Keep M3 and M5 off a strip along the eastern column's pin edge, from
+# 0.3 um outside to 0.2 um inside, so that every pin there is reached by
+# an M4 wire along its own track. The pins are 24 nm squares 24 nm from the
+# macro's M4 supply bars; a via dropped onto one needs an M4 patch for the
+# layer's least area, which the router adds on the pin's east side and so
+# into the bars. The first routes left about 650 such shorts and spacing
+# faults along that edge, and none along the mirrored western column.
+set tech [ord::get_db_tech]
+foreach macro $macros {
+  set inst [lindex $macro 1]
+  if { [$inst getOrient] ne "R0" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set outside [expr { round(0.3 * $dbu) }]
+  set inside [expr { round(0.2 * $dbu) }]
+  foreach layer {M3 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr { [$box xMin] - $outside }] [$box yMin] [expr { [$box xMin] + $inside }] [$box yMax]
+  }
+  puts "bank floorplan: M3 and M5 kept off the pin edge of [lindex $macro 0]"
 }

@@ -1,6 +1,7 @@
 # Decision partition
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/partition.mk
 
 export DESIGN_NAME = aqm_decision
 export DESIGN_NICKNAME = aqm_decision
@@ -40,3 +41,6 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SOURCE_DIR)/place_report.tcl
 export SCAN_CHAINS = 2
+
+# Routing
+export FASTROUTE_TCL = $(FLOW_SOURCE_DIR)/aqm_decision/global_route.tcl

@@ -1,0 +1,5 @@
+# Globally routed timing report
+
+source [file join [file dirname [info script]] timing_report.tcl]
+
+write_timing_report 5_1_grt
