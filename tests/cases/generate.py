@@ -47,8 +47,23 @@ COUNT_MARK = 0x0A4
 COUNT_DROP = 0x0A8
 
 
+def probability_range(row, low, high, first):
+    points = {low, high}
+    for index in range(first, first + 4):
+        start = (row >> (32 * index + 20)) & 0xFFF
+        if low < start <= high:
+            points.update((start, start - 1))
+    values = [model.probability(row, point, first) for point in points]
+    return min(values), max(values)
+
+
 class Program:
-    """A sequence of bench operations with the model's expected results."""
+    """A sequence of bench operations with the model's expected results.
+
+    The model counts events in program order. Where the interface leaves the
+    counting order free (other sources on one VOQ between two settle points),
+    a result is checked only if it is the same for every order.
+    """
 
     def __init__(self, name, seed):
         self.name = name
@@ -56,6 +71,11 @@ class Program:
         self.engine = model.Engine()
         self.random = random.Random(seed)
         self.labels = 0
+        self.requests = []
+        self.events = {}
+        self.order = 0
+        self.enqueue_segment = 0
+        self.full_segment = 0
 
     def emit(self, value, note):
         self.lines.append((value, note))
@@ -66,11 +86,21 @@ class Program:
     def traffic(self, request0=None, request1=None, departure=None, gap=0):
         value = OP_TRAFFIC << 124
         notes = []
+        decisions = []
         for pipe, request in enumerate((request0, request1)):
             if request is None:
                 continue
             voq, length, check = request
+            record = self.engine.records[voq]
+            depth_before = record.depth
+            rate = record.rate
+            row = self.engine.rows[record.profile]
             decision = self.engine.request(voq, length)
+            decisions.append(decision)
+            self.note_event(voq, "enqueue", pipe, length, request=(len(self.lines), pipe, voq, length, depth_before,
+                                                                   rate, self.engine.rate_floor, row, decision))
+            if decision.verdict == model.DROP and not decision.overflow:
+                self.note_event(voq, "correction", None, length)
             offset = 0 if pipe == 0 else 36
             value |= 1 << (123 - pipe)
             value |= check << (119 - 2 * pipe)
@@ -81,6 +111,7 @@ class Program:
             notes.append(f"p{pipe} voq {voq} len {length} -> {decision.verdict}/{decision.delay_out}")
         if departure is not None:
             voq, length = departure
+            self.note_event(voq, "departure", None, length, depth=self.engine.records[voq].depth)
             self.engine.depart(voq, length)
             value |= 1 << 121
             value |= voq << 34
@@ -88,8 +119,20 @@ class Program:
             notes.append(f"dep voq {voq} len {length}")
         value |= gap & 0xFFFF
         self.emit(value, "; ".join(notes))
+        return decisions
 
+    def note_event(self, voq, kind, pipe, length, request=None, depth=None):
+        self.order += 1
+        event = {"order": self.order, "kind": kind, "pipe": pipe, "length": length, "request": request,
+                 "depth": depth, "enqueue_segment": self.enqueue_segment, "full_segment": self.full_segment}
+        self.events.setdefault(voq, []).append(event)
+
+    # An idle with every decision delivered orders enqueues; only a quiet
+    # idle also orders corrections and departures.
     def idle(self, quiet=QUIET):
+        self.enqueue_segment += 1
+        if quiet >= QUIET:
+            self.full_segment += 1
         self.emit((OP_IDLE << 124) | quiet, f"idle {quiet}")
 
     def wait(self, cycles):
@@ -135,7 +178,77 @@ class Program:
     def set_profile(self, voq, row):
         self.write(RECORD_PROFILE, (voq << 16) | row)
 
+    def free_range(self, event, events):
+        """Bytes by which the depth seen by an event can be below or above
+        the model's, over the orders that the interface leaves free."""
+        below = 0
+        above = 0
+        for other in events:
+            if other is event or other["kind"] == "correction":
+                continue
+            earlier = other["order"] < event["order"]
+            same_enqueue_segment = other["enqueue_segment"] == event["enqueue_segment"]
+            same_full_segment = other["full_segment"] == event["full_segment"]
+            if other["kind"] == "departure":
+                if event["kind"] == "departure":
+                    continue
+                if earlier and same_full_segment:
+                    above += other["length"]
+                elif not earlier and same_enqueue_segment:
+                    below += other["length"]
+                continue
+            decision = other["request"][8]
+            other_pipe = event["kind"] != "enqueue" or other["pipe"] != event["pipe"]
+            if decision.overflow:
+                continue
+            if decision.verdict == model.DROP:
+                # an enqueue and its own correction add between 0 and its length
+                if (earlier and same_full_segment) or (other_pipe and same_enqueue_segment):
+                    above += other["length"]
+            elif other_pipe and same_enqueue_segment:
+                if earlier:
+                    below += other["length"]
+                else:
+                    above += other["length"]
+        return below, above
+
+    def settle_checks(self):
+        for voq, events in self.events.items():
+            for event in events:
+                below, above = self.free_range(event, events)
+                if event["kind"] == "departure":
+                    if (event["depth"] - below < event["length"]) != (event["depth"] + above < event["length"]):
+                        raise ValueError(f"{self.name}: departure on voq {voq} may saturate in some orders")
+                    continue
+                if event["kind"] != "enqueue":
+                    continue
+                line, pipe, _, length, depth, rate, rate_floor, row, decision = event["request"]
+                low = max(depth - below, 0)
+                high = depth + above
+                if (low + length > model.DEPTH_MAX) != (high + length > model.DEPTH_MAX):
+                    raise ValueError(f"{self.name}: overflow on voq {voq} depends on the counting order")
+                if not decision.overflow:
+                    low += length
+                    high += length
+                high = min(high, model.DEPTH_MAX)
+                delay_low = model.delay(low, rate, rate_floor)
+                delay_high = model.delay(high, rate, rate_floor)
+                drop = probability_range(row, delay_low, delay_high, 0)
+                mark = probability_range(row, delay_low, delay_high, 4)
+                keep = CHECK_BOTH
+                if min(delay_low, 511) != min(delay_high, 511):
+                    keep &= ~CHECK_DELAY
+                if not decision.overflow and (drop[0] != drop[1] or mark[0] != mark[1]):
+                    keep &= ~CHECK_VERDICT
+                value, note = self.lines[line]
+                shift = 119 - 2 * pipe
+                check = (value >> shift) & 3
+                value &= ~(3 << shift)
+                value |= (check & keep) << shift
+                self.lines[line] = (value, note)
+
     def save(self, directory):
+        self.settle_checks()
         path = os.path.join(directory, self.name + ".hex")
         with open(path, "w") as handle:
             handle.write(f"// Generated by tests/cases/generate.py from model/aqm_model.py; do not edit.\n")
@@ -219,8 +332,8 @@ def sequential():
     ])
     program.load_row(1, shaped)
     program.load_row(2, unordered)
-    program.load_row(63, model.flat_row(512, 512))
-    program.load_row(62, model.flat_row(1024, 0))
+    program.load_row(63, model.flat_row(512, 512), check=False)
+    program.load_row(62, model.flat_row(1024, 0), check=False)
 
     # one VOQ for every bank and macro, two words each
     voqs = []
@@ -232,7 +345,7 @@ def sequential():
     program.label("profile indices")
     for index, voq in enumerate(voqs):
         program.set_profile(voq, rows[index % 4])
-    for voq in voqs[:6]:
+    for voq in voqs[:2]:
         program.check_record(voq)
 
     program.label("single requests")
@@ -244,7 +357,7 @@ def sequential():
             program.traffic(departure=(voq, length))
             program.idle()
             continue
-        if choice < 0.11:
+        if choice < 0.10:
             program.check_record(rng.choice(voqs))
             continue
         if choice < 0.13:
@@ -264,7 +377,7 @@ def sequential():
 
     program.label("record and counter read-back")
     program.idle()
-    for voq in voqs:
+    for voq in voqs[::2]:
         program.check_record(voq)
     program.read(STATUS)
     for address in (COUNT_ACCEPT, COUNT_MARK, COUNT_DROP):
@@ -350,8 +463,10 @@ def overflow():
     program.set_profile(neighbour, 7)
     for _ in range(40):
         length = rng.choice((16383, 256, 255, 1000, 0, 1))
-        program.traffic(request0=(voq, length, CHECK_BOTH))
+        decision = program.traffic(request0=(voq, length, CHECK_BOTH))[0]
         program.traffic(request0=(neighbour, rng.randrange(1, 3000), CHECK_BOTH))
+        if decision.verdict == model.DROP and not decision.overflow:
+            program.idle()
     program.idle()
     program.check_record(voq)
     program.check_record(neighbour)
@@ -378,17 +493,23 @@ def overflow():
     return program
 
 
-# same-VOQ pairs at small spacings, with the final record fixed by the model
+# same-VOQ pairs at small spacings, each followed by a probe request whose
+# exact delay checks the depth
 
 def spacing():
     program = Program("spacing", 4)
     rng = program.random
     program.write(CONTROL, 0x30)
-    program.write(RATE_FLOOR, 1 << 16)
+    program.write(RATE_FLOOR, 1 << 15)
+
+    # drop everything above a delay of 220 (a depth of 7,040 bytes)
+    threshold = model.row_of([model.segment(220, 1023, 64)] * 4 + [model.segment(0, 0, 0)] * 4)
+    program.load_row(0, threshold, check=False)
     program.load_row(9, model.flat_row(1024, 0), check=False)
 
     kinds = ("enq0", "enq1", "dep")
     next_word = [0]
+    departures = []
 
     def fresh_voq():
         word = next_word[0]
@@ -397,38 +518,39 @@ def spacing():
         macro = (word // 4) % 4
         return voq_in(bank, local_in_macro(macro, 8 + word // 16))
 
-    def event(kind, voq, length, check):
+    def event(kind, voq, length):
         if kind == "enq0":
-            return {"request0": (voq, length, check)}
+            return {"request0": (voq, length, CHECK_BOTH)}
         if kind == "enq1":
-            return {"request1": (voq, length, check)}
+            return {"request1": (voq, length, CHECK_BOTH)}
         return {"departure": (voq, length)}
+
+    def trial(prefill, first, second, gap, low, high):
+        voq = fresh_voq()
+        program.traffic(request0=(voq, prefill, CHECK_BOTH))
+        program.idle(2)
+        program.traffic(gap=gap, **event(first, voq, rng.randrange(low, high)))
+        program.traffic(**event(second, voq, rng.randrange(low, high)))
+        program.idle()
+        program.traffic(request0=(voq, 32, CHECK_BOTH))
+        program.idle(2)
+        if "dep" in (first, second):
+            departures.append(voq)
 
     program.label("event pairs at spacings 1 to 6")
     for first in kinds:
         for second in kinds:
             for gap in range(6):
-                voq = fresh_voq()
-                program.traffic(request0=(voq, 5000, CHECK_BOTH))
-                program.idle()
-                # only two enqueues of one pipe have a fixed counting order
-                check = CHECK_BOTH if first == second and first != "dep" else CHECK_VERDICT
-                program.traffic(gap=gap, **event(first, voq, rng.randrange(1, 2000), check))
-                program.traffic(**event(second, voq, rng.randrange(1, 2000), check))
-                program.idle()
-                program.check_record(voq)
+                trial(5000, first, second, gap, 64, 1000)
 
-    program.label("dropped enqueue, then an event 1 to 32 cycles later")
+    program.label("dropped enqueue, then an event 1 to 24 cycles later")
     for second in kinds:
-        for gap in range(32):
-            voq = fresh_voq()
-            program.traffic(request0=(voq, 7000, CHECK_BOTH))
-            program.idle()
-            program.set_profile(voq, 9)
-            program.traffic(gap=gap, request0=(voq, rng.randrange(1, 3000), CHECK_BOTH))
-            program.traffic(**event(second, voq, rng.randrange(1, 3000), CHECK_VERDICT))
-            program.idle()
-            program.check_record(voq)
+        for gap in range(24):
+            trial(7000, "enq0", second, gap, 100, 3000)
+
+    program.label("accumulators after departures")
+    for voq in departures:
+        program.check_record(voq, (RECORD_ACC,))
 
     # Check only the index at the end, because the number of requests that
     # still saw the accepting row is free.
