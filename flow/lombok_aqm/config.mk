@@ -56,8 +56,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SOURCE_DIR)/place_report.tcl
 # Clock tree. The partitions' insertion delays come from the clock tree
 # paths in their timing models. The skew bound keeps the tree builder from
 # moving port registers off the mean arrival that the port budgets count
-# from, and the slew aim at SS leaves the limit at typical in hand.
-export CTS_ARGS = -max_skew 40 -max_slew 50
+# from, and the slew aim at SS leaves the limit at typical in hand. Small
+# leaf clusters keep a leaf net from spanning the crowded corner where the
+# middle channel meets the west strip, round which its wire detoured.
+export CTS_ARGS = -max_skew 40 -max_slew 50 -sink_clustering_max_diameter 12
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/cts_repair.tcl
 export TOP_SDC ?= $(PROJECT_ROOT)/constraints/lombok_aqm.func.sdc
