@@ -13,6 +13,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["macros/fakeregfile_128x64.v"]
 
+# Profile memories of the decision unit, for the top's bench
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/aqm_bank.func.sdc"]

@@ -13,6 +13,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["macros/fakeram7_64x256.v"]
 
+# Register files of the banks, for the top's bench
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/aqm_decision.func.sdc"]
