@@ -9,8 +9,9 @@ PNR_THREADS ?= 8
 
 pnr_tool = $(if $(PNR_EXE),$(PNR_EXE),$(error laypnr is not on PATH))
 
-# Run stages of the stock flow for a level: $(call pnr_flow,LEVEL,TARGETS)
-pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Run stages of the stock flow for a level: $(call pnr_flow,LEVEL,TARGETS).
+# The stages of one call run in order, also when levels run side by side.
+pnr_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/pnr \
   OPENROAD_EXE=$(pnr_tool) NUM_CORES=$(PNR_THREADS) \
