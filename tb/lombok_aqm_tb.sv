@@ -218,7 +218,6 @@ module lombok_aqm_tb;
   // quiet points
   longint last_transfer;
   longint last_departure;
-  longint last_decision;
   longint last_quiet;
 
   // verdict statistics over decisions with a known probability
@@ -303,7 +302,6 @@ module lombok_aqm_tb;
 
   // APB
   bit apb_busy;
-  bit apb_abandon;
   int apb_timeout;
   longint apb_started;
   bit background_busy;
@@ -326,9 +324,7 @@ module lombok_aqm_tb;
   int record_index;
   longint record_value [4];
 
-  // ----------------------------------------------------------------------
   // Scoreboard
-  // ----------------------------------------------------------------------
 
   function automatic bit settled(input longint at, input longint from, input longint quiet);
     return (at < quiet) || (at + SETTLE < from);
@@ -629,7 +625,6 @@ module lombok_aqm_tb;
     rq_verdict[id] = int'(data[10:9]);
     rq_delay[id] = int'(data[8:0]);
     decisions_seen++;
-    last_decision = cycle;
 
     // order within the pipe and VOQ
     if (pending[pipe][voq].size() == 0 || pending[pipe][voq][0] != id)
@@ -764,9 +759,7 @@ module lombok_aqm_tb;
     record_valid = 1'b0;
   endfunction
 
-  // ----------------------------------------------------------------------
   // Clock-edge process: transfers, decisions and the next offers
-  // ----------------------------------------------------------------------
 
   function automatic void next_request(input int pipe);
     int bank;
@@ -961,9 +954,7 @@ module lombok_aqm_tb;
     end
   end
 
-  // ----------------------------------------------------------------------
   // APB master and the register shadow
-  // ----------------------------------------------------------------------
 
   always @(negedge presetn) begin
     apb_psel <= 1'b0;
@@ -990,11 +981,11 @@ module lombok_aqm_tb;
     read_data = '0;
     waited = 0;
     @(posedge pclk);
-    if (presetn && !apb_abandon) begin
+    if (presetn) begin
       apb_penable <= 1'b1;
       forever begin
         @(posedge pclk);
-        if (!presetn || apb_abandon)
+        if (!presetn)
           break;
         if (apb_pready) begin
           completed = 1'b1;
@@ -1254,9 +1245,7 @@ module lombok_aqm_tb;
     write_register(RECORD_PROFILE, {5'b0, 11'(voq), 10'b0, 6'(row)});
   endtask
 
-  // ----------------------------------------------------------------------
   // Sequencing
-  // ----------------------------------------------------------------------
 
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
@@ -1474,9 +1463,7 @@ module lombok_aqm_tb;
     end
   endtask
 
-  // ----------------------------------------------------------------------
   // Runs
-  // ----------------------------------------------------------------------
 
   // Measure sustained rates over a steady window after the drop fraction settles.
   task automatic measure_rates(input string prefix, input int settle_min, input int settle_max, input real drop_target,
@@ -1780,6 +1767,7 @@ module lombok_aqm_tb;
     longint high;
     int voq;
     int slow [4];
+    int others [3];
 
     note("1,500-byte departures every 10 cycles, sweeps off");
     voq = voq_in(3, 1, 77);
@@ -1794,9 +1782,15 @@ module lombok_aqm_tb;
     if (acc != 410 * 23)
       fail($sformatf("acc after 410 departures of 1,500 bytes is %0d, expected %0d", acc, 410 * 23));
 
-    note("the same stream with sweeps at the default interval");
+    // Interleave a slower stream for each other bank, so that every bank's
+    // sweep timer is held to the default interval.
+    note("the same stream with sweeps at the default interval, slower streams in the other banks");
+    for (int bank = 0; bank < 3; bank++)
+      others[bank] = voq_in(bank, 2, 60 + bank);
+    departure_voqs = {voq, others[0], voq, others[1], voq, others[2]};
+    departure_every = 5;
     write_register(CONTROL, 32'h31);
-    start_departures(PERIODIC, 2048);
+    start_departures(PERIODIC, 4096);
     wait_budgets();
     random_departures = 1'b0;
     write_register(CONTROL, 32'h30);
@@ -1806,6 +1800,14 @@ module lombok_aqm_tb;
     note($sformatf("rate %0d (ideal %0d), bounds %0d..%0d", rate, 9430 * 256, low, high));
     if (rate < low || rate > high)
       fail($sformatf("rate %0d outside %0d..%0d after five passes of 410 departures", rate, low, high));
+    for (int bank = 0; bank < 3; bank++) begin
+      read_record(others[bank], depth, acc, rate, profile);
+      rate_after_sweeps(3, 7, 0, 150 * 23, 120 * 23, 150 * 23, 3, low, high);
+      note($sformatf("bank %0d: rate %0d, bounds %0d..%0d", bank, rate, low, high));
+      if (rate < low || rate > high)
+        fail($sformatf("voq %0d: rate %0d outside %0d..%0d after five passes of 137 departures", others[bank], rate,
+                       low, high));
+    end
 
     note("an enqueue on that VOQ is checked against the rate read");
     request_policy = VOQ_LIST;
@@ -2038,7 +2040,6 @@ module lombok_aqm_tb;
     note("APB reset during a record read, then a new access at once");
     slow_voq = voq_in(2, 2, 3);
     for (int delay = 0; delay < 10; delay++) begin
-      apb_abandon = 1'b0;
       fork
         begin
           apb_transfer(1'b1, RECORD_READ, 32'(slow_voq), unused, error, completed, started, ended);
@@ -2100,9 +2101,7 @@ module lombok_aqm_tb;
     keep_backlog = 1'b0;
   endtask
 
-  // ----------------------------------------------------------------------
   // Main
-  // ----------------------------------------------------------------------
 
   initial begin
     int seed;
@@ -2174,13 +2173,11 @@ module lombok_aqm_tb;
     drops_seen = 0;
     status_window = 1'b0;
     apb_busy = 1'b0;
-    apb_abandon = 1'b0;
     apb_started = 0;
     background_busy = 1'b0;
     record_valid = 1'b0;
     release_pending = 1'b0;
     release_late_reported = 1'b0;
-    last_decision = 0;
     expected_drops = 0.0;
     variance_drops = 0.0;
     expected_marks = 0.0;

@@ -84,6 +84,9 @@ class Program:
     # departure is (voq, length) or None; the model counts them in the order
     # request0, request1, departure
     def traffic(self, request0=None, request1=None, departure=None, gap=0):
+        for event in (request0, request1, departure):
+            if event is not None and not 0 <= event[1] < 1 << 14:
+                raise ValueError(f"{self.name}: length {event[1]} does not fit 14 bits")
         value = OP_TRAFFIC << 124
         notes = []
         decisions = []
@@ -434,10 +437,40 @@ def lfsr():
         program.idle()
     for voq in voqs:
         program.check_record(voq)
+
+    # Give every lane its own random row and ramp each VOQ's delay through
+    # all segments. An idle after each drop keeps every result exact.
+    program.label("random rows in every lane, delays through every segment")
+    program.write(RATE_FLOOR, 1 << 16)
+    for round_index in range(4):
+        for lane, voq in enumerate(voqs):
+            program.load_row(20 + lane, random_row(rng), check=False)
+            program.set_profile(voq, 20 + lane)
+            while program.engine.records[voq].depth:
+                program.traffic(departure=(voq, min(program.engine.records[voq].depth, 16383)))
+        program.idle()
+        for _ in range(90):
+            lanes = (rng.randrange(2), 2 + rng.randrange(2))
+            decisions = program.traffic(request0=(voqs[lanes[0]], rng.randrange(500, 12000), CHECK_BOTH),
+                                        request1=(voqs[lanes[1]], rng.randrange(500, 12000), CHECK_BOTH))
+            if any(decision.verdict == model.DROP and not decision.overflow for decision in decisions):
+                program.idle()
+        program.idle()
     for address in (COUNT_ACCEPT, COUNT_MARK, COUNT_DROP):
         program.read(address)
     program.end()
     return program
+
+
+def random_row(rng):
+    """Segments with spread starts and probabilities that stay mostly below 1024."""
+    segments = []
+    for first in (0, 4):
+        starts = [0] + sorted(rng.randrange(1, 1500) for _ in range(3))
+        rng.shuffle(starts)
+        for start in starts:
+            segments.append(model.segment(start, rng.randrange(0, 700), rng.getrandbits(10) >> rng.randrange(0, 7)))
+    return model.row_of(segments)
 
 
 # depth and accumulator limits on one VOQ
