@@ -8,6 +8,7 @@ BUILD := build
 PYTHON ?= python3
 LEVELS := aqm_bank aqm_decision lombok_aqm
 SIGNOFF_JOBS ?= 4
+CI_PARALLEL ?= 1
 
 # Tool steps first, then the layout flow that calls them
 include $(sort $(wildcard tools/*.mk))
@@ -23,11 +24,16 @@ help:
 	@echo "make synth       synthesize every level (synth-LEVEL for one)"
 	@echo "make place-LEVEL floorplan and place a partition"
 
-# Sign-off checks on the sources alone
+# Sign-off checks on the sources alone. Mutants run at the top, whose draw
+# covers the RTL of every level.
+FUNCTION_CHECKS_aqm_bank = lock,design,bench
+FUNCTION_CHECKS_aqm_decision = lock,design,bench
+FUNCTION_CHECKS_lombok_aqm = lock,design,bench,mutants
+
 define function_rules
 .PHONY: function-$(1)
 function-$(1):
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff/$(1).function
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(1).toml --only $$(FUNCTION_CHECKS_$(1)) --out $(BUILD)/signoff/$(1).function
 endef
 $(foreach level,$(LEVELS),$(eval $(call function_rules,$(level))))
 
@@ -49,8 +55,8 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 # Every landing
 .PHONY: ci
 ci:
-	@echo "ci: bench on the RTL of each level"
-	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),function-$(level))
+	@echo "ci: bench on the RTL of each level, and mutants"
+	$(MAKE) --no-print-directory -j $(CI_PARALLEL) --output-sync=target $(foreach level,$(LEVELS),function-$(level))
 	@echo "ci: synthesis of each level"
 	$(MAKE) --no-print-directory synth
 	@echo "ci: bank through global placement, and its equivalence with the RTL"
