@@ -11,6 +11,10 @@ foreach macro {fakeregfile_128x64 fakeram7_64x256} {
 read_def $::env(DEF_IN)
 
 # Leave out the rails, which hide the cells
-save_image -resolution 0.1 -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+set resolution 0.1
+if { [info exists ::env(IMAGE_RESOLUTION)] } {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
   $::env(IMAGE_OUT)
 puts "layout picture: wrote $::env(IMAGE_OUT)"

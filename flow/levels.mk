@@ -192,7 +192,7 @@ $(BUILD)/%/pnr/finish.done: $(BUILD)/%/pnr/finish.inputs
 	cp $(BUILD)/$*/views/views.sdc $(BUILD)/$*/views/$*.sdc
 	cp $(BUILD)/$*/final.v $(BUILD)/$*/final.spef $(BUILD)/$*/final.gds $(BUILD)/$*/views/
 	LEVEL=$* DEF_IN=$(CURDIR)/$(BUILD)/$*/final.def IMAGE_OUT=$(CURDIR)/$(BUILD)/$*/final.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_picture.tcl
+	  IMAGE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_picture.tcl
 	sha256sum $(BUILD)/$*/final.def $(BUILD)/$*/final.gds $(BUILD)/$*/views/$*.lef \
 	  $(BUILD)/$*/views/$*_slow.lib $(BUILD)/$*/views/$*_fast.lib > $@
 
