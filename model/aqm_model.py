@@ -161,6 +161,52 @@ def reset_state(lane):
     return LFSR_DEFAULT ^ lane
 
 
+# Solve for a nonzero seed whose next decisions draw chosen rnd bits. The
+# LFSR is linear, so every rnd bit is an XOR of seed bits. targets holds
+# (decision, mask, value), decision 0 being the first after the seed write.
+def seed_for(targets):
+    count = max(decision for decision, _, _ in targets) + 1
+    columns = []
+    for bit in range(32):
+        state = 1 << bit
+        draws = []
+        for _ in range(count):
+            state = lfsr_advance(state)
+            draws.append(state & 0xFFFFF)
+        columns.append(draws)
+    equations = []
+    for decision, mask, value in targets:
+        for bit in range(20):
+            if (mask >> bit) & 1:
+                row = sum(1 << seed_bit for seed_bit in range(32) if (columns[seed_bit][decision] >> bit) & 1)
+                equations.append((row, (value >> bit) & 1))
+    pivots = {}
+    for row, value in equations:
+        for bit, (pivot_row, pivot_value) in pivots.items():
+            if (row >> bit) & 1:
+                row ^= pivot_row
+                value ^= pivot_value
+        if row == 0:
+            if value:
+                raise ValueError("rnd targets are not reachable from any seed")
+            continue
+        lead = row.bit_length() - 1
+        for bit in list(pivots):
+            pivot_row, pivot_value = pivots[bit]
+            if (pivot_row >> lead) & 1:
+                pivots[bit] = (pivot_row ^ row, pivot_value ^ value)
+        pivots[lead] = (row, value)
+    free = [bit for bit in range(32) if bit not in pivots]
+    seed = sum(1 << bit for bit in free)
+    for bit, (row, value) in pivots.items():
+        others = row & ~(1 << bit)
+        if value ^ (bin(others & seed).count("1") & 1):
+            seed |= 1 << bit
+    if seed == 0:
+        raise ValueError("only the zero seed draws these rnd bits")
+    return seed
+
+
 def verdict(rnd, drop_p, mark_p, overflow):
     if overflow:
         return DROP

@@ -961,6 +961,11 @@ module lombok_aqm_tb;
     apb_penable <= 1'b0;
   end
 
+  // the APB outputs stay low while presetn is
+  always @(posedge pclk)
+    if (!presetn && (apb_pready || apb_pslverr))
+      fail($sformatf("apb_pready %0d, apb_pslverr %0d while presetn is low (psel %0d, t %0t)", apb_pready, apb_pslverr, apb_psel, $realtime));
+
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error, output bit completed,
                               output longint started, output longint ended);
@@ -1685,9 +1690,15 @@ module lombok_aqm_tb;
     keep_backlog = 1'b1;
     start_requests(BANK_SETS, 1, 3000);
     start_departures(BACKLOG);
-    wait_cycles(2000);
+    wait_cycles(1000);
+    note("record reads in every bank while sweeps run every cycle");
+    for (int bank = 0; bank < 4; bank++)
+      read_record(bank_voqs[bank][5], depth, acc, rate, profile);
+    write_register(SWEEP_INTERVAL, 32'd0);
     write_register(CONTROL, 32'h21);
-    wait_cycles(2000);
+    for (int bank = 0; bank < 4; bank++)
+      read_record(bank_voqs[bank][10], depth, acc, rate, profile);
+    wait_cycles(1000);
     stop_traffic();
     write_register(CONTROL, 32'h30);
     wait_idle();

@@ -456,10 +456,67 @@ def lfsr():
             if any(decision.verdict == model.DROP and not decision.overflow for decision in decisions):
                 program.idle()
         program.idle()
+    probe_probabilities(program, rng)
     for address in (COUNT_ACCEPT, COUNT_MARK, COUNT_DROP):
         program.read(address)
     program.end()
     return program
+
+
+# Probe p_drop and p_mark exactly in every lane. Before each pair of probe
+# requests, seeds are written so that the first draws rnd[9:0] = p_drop - 1,
+# which must drop, and the second rnd[9:0] = p_drop with rnd[19:10] =
+# p_mark - 1, which must mark. Two rows with complementary fields are used.
+def probe_probabilities(program, rng):
+    program.label("exact probabilities probed through chosen seeds")
+    program.write(RATE_FLOOR, 1024)
+    fields = []
+    for _ in range(8):
+        fields.append((rng.randrange(0, 901), rng.randrange(1, 512), rng.randrange(0, 512)))
+    rows = []
+    for complement in (False, True):
+        segments = []
+        for index, (offset, base, slope) in enumerate(fields):
+            if complement:
+                offset, base, slope = 900 - offset, 512 - base, 511 - slope
+            segments.append(model.segment(1024 * (index % 4) + offset, base, slope))
+        rows.append(model.row_of(segments))
+    probes = {}
+    for lane in range(4):
+        probes[lane] = [voq_in(lane, local_in_macro(lane ^ index, 90 + index)) for index in range(4)]
+    for number, row in enumerate(rows):
+        program.load_row(30 + number, row, check=False)
+        for lane in range(4):
+            for voq in probes[lane][2 * number:2 * number + 2]:
+                program.set_profile(voq, 30 + number)
+    for number, row in enumerate(rows):
+        starts = sorted({(row >> (32 * index + 20)) & 0xFFF for index in range(8)})
+        for delay in sorted(set(starts) | {start + 64 for start in starts}):
+            if delay > 4095:
+                continue
+            drop = model.p_drop(row, delay)
+            mark = model.p_mark(row, delay)
+            for lane in range(4):
+                targets = []
+                if drop > 0:
+                    targets.append((0, 0x3FF, min(drop, 1024) - 1))
+                if drop < 1024:
+                    mask = 0x3FF | (0xFFC00 if mark > 0 else 0)
+                    targets.append((1, mask, drop | ((max(mark, 1) - 1) << 10)))
+                program.write(SEED + 4 * lane, model.seed_for(targets))
+            for slot in range(2):
+                index = 2 * number + slot
+                program.traffic(request0=(probes[0][index], delay, CHECK_BOTH),
+                                request1=(probes[2][index], delay, CHECK_BOTH))
+                program.traffic(request0=(probes[1][index], delay, CHECK_BOTH),
+                                request1=(probes[3][index], delay, CHECK_BOTH))
+            program.idle()
+            for lane in range(4):
+                for voq in probes[lane][2 * number:2 * number + 2]:
+                    depth = program.engine.records[voq].depth
+                    if depth:
+                        program.traffic(departure=(voq, depth))
+            program.idle()
 
 
 def random_row(rng):
