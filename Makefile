@@ -10,12 +10,13 @@ LEVELS := aqm_bank aqm_decision lombok_aqm
 SIGNOFF_JOBS ?= 4
 CI_PARALLEL ?= 1
 
-# Tool steps first, then the layout flow that calls them
+# Tool steps first, then the layout flow that calls them, partitions before the top
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard flow/*.mk))
+include $(sort $(wildcard flow/*/flow.mk))
 
 # Floorplan from the current netlist
-$(foreach level,$(PNR_LEVELS),$(eval $(BUILD)/$(level)/pnr/floorplan.inputs: $(BUILD)/$(level)/synth/$(level).v))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/pnr/floorplan.inputs: $(BUILD)/$(level)/synth/$(level).v))
 
 .PHONY: help
 help:
@@ -68,9 +69,13 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan-aqm_bank check-floorplan-bad
 	@echo "ci: passed"
 
-# Full rebuild and sign-off, partitions first
+# Full rebuild and sign-off, partitions first, then the project's own checks
+# of what sign-off doesn't measure
+SIGNOFF_SCRIPTS += check-routed-aqm_bank check-routed-aqm_decision
+
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
 signoff: signoff-lombok_aqm
+	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
 
 signoff-aqm_bank signoff-aqm_decision: signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
 	signoff run -j $(SIGNOFF_JOBS) signoff/$*.toml --out $(BUILD)/signoff/$*
