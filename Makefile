@@ -31,10 +31,13 @@ FUNCTION_CHECKS_aqm_bank = lock,design,bench
 FUNCTION_CHECKS_aqm_decision = lock,design,bench
 FUNCTION_CHECKS_lombok_aqm = lock,design,bench,mutants
 
+FUNCTION_JOBS_lombok_aqm ?= $(SIGNOFF_JOBS)
+
 define function_rules
 .PHONY: function-$(1)
 function-$(1):
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(1).toml --only $$(FUNCTION_CHECKS_$(1)) --out $(BUILD)/signoff/$(1).function
+	signoff run -j $$(or $$(FUNCTION_JOBS_$(1)),$(SIGNOFF_JOBS)) signoff/$(1).toml --only $$(FUNCTION_CHECKS_$(1)) \
+	  --out $(BUILD)/signoff/$(1).function
 endef
 $(foreach level,$(LEVELS),$(eval $(call function_rules,$(level))))
 
@@ -53,20 +56,17 @@ early-$(1): $$(EARLY_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
-# Every landing
+# Every landing: the bench and mutants on the RTL, synthesis, the bank
+# through global placement with its equivalence proof, each level's
+# constraints, and the floorplan and scan targets. CI_PARALLEL runs that
+# many of them at once; each reports when it ends.
+CI_CHECKS = $(foreach level,$(LEVELS),function-$(level)) eqcheck-aqm_bank \
+  $(foreach level,$(LEVELS),early-$(level)) check-floorplan-aqm_bank check-floorplan-bad
+
 .PHONY: ci
 ci:
-	@echo "ci: bench on the RTL of each level, and mutants"
-	$(MAKE) --no-print-directory -j $(CI_PARALLEL) --output-sync=target $(foreach level,$(LEVELS),function-$(level))
-	@echo "ci: synthesis of each level"
-	$(MAKE) --no-print-directory synth
-	@echo "ci: bank through global placement, and its equivalence with the RTL"
-	$(MAKE) --no-print-directory global-place-aqm_bank
-	$(MAKE) --no-print-directory eqcheck-aqm_bank
-	@echo "ci: constraints of each level"
-	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),early-$(level))
-	@echo "ci: floorplan and scan targets"
-	$(MAKE) --no-print-directory check-floorplan-aqm_bank check-floorplan-bad
+	@echo "ci: $(CI_CHECKS)"
+	$(MAKE) --no-print-directory -j $(CI_PARALLEL) --output-sync=target $(CI_CHECKS)
 	@echo "ci: passed"
 
 # Full rebuild and sign-off, partitions first, then the project's own checks
