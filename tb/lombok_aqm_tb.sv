@@ -302,6 +302,7 @@ module lombok_aqm_tb;
 
   // APB
   bit apb_busy;
+  bit apb_reset_held;
   int apb_timeout;
   longint apb_started;
   bit background_busy;
@@ -961,10 +962,14 @@ module lombok_aqm_tb;
     apb_penable <= 1'b0;
   end
 
-  // the APB outputs stay low while presetn is
-  always @(posedge pclk)
-    if (!presetn && (apb_pready || apb_pslverr))
+  // Check the APB outputs from the second pclk edge of an APB reset on. The
+  // interface holds them low only from the first edge after presetn falls, and
+  // the values seen at that edge are still the ones from before the reset.
+  always @(posedge pclk) begin
+    if (!presetn && apb_reset_held && (apb_pready || apb_pslverr))
       fail($sformatf("apb_pready %0d, apb_pslverr %0d while presetn is low (psel %0d, t %0t)", apb_pready, apb_pslverr, apb_psel, $realtime));
+    apb_reset_held <= !presetn;
+  end
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error, output bit completed,
@@ -2184,6 +2189,7 @@ module lombok_aqm_tb;
     drops_seen = 0;
     status_window = 1'b0;
     apb_busy = 1'b0;
+    apb_reset_held = 1'b0;
     apb_started = 0;
     background_busy = 1'b0;
     record_valid = 1'b0;
