@@ -49,9 +49,14 @@ export PDN_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/grid.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Placement
+# Placement. Repair of the placed design and of the global routes sees
+# scan_en free, so that its net gets a buffer tree; global routing holds it
+# at 0 again before it writes the constraints of the next stage.
 export PLACE_DENSITY = 0.55
+export PRE_RESIZE_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/scan_enable_free.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SOURCE_DIR)/place_report.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/scan_enable_free.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/scan_enable_held.tcl
 
 # Clock tree. The partitions' insertion delays come from the clock tree
 # paths in their timing models. The skew bound keeps the tree builder from

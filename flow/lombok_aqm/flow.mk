@@ -70,7 +70,8 @@ $(BUILD)/lombok_aqm/pnr/global_place.done: $(BUILD)/lombok_aqm/pnr/global_place.
 # Legal placement, then the clock tree with the repair behind it. The
 # partitions' timing models come in here, because the tree balances the
 # top's registers against their insertion delays.
-$(BUILD)/lombok_aqm/pnr/place.done: $(BUILD)/lombok_aqm/pnr/global_place.done flow/place_report.tcl
+$(BUILD)/lombok_aqm/pnr/place.done: $(BUILD)/lombok_aqm/pnr/global_place.done flow/place_report.tcl \
+  flow/lombok_aqm/scan_enable_free.tcl
 	$(call pnr_flow,lombok_aqm,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	sha256sum $(RESULTS_lombok_aqm)/3_place.odb > $@
 
@@ -80,7 +81,8 @@ $(BUILD)/lombok_aqm/pnr/cts.done: $(BUILD)/lombok_aqm/pnr/place.done $(TOP_PARTI
 	sha256sum $(RESULTS_lombok_aqm)/4_cts.odb > $@
 
 # Global routing with its repair, then detailed routing and the filler cells
-$(BUILD)/lombok_aqm/pnr/global_route.done: $(BUILD)/lombok_aqm/pnr/cts.done
+$(BUILD)/lombok_aqm/pnr/global_route.done: $(BUILD)/lombok_aqm/pnr/cts.done \
+  flow/lombok_aqm/scan_enable_free.tcl flow/lombok_aqm/scan_enable_held.tcl
 	$(call pnr_flow,lombok_aqm,do-5_1_grt)
 	sha256sum $(RESULTS_lombok_aqm)/5_1_grt.odb > $@
 
@@ -126,6 +128,13 @@ $(BUILD)/lombok_aqm/global_place.png: $(BUILD)/lombok_aqm/pnr/global_place.done 
 # Channel widths, the M7 reservation and the partitions' feeds
 check-top-floorplan: $(BUILD)/lombok_aqm/pnr/global_place.done
 	$(PYTHON) scripts/check_top_floorplan.py --def $(BUILD)/lombok_aqm/global_place.def \
+	  $(addprefix --lef ,$(TOP_PARTITION_LEFS))
+
+# The same rules on the routed top, among the checks after sign-off
+SIGNOFF_SCRIPTS += check-routed-lombok_aqm
+.PHONY: check-routed-lombok_aqm
+check-routed-lombok_aqm: $(BUILD)/lombok_aqm/final.def
+	$(PYTHON) scripts/check_top_floorplan.py --def $(BUILD)/lombok_aqm/final.def \
 	  $(addprefix --lef ,$(TOP_PARTITION_LEFS))
 
 # Show that the check fails on a layout that breaks each rule
