@@ -2084,6 +2084,26 @@ module lombok_aqm_tb;
     end
     write_register(RATE_FLOOR, 32'd65536);
 
+    note("APB reset in the cycle in which an access completes");
+    for (int step = 0; step < 2; step++) begin
+      fork
+        begin
+          @(posedge apb_pready);
+          #2.0;
+          presetn = 1'b0;
+          record_valid = 1'b0;
+          @(posedge pclk);
+          #3.3;
+          presetn = 1'b1;
+        end
+      join_none
+      apb_transfer(1'b1, RECORD_READ, 32'(slow_voq), unused, error, completed, started, ended);
+      wait (presetn);
+      apb_read(SEED + 4, data);
+      if (data != 32'h600DF00D)
+        fail($sformatf("read after an APB reset returned 0x%08h", data));
+    end
+
     note("profile commits in mid-traffic");
     for (int step = 0; step < 3; step++) begin
       load_row(0, flat_row(1024, 0));
