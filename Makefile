@@ -60,7 +60,7 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 # through global placement with its equivalence proof, each level's
 # constraints, and the floorplan and scan targets. CI_PARALLEL runs that
 # many of them at once; each reports when it ends.
-CI_CHECKS = $(foreach level,$(LEVELS),function-$(level)) eqcheck-aqm_bank \
+CI_CHECKS = $(foreach level,$(LEVELS),function-$(level)) equivalence-aqm_bank \
   $(foreach level,$(LEVELS),early-$(level)) check-floorplan-aqm_bank check-floorplan-bad
 
 .PHONY: ci

@@ -12,10 +12,11 @@ Bank against the queue depth
 ----------------------------
 
 The bank was synthesized at each accepted depth by overriding the parameter
-of ``aqm_bank`` in the synthesis run only::
+of ``aqm_bank`` in the synthesis run only, each depth in a build folder of
+its own::
 
    for depth in 8 16 24 32; do
-     gatesyn tools/synth.tcl aqm_bank build/depth/$depth EVENT_QUEUE_DEPTH=$depth
+     make synth-aqm_bank BUILD=build/depth/$depth SYNTH_PARAMETERS_aqm_bank=EVENT_QUEUE_DEPTH=$depth
    done
 
 .. list-table::
