@@ -1,0 +1,10 @@
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,record
+bank_first_route,aqm_bank,detailed route,39.8,0,10.3,0,644,,bank_pin_edge.rst
+bank_column_grid,aqm_bank,detailed route,41.1,0,10.5,0,692,,bank_pin_edge.rst
+bank_column_lift,aqm_bank,detailed route,40.3,0,10.4,0,693,,bank_pin_edge.rst
+bank_pin_strip,aqm_bank,final,51.3,0,7.5,0,0,2826,bank_pin_edge.rst
+decision_first_route,aqm_decision,global route,29.6,0,10.7,6,,,decision_overflow.rst
+decision_m6_reserve,aqm_decision,final,43.0,0,9.3,0,0,,decision_overflow.rst
+decision_macro_buffers,aqm_decision,final,44.3,0,9.6,0,0,4512,macro_clock_buffers.rst
+signoff_bank,aqm_bank,sign-off,56.1,0,5.9,0,0,2793,partition_signoff.rst
+signoff_decision,aqm_decision,sign-off,45.9,0,8.4,0,0,4457,partition_signoff.rst
