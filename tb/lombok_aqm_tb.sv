@@ -1872,6 +1872,9 @@ module lombok_aqm_tb;
     int neighbour;
     longint start_requests_count;
     longint start_cycle;
+    int hots [4];
+    int neighbours [4];
+    bit swept [4];
 
     hot = voq_in(2, 1, 50);
     neighbour = voq_in(2, 1, 51);
@@ -1925,6 +1928,45 @@ module lombok_aqm_tb;
     start_requests(VOQ_LIST, 100, 1000, 4);
     wait_cycles(20);
     stop_traffic();
+
+    note("a fully dropped VOQ in every bank at once, a neighbour swept in each");
+    for (int bank = 0; bank < 4; bank++) begin
+      hots[bank] = voq_in(bank, 3, 40);
+      neighbours[bank] = voq_in(bank, 3, 41);
+      set_profile(hots[bank], 10);
+      swept[bank] = 1'b0;
+    end
+    departure_voqs = {neighbours[0], neighbours[1], neighbours[2], neighbours[3]};
+    start_departures(PERIODIC, 40);
+    wait_budgets();
+    stop_traffic();
+    voq_list = {hots[0], hots[1], hots[2], hots[3]};
+    start_requests(VOQ_LIST, 1000, 1500);
+    write_register(CONTROL, 32'h31);
+    start_cycle = cycle;
+    for (int probe = 0; probe < 12 && !(swept[0] && swept[1] && swept[2] && swept[3]); probe++) begin
+      wait_cycles(1000);
+      for (int bank = 0; bank < 4; bank++) begin
+        if (swept[bank])
+          continue;
+        read_record(neighbours[bank], depth, acc, rate, profile);
+        expected = sweep_rate(160, 0, 3);
+        for (int sweeps = 1; sweeps < 40; sweeps++) begin
+          if (acc == 0 && rate == expected)
+            swept[bank] = 1'b1;
+          expected = sweep_rate(0, expected, 3);
+        end
+        if (swept[bank])
+          note($sformatf("bank %0d: neighbour swept after %0d cycles", bank, cycle - start_cycle));
+      end
+    end
+    for (int bank = 0; bank < 4; bank++)
+      if (!swept[bank])
+        fail($sformatf("bank %0d: neighbour voq %0d was not swept during the congestion", bank, neighbours[bank]));
+    stop_traffic();
+    write_register(CONTROL, 32'h30);
+    for (int bank = 0; bank < 4; bank++)
+      read_record(hots[bank], depth, acc, rate, profile);
   endtask
 
   task automatic run_reset();
