@@ -39,7 +39,7 @@ global-place-lombok_aqm: $(BUILD)/lombok_aqm/pnr/global_place.done
 place-lombok_aqm: $(BUILD)/lombok_aqm/global_place.png
 global-route-lombok_aqm: $(BUILD)/lombok_aqm/pnr/global_route.done
 route-lombok_aqm: $(BUILD)/lombok_aqm/pnr/route.done
-final-lombok_aqm: $(BUILD)/lombok_aqm/final.def $(BUILD)/lombok_aqm/final.gds
+final-lombok_aqm: $(BUILD)/lombok_aqm/final.def $(BUILD)/lombok_aqm/final.gds $(BUILD)/lombok_aqm/final.png
 views-lombok_aqm: $(BUILD)/lombok_aqm/views/done
 
 # Outline, placements, pin windows and the M7 period of the block
@@ -122,6 +122,12 @@ $(TOP_VIEWS)/done: $(BUILD)/lombok_aqm/pnr/final.done flow/lombok_aqm/views.tcl
 
 $(BUILD)/lombok_aqm/global_place.png: $(BUILD)/lombok_aqm/pnr/global_place.done flow/lombok_aqm/picture.tcl
 	DEF_IN=$(CURDIR)/$(BUILD)/lombok_aqm/global_place.def IMAGE_OUT=$(CURDIR)/$@ \
+	  PARTITION_LEFS="$(abspath $(TOP_PARTITION_LEFS))" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/lombok_aqm/picture.tcl
+
+# Routed picture, at a scale small enough to commit
+$(BUILD)/lombok_aqm/final.png: $(BUILD)/lombok_aqm/final.def flow/lombok_aqm/picture.tcl
+	DEF_IN=$(CURDIR)/$< IMAGE_OUT=$(CURDIR)/$@ IMAGE_RESOLUTION=0.3 \
 	  PARTITION_LEFS="$(abspath $(TOP_PARTITION_LEFS))" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/lombok_aqm/picture.tcl
 

@@ -17,5 +17,9 @@ set options {}
 foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.15 {*}$options $::env(IMAGE_OUT)
+set resolution 0.15
+if { [info exists ::env(IMAGE_RESOLUTION)] } {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(IMAGE_OUT)
 puts "layout picture: wrote $::env(IMAGE_OUT)"
