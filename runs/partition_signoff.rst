@@ -7,9 +7,8 @@ filled databases, merged GDS and hand-off views with
 minutes for both, side by side), at ``EVENT_QUEUE_DEPTH`` = 32. Each was
 then signed off whole with ``signoff run signoff/LEVEL.toml --record``.
 The bank passes. The decision unit passes every layout, timing and logic
-check, and failed only the checks that run the testbench, because the
-bench's new APB reset check landed while that run read the sources (see
-the end).
+check and, on a second run, the testbench checks, and misses only the
+mutant score (see the end).
 
 Results
 -------
@@ -60,7 +59,7 @@ the floorplan check measures it on the final DEF.
      - 34.4 mW
    * - sign-off verdict
      - SIGNOFF PASS, 27 checks
-     - 23 passed; bench, coverage, gatesim, mutants failed
+     - 26 passed; mutants failed (22 of 30)
 
 The flow's own routed report agrees within 2 ps on setup and hold at SS
 (bank +51.3 and +28.5 ps, decision unit +44.3 and +23.7 ps); at FF it
@@ -116,10 +115,20 @@ for it landed. Every run of the bench then stopped on::
    fail run/test=apb: BENCH FAIL, after: ERROR cycle 4506: apb_pready 1, apb_pslverr 0 while presetn is low
 
 and the gate-level runs, on the synthesized netlist as on the final one,
-on ``apb_pready 0, apb_pslverr 1 while presetn is low``. Coverage and
-mutants need every run to pass, so they failed with it (22 of 30 mutants
-caught). None of these depends on the layout. The bank's run, which read
-the sources before that change, passed all four.
+on ``apb_pready 0, apb_pslverr 1 while presetn is low``. None of this
+depends on the layout. Once the fix had landed, the same layout was run
+again with ``--only bench,gatesim,coverage,mutants``: bench (13 of 13),
+gatesim (20 of 20) and coverage pass, and mutants still fails::
+
+   fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent, 1 set aside)
+
+Most survivors sit in the lanes' result queues (``aqm_decision_fifo``:
+a stuck read select, a stuck entry bit, a stuck enable of an entry's clock
+gate) and in the clock gates' test enable. They ask for bench runs that
+fill a lane's queue deep and read every entry back, and are the bench's
+to answer. The decision unit is therefore not signed off, with this one
+miss. The bank's run, which read the sources before the APB change,
+passed all four checks.
 
 What was not checked
 --------------------

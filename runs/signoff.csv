@@ -1,0 +1,39 @@
+name,figure,value
+aqm_bank,bench_decision_rate,2
+aqm_bank,bench_departure_rate,1
+aqm_bank,bench_drop_fraction,0.48
+aqm_bank,bench_same_macro_decision_rate,2
+aqm_bank,bench_same_macro_departure_rate,1
+aqm_bank,bench_same_macro_drop_fraction,0.249
+aqm_bank,bench_uncontended_latency_cycles,22
+aqm_bank,cell_area_um2,2793.19
+aqm_bank,core_area_um2,6775.38
+aqm_bank,die_area_um2,7155.16
+aqm_bank,excepted_endpoints,0
+aqm_bank,exceptions,2
+aqm_bank,hold_slack_ns,0.005931
+aqm_bank,period_ns,1.176
+aqm_bank,power_mw,34.6731
+aqm_bank,setup_slack_ns,0.056138
+aqm_bank,synth_cells,11470
+aqm_bank,timed_endpoints,20072
+aqm_bank,wire_length_um,99493.9
+aqm_decision,bench_decision_rate,2
+aqm_decision,bench_departure_rate,1
+aqm_decision,bench_drop_fraction,0.48
+aqm_decision,bench_same_macro_decision_rate,2
+aqm_decision,bench_same_macro_departure_rate,1
+aqm_decision,bench_same_macro_drop_fraction,0.249
+aqm_decision,bench_uncontended_latency_cycles,22
+aqm_decision,cell_area_um2,4456.61
+aqm_decision,core_area_um2,16738.5
+aqm_decision,die_area_um2,17437.7
+aqm_decision,excepted_endpoints,0
+aqm_decision,exceptions,2
+aqm_decision,hold_slack_ns,0.00842
+aqm_decision,period_ns,1.176
+aqm_decision,power_mw,34.3703
+aqm_decision,setup_slack_ns,0.045904
+aqm_decision,synth_cells,17312
+aqm_decision,timed_endpoints,32134
+aqm_decision,wire_length_um,223740
