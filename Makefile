@@ -14,6 +14,7 @@ CI_PARALLEL ?= 1
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard flow/*.mk))
 include $(sort $(wildcard flow/*/flow.mk))
+include scripts/checks.mk
 
 # Floorplan from the current netlist
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/pnr/floorplan.inputs: $(BUILD)/$(level)/synth/$(level).v))
@@ -25,11 +26,11 @@ help:
 	@echo "make synth       synthesize every level (synth-LEVEL for one)"
 	@echo "make place-LEVEL floorplan and place a partition"
 
-# Sign-off checks on the sources alone. Mutants run at the top, whose draw
-# covers the RTL of every level.
+# Sign-off checks on the sources alone. Coverage and mutants run at the top,
+# whose bench and draw cover the RTL of every level.
 FUNCTION_CHECKS_aqm_bank = lock,design,bench
 FUNCTION_CHECKS_aqm_decision = lock,design,bench
-FUNCTION_CHECKS_lombok_aqm = lock,design,bench,mutants
+FUNCTION_CHECKS_lombok_aqm = lock,design,bench,coverage,mutants
 
 FUNCTION_JOBS_lombok_aqm ?= $(SIGNOFF_JOBS)
 
@@ -56,12 +57,13 @@ early-$(1): $$(EARLY_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
-# Every landing: the bench and mutants on the RTL, synthesis, the bank
-# through global placement with its equivalence proof, each level's
-# constraints, and the floorplan and scan targets. CI_PARALLEL runs that
-# many of them at once; each reports when it ends.
+# Every landing: the bench, coverage and mutants on the RTL, synthesis, the
+# bank through global placement with its equivalence proof, each level's
+# constraints, the floorplan and scan targets, and the project's own checks
+# on their bad inputs. CI_PARALLEL runs that many of them at once; each
+# reports when it ends.
 CI_CHECKS = $(foreach level,$(LEVELS),function-$(level)) equivalence-aqm_bank \
-  $(foreach level,$(LEVELS),early-$(level)) check-floorplan-aqm_bank check-floorplan-bad
+  $(foreach level,$(LEVELS),early-$(level)) check-floorplan-aqm_bank check-floorplan-bad check-cases
 
 .PHONY: ci
 ci:
@@ -71,7 +73,8 @@ ci:
 
 # Full rebuild and sign-off, partitions first, then the project's own checks
 # of what sign-off doesn't measure
-SIGNOFF_SCRIPTS += check-routed-aqm_bank check-routed-aqm_decision
+SIGNOFF_SCRIPTS += check-routed-aqm_bank check-routed-aqm_decision check-routed-lombok_aqm
+SIGNOFF_SCRIPTS += check-four-state check-scan check-flat-timing check-slvt
 
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
 signoff: signoff-lombok_aqm
