@@ -10,9 +10,8 @@ four more cases (R16 to R19). Every finding below was shown with a failing
 case, and the plan was changed before the RTL was written.
 
 The cover column names the testbench run (``+test=NAME``) or the sign-off
-check that shows the fix holding. The testbench is described in its own
-README, and the register and port behaviour it checks in the Lombok-AQM
-interface.
+check that shows the fix holding. The register and port behaviour that the
+testbench checks is described in the Lombok-AQM interface.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +31,10 @@ interface.
      - The banks use the kit's 1R1W ``fakeregfile_128x64``. Each macro holds
        the whole record of 128 VOQs, and the write buffer is removed.
      - ``+test=macro``, a workload whose VOQs all fall on one macro of each
-       bank
+       bank. It runs at a drop fraction near one quarter, because at one half
+       a single macro would need 1.03 accesses per cycle (0.5 enqueues, 0.25
+       departures, 0.25 corrections and the sweeps), which one read port
+       can't give.
    * - R2
      - The write buffer could write a record back between an event's read and
        its modify. An enqueue and a departure on one VOQ three cycles apart
@@ -83,7 +85,9 @@ interface.
        one packet in 1,024 passed a 100% drop setting.
      - low
      - Probabilities run from 0 to 1024. Because ``base`` has 10 bits, 1024
-       is reached only where the delay exceeds the segment's start.
+       is reached only where the delay exceeds the segment's start. A segment
+       that starts at delay 0 therefore still passes one packet in 1,024 at a
+       delay of exactly 0, which stays open.
      - ``+test=lfsr``, profiles at p = 0 and p = 1024
    * - R8
      - Depth wrapped at 2^22. 257 enqueues of 16,383 bytes into a paused VOQ
