@@ -1726,6 +1726,7 @@ module lombok_aqm_tb;
   task automatic run_macro();
     longint decisions;
     longint departures;
+    logic [31:0] data;
     write_register(RATE_FLOOR, 32'd65536);
     load_row(0, flat_row(256, 128));
     for (int bank = 0; bank < 4; bank++) begin
@@ -1751,6 +1752,24 @@ module lombok_aqm_tb;
         read_record(bank_voqs[bank][index], depth, acc, rate, profile);
       end
     keep_backlog = 1'b0;
+
+    // Hold the replicas with profile reads while both pipes feed one bank.
+    // Each read stalls every lane for a cycle, so the lane's result queue
+    // fills behind it and its entries come round in turn.
+    note("profile reads back to back while both pipes feed one bank");
+    for (int bank = 0; bank < 4; bank++) begin
+      voq_list = {};
+      for (int macro = 0; macro < 4; macro++)
+        for (int word = 0; word < 8; word++)
+          voq_list.push_back(voq_in(bank, macro, 200 + word));
+      start_requests(VOQ_LIST, 64, 1500);
+      for (int read = 0; read < 48; read++) begin
+        write_register(PROFILE_READ, 32'(read % 8));
+        if (read % 4 == 3)
+          apb_read(PROFILE_DATA, data);
+      end
+      stop_traffic();
+    end
   endtask
 
   // Bound the rate after sweeps whose departures per sweep lie in a range.
