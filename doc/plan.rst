@@ -373,6 +373,14 @@ planned). The first synthesis is run at two depths to measure ``n_entry`` and
 ``N_fixed``, and ``D`` is then set within 8 to 32 so that ``N_bank`` comes
 nearest 19,000. The planned depth is 16.
 
+The first synthesis measured ``n_entry`` at about 139 cells and ``N_fixed``
+at about 7,030 cells, so no accepted depth reaches 19,000 and ``D`` is set to
+32, which gives 11,474 cells (the cell counts record in ``runs/``). From the
+measured cell areas, the geometry script gives a block of 324.00 by 206.28
+um (285.12 um wide in the narrower revision), a bank of 61.344 by 116.64 um
+and a decision unit of 258.336 by 67.5 um. Those measured values replace the
+planned ones below.
+
 Partition areas
 ^^^^^^^^^^^^^^^
 
