@@ -9,12 +9,13 @@
 # cross the block's edge is left out.
 #
 # A pad joins every M9 strap of its rail that passes under it. Sign-off
-# takes feed points on those straps, one every 2 um along each strap within
-# the pad, which models the pad's spread; a single point per bump would
-# read the drop of a pad one strap wide.
+# takes feed points on a 2 um grid wherever pad and strap overlap, which
+# models the pad's spread; a single point per bump would read the drop of a
+# pad one point wide.
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -23,7 +24,22 @@ import geometry  # noqa: E402
 BUMP_PITCH = 40.0
 PAD_WIDTH = 20.0
 POINT_STEP = 2.0
-M9_WIDTH = 1.6
+CONFIG = os.path.join(os.path.dirname(os.path.abspath(__file__)), "config.mk")
+
+
+def grid_settings():
+    """M9 strap width and the track of the VDD strap's centre, as the grid takes them"""
+    values = {}
+    pattern = re.compile(r"^\s*export\s+(TOP_M9_\w+)\s*\??=\s*(\S+)\s*$")
+    with open(CONFIG) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match:
+                values[match.group(1)] = float(match.group(2))
+    for key in ("TOP_M9_STRAP_WIDTH_UM", "TOP_M9_VDD_TRACK"):
+        if key not in values:
+            sys.exit(f"bumps: {CONFIG} does not set {key}")
+    return values["TOP_M9_STRAP_WIDTH_UM"], int(values["TOP_M9_VDD_TRACK"])
 
 
 def bumps(width, height):
@@ -43,29 +59,45 @@ def bumps(width, height):
     return result
 
 
-def strap_centres(net, width):
+def strap_centres(net, width, strap_width, vdd_track):
+    """Centre of every M9 strap of the net that lies on the block"""
     period = geometry.M7_PERIOD_TRACKS * geometry.M7_PITCH
-    track = geometry.M7_VDD_TRACK if net == "VDD" else geometry.M7_VSS_TRACK
-    centre = geometry.M7_OFFSET + track * geometry.M7_PITCH
+    centre = geometry.M7_OFFSET + vdd_track * geometry.M7_PITCH
+    if net == "VSS":
+        centre += period / 2
+    while centre - period + strap_width / 2 > 0:
+        centre -= period
     centres = []
-    while centre + M9_WIDTH / 2 <= width:
-        centres.append(centre)
+    while centre + strap_width / 2 <= width:
+        if centre - strap_width / 2 >= 0:
+            centres.append(centre)
         centre += period
     return centres
 
 
+def grid_points(low, high):
+    """Points every step from low to high, centred in the span"""
+    count = int((high - low) / POINT_STEP + 1e-9)
+    start = (low + high) / 2 - count * POINT_STEP / 2
+    return [start + index * POINT_STEP for index in range(count + 1)]
+
+
 def feed_points(width, height):
     """Feed points by net: M9, x, y in microns"""
+    strap_width, vdd_track = grid_settings()
     points = {"VDD": [], "VSS": []}
     for bump_x, bump_y, net in bumps(width, height):
-        straps = [x for x in strap_centres(net, width) if abs(x - bump_x) <= PAD_WIDTH / 2]
+        pad_left, pad_right = bump_x - PAD_WIDTH / 2, bump_x + PAD_WIDTH / 2
+        straps = [x for x in strap_centres(net, width, strap_width, vdd_track)
+                  if x + strap_width / 2 > pad_left and x - strap_width / 2 < pad_right]
         if not straps:
             sys.exit(f"bumps: the {net} pad at ({bump_x}, {bump_y}) covers no {net} strap")
-        steps = int(PAD_WIDTH / POINT_STEP)
-        for x in straps:
-            for index in range(steps + 1):
-                y = bump_y - PAD_WIDTH / 2 + index * POINT_STEP
-                points[net].append((round(x, 3), round(y, 3)))
+        for centre in straps:
+            low = max(centre - strap_width / 2, pad_left)
+            high = min(centre + strap_width / 2, pad_right)
+            for x in grid_points(low, high):
+                for y in grid_points(bump_y - PAD_WIDTH / 2, bump_y + PAD_WIDTH / 2):
+                    points[net].append((round(x, 3), round(y, 3)))
     return points
 
 

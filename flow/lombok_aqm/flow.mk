@@ -153,5 +153,5 @@ check-top-floorplan-bad:
 
 # Sign-off's feed points for the static drop, from the bump model on the
 # block's outline
-signoff/lombok_aqm.bumps.toml: $(TOP_GEOMETRY) flow/lombok_aqm/bumps.py
+signoff/lombok_aqm.bumps.toml: $(TOP_GEOMETRY) flow/lombok_aqm/bumps.py flow/lombok_aqm/config.mk
 	$(PYTHON) flow/lombok_aqm/bumps.py $(GEOMETRY_ARGS) --revision $(TOP_REVISION) --toml $@

@@ -10,16 +10,15 @@ set dbu [$block getDbUnitsPerMicron]
 set core_x [expr { [[$block getCoreArea] xMin] / double($dbu) }]
 set core_y [expr { [[$block getCoreArea] yMin] / double($dbu) }]
 
-# Place the M7 and M9 straps, whose offsets count from the core's edge to
-# the first strap's centre, on the tracks of each M7 period that the block
-# geometry gives them, clear of the reserved ones
+# Place the M7 straps on the tracks that the configuration gives them in
+# each M7 period, clear of the reserved ones, and the M9 straps above. The
+# offsets count from the core's edge to each strap's centre.
 set track_pitch 0.064
 set track_origin 0.016
 set period [expr { $::env(M7_PERIOD_TRACKS) * $track_pitch }]
-set vdd_centre [expr { $track_origin + $::env(M7_VDD_TRACK) * $track_pitch }]
-set vss_centre [expr { $track_origin + $::env(M7_VSS_TRACK) * $track_pitch }]
-set m7_width 0.544
-set m9_width 1.6
+set m7_width $::env(TOP_M7_STRAP_WIDTH_UM)
+set m9_width $::env(TOP_M9_STRAP_WIDTH_UM)
+set m9_vdd_centre [expr { $track_origin + $::env(TOP_M9_VDD_TRACK) * $track_pitch }]
 
 # The top's cells: rails on M1 and M2 and straps on M5 and M6, as in the
 # partitions. The partitions' obstructions cut these straps at their edges.
@@ -29,17 +28,24 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 over the whole block, one VDD and one VSS strap in every period of
-# 12.288 um, which crosses each partition's M6 pins every 5.4 um
-add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $period -starts_with POWER \
-  -offset [expr { $vdd_centre - $core_x }] -spacing [expr { $vss_centre - $vdd_centre - $m7_width }]
+# M7 over the whole block: three VDD and three VSS straps in the free part
+# of every 12.288 um period, kept 0.5 um or more from every partition edge,
+# where a via to the top's M6 would come too near the partition. Sign-off
+# draws each partition's whole current from its M6 pins on the
+# partition's centre line, so a strap of either net stands within about
+# 1 um of the centre lines that the free tracks allow; with one strap of
+# each a period the drop there was twice the top's share.
+foreach {net track} $::env(TOP_M7_STRAP_TRACKS) {
+  add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $period -nets $net \
+    -offset [expr { $track_origin + $track * $track_pitch - $core_x }]
+}
 
-# M8 and M9 mesh, M9 straight above the M7 straps. M8 pairs repeat every
-# 5.4 um, twice as often as M9, because M8 carries each bump's current
-# across to the M9 and M7 straps between the pads.
+# M8 and M9 mesh, which carry no signal: M8 pairs every 5.4 um, and M9
+# straps 5 um wide with VDD and VSS half a period apart, so that the bumps'
+# current spreads with little drop
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $period -starts_with POWER \
-  -offset [expr { $vdd_centre - $core_x }] -spacing [expr { $vss_centre - $vdd_centre - $m9_width }]
+  -offset [expr { $m9_vdd_centre - $core_x }] -spacing [expr { $period / 2 - $m9_width }]
 
 # Vias. Arrays between M6 and M7 and between M8 and M9 need wider cut
 # pitches than pdngen's default, which break the kit's via spacing.
