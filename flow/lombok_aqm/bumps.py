@@ -24,11 +24,12 @@ import geometry  # noqa: E402
 BUMP_PITCH = 40.0
 PAD_WIDTH = 20.0
 POINT_STEP = 2.0
+EDGE_INSET = 0.1
 CONFIG = os.path.join(os.path.dirname(os.path.abspath(__file__)), "config.mk")
 
 
 def grid_settings():
-    """M9 strap width and the track of the VDD strap's centre, as the grid takes them"""
+    """M9 strap width and the centre of the period's first VDD strap, as the grid takes them"""
     values = {}
     pattern = re.compile(r"^\s*export\s+(TOP_M9_\w+)\s*\??=\s*(\S+)\s*$")
     with open(CONFIG) as handle:
@@ -36,10 +37,10 @@ def grid_settings():
             match = pattern.match(line)
             if match:
                 values[match.group(1)] = float(match.group(2))
-    for key in ("TOP_M9_STRAP_WIDTH_UM", "TOP_M9_VDD_TRACK"):
+    for key in ("TOP_M9_STRAP_WIDTH_UM", "TOP_M9_VDD_CENTRE_UM"):
         if key not in values:
             sys.exit(f"bumps: {CONFIG} does not set {key}")
-    return values["TOP_M9_STRAP_WIDTH_UM"], int(values["TOP_M9_VDD_TRACK"])
+    return values["TOP_M9_STRAP_WIDTH_UM"], values["TOP_M9_VDD_CENTRE_UM"]
 
 
 def bumps(width, height):
@@ -59,24 +60,24 @@ def bumps(width, height):
     return result
 
 
-def strap_centres(net, width, strap_width, vdd_track):
-    """Centre of every M9 strap of the net that lies on the block"""
-    period = geometry.M7_PERIOD_TRACKS * geometry.M7_PITCH
-    centre = geometry.M7_OFFSET + vdd_track * geometry.M7_PITCH
-    if net == "VSS":
-        centre += period / 2
-    while centre - period + strap_width / 2 > 0:
-        centre -= period
+def strap_centres(net, width, strap_width, vdd_centre):
+    """Centre of every M9 strap of the net that lies on the block: VDD and
+    VSS in turn, each net every half M7 period"""
+    step = geometry.M7_PERIOD_TRACKS * geometry.M7_PITCH / 2
+    centre = vdd_centre + (step / 2 if net == "VSS" else 0.0)
+    while centre - step + strap_width / 2 > 0:
+        centre -= step
     centres = []
     while centre + strap_width / 2 <= width:
         if centre - strap_width / 2 >= 0:
             centres.append(centre)
-        centre += period
+        centre += step
     return centres
 
 
 def grid_points(low, high):
-    """Points every step from low to high, centred in the span"""
+    """Points every step within low to high, kept off both ends and centred"""
+    low, high = low + EDGE_INSET, high - EDGE_INSET
     count = int((high - low) / POINT_STEP + 1e-9)
     start = (low + high) / 2 - count * POINT_STEP / 2
     return [start + index * POINT_STEP for index in range(count + 1)]
@@ -84,11 +85,11 @@ def grid_points(low, high):
 
 def feed_points(width, height):
     """Feed points by net: M9, x, y in microns"""
-    strap_width, vdd_track = grid_settings()
+    strap_width, vdd_centre = grid_settings()
     points = {"VDD": [], "VSS": []}
     for bump_x, bump_y, net in bumps(width, height):
         pad_left, pad_right = bump_x - PAD_WIDTH / 2, bump_x + PAD_WIDTH / 2
-        straps = [x for x in strap_centres(net, width, strap_width, vdd_track)
+        straps = [x for x in strap_centres(net, width, strap_width, vdd_centre)
                   if x + strap_width / 2 > pad_left and x - strap_width / 2 < pad_right]
         if not straps:
             sys.exit(f"bumps: the {net} pad at ({bump_x}, {bump_y}) covers no {net} strap")

@@ -47,11 +47,12 @@ export PDN_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/grid.tcl
 
 # Supply straps: M7 net and track of each strap within a period of 192
 # tracks, whose first 64 are reserved, and the M9 straps' width and the
-# track of the VDD strap's centre. The bump model reads these too.
+# centre of the first VDD strap in the period. The bump model reads these
+# too.
 export TOP_M7_STRAP_TRACKS = VSS 83 VDD 99 VSS 115 VDD 147 VSS 161 VDD 175
-export TOP_M7_STRAP_WIDTH_UM = 0.8
-export TOP_M9_STRAP_WIDTH_UM = 5.0
-export TOP_M9_VDD_TRACK = 92
+export TOP_M7_STRAP_WIDTH_UM = 0.608
+export TOP_M9_STRAP_WIDTH_UM = 2.0
+export TOP_M9_VDD_CENTRE_UM = 4.384
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -18,7 +18,7 @@ set track_origin 0.016
 set period [expr { $::env(M7_PERIOD_TRACKS) * $track_pitch }]
 set m7_width $::env(TOP_M7_STRAP_WIDTH_UM)
 set m9_width $::env(TOP_M9_STRAP_WIDTH_UM)
-set m9_vdd_centre [expr { $track_origin + $::env(TOP_M9_VDD_TRACK) * $track_pitch }]
+set m9_vdd_centre $::env(TOP_M9_VDD_CENTRE_UM)
 
 # The top's cells: rails on M1 and M2 and straps on M5 and M6, as in the
 # partitions. The partitions' obstructions cut these straps at their edges.
@@ -28,8 +28,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 over the whole block: three VDD and three VSS straps in the free part
-# of every 12.288 um period, kept 0.5 um or more from every partition edge,
+# M7 over the whole block: three VDD and three VSS straps, each narrower
+# than the kit's widest of 0.64 um, in the free part of every 12.288 um
+# period, kept 0.5 um or more from every partition edge,
 # where a via to the top's M6 would come too near the partition. Sign-off
 # draws each partition's whole current from its M6 pins on the
 # partition's centre line, so a strap of either net stands within about
@@ -41,11 +42,11 @@ foreach {net track} $::env(TOP_M7_STRAP_TRACKS) {
 }
 
 # M8 and M9 mesh, which carry no signal: M8 pairs every 5.4 um, and M9
-# straps 5 um wide with VDD and VSS half a period apart, so that the bumps'
-# current spreads with little drop
+# straps of 2 um, the kit's widest, VDD and VSS in turn four to a period,
+# so that the bumps' current spreads with little drop
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $period -starts_with POWER \
-  -offset [expr { $m9_vdd_centre - $core_x }] -spacing [expr { $period / 2 - $m9_width }]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch [expr { $period / 2 }] -starts_with POWER \
+  -offset [expr { $m9_vdd_centre - $core_x }] -spacing [expr { $period / 4 - $m9_width }]
 
 # Vias. Arrays between M6 and M7 and between M8 and M9 need wider cut
 # pitches than pdngen's default, which break the kit's via spacing.
