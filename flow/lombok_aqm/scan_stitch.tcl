@@ -127,8 +127,10 @@ proc nearest { flops point } {
   return $best
 }
 
-# Sort the scan flops by clock, and find those with a reset, which close
-# the chains so that every scan output is known once reset has acted
+# Sort the scan flops by clock, and find the control flops with a reset
+# (valid, ready and credit bits), which close the chains. Their values stay
+# known once reset has acted, where a reset data register can take unknown
+# data from a partition on the next edge, so every scan output is known.
 set members [dict create clk {} pclk {}]
 set reset_flops [dict create clk {} pclk {}]
 foreach inst [$block getInsts] {
@@ -140,7 +142,7 @@ foreach inst [$block getInsts] {
     error "top scan: [$inst getName] is clocked from '$clock'"
   }
   dict lappend members $clock $inst
-  if { [regexp {\$_SDFF} [$inst getName]] } {
+  if { [regexp {(valid|ready|credit)[^.]*\$_SDFF} [$inst getName]] } {
     dict lappend reset_flops $clock $inst
   }
   set si [$inst findITerm SI]
