@@ -8,6 +8,8 @@ decision_m6_reserve,aqm_decision,final,43.0,0,9.3,0,0,,decision_overflow.rst
 decision_macro_buffers,aqm_decision,final,44.3,0,9.6,0,0,4512,macro_clock_buffers.rst
 signoff_bank,aqm_bank,sign-off,56.1,0,5.9,0,0,2793,partition_signoff.rst
 signoff_decision,aqm_decision,sign-off,45.9,0,8.4,0,0,4457,partition_signoff.rst
-top_first_route,lombok_aqm,final,-129.3,,9.0,0,0,,lombok_aqm_first_route.rst
-top_scan_enable_tree,lombok_aqm,final,-116.6,,8.8,0,0,,lombok_aqm_first_route.rst
-signoff_top,lombok_aqm,sign-off,-116.6,-196.0,8.8,0,0,,lombok_aqm_first_route.rst
+top_first_route,lombok_aqm,final,-129.3,-210.5,9.0,0,0,2837,lombok_aqm_first_route.rst
+top_scan_enable_tree,lombok_aqm,final,-116.6,-196.0,8.8,0,0,2852,lombok_aqm_first_route.rst
+signoff_top,lombok_aqm,sign-off,-116.6,-196.0,8.8,0,0,2852,lombok_aqm_first_route.rst
+top_partition_feeds,lombok_aqm,sign-off,-189.6,-458.0,17.3,0,0,2968,lombok_aqm_first_route.rst
+top_strap_widths,lombok_aqm,sign-off,-208.0,-635.7,15.2,0,0,2993,lombok_aqm_first_route.rst
