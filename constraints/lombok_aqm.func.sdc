@@ -46,26 +46,34 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# Scan chains, chain 7 on pclk and the others on clk
+# Scan ports
+# Functional mode holds scan_en at 0, so the scan ports carry no data and
+# stay static to the core. Like the resets, they count from the clock's
+# source and keep only the bound below. The shift mode times them against
+# the tester.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max 470 $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 470 $core_scan_outputs
-set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$apb -max 4000 [get_ports {scan_in[7]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$apb -max 4000 [get_ports {scan_out[7]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[7]}]
+set_input_delay -clock clk 0 $core_scan_inputs
+set_output_delay -clock clk 0 $core_scan_outputs
+set_input_delay -clock pclk 0 [get_ports {scan_in[7]}]
+set_output_delay -clock pclk 0 [get_ports {scan_out[7]}]
 
 # Resets, each on its own domain's clock
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# A reset pin has no relation to the registers' clock arrival, so its delay
+# counts from the clock's source and the bound below is its propagation alone.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 
 # Both resets are asserted asynchronously and released through two-stage synchronizers, so they
 # carry a bound of one core period instead of a budget, and no hold or removal check.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# The scan ports, static in this mode, carry the same bound and no hold check
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 1176 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # APB bridge crossings
 # The bridge holds request, address and data stable in pclk registers, and the response in core

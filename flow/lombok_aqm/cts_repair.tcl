@@ -4,6 +4,7 @@
 # count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+source [file join [file dirname [info script]] scan_ports.tcl]
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners, then legalize
