@@ -11,13 +11,13 @@ gds = "build/lombok_aqm/final.gds"
 name = "aqm_bank"
 lef = "build/aqm_bank/views/aqm_bank.lef"
 gds = "build/aqm_bank/final.gds"
-lib = { slow = "build/aqm_bank/views/aqm_bank_slow.lib", fast = "build/aqm_bank/views/aqm_bank_fast.lib" }
+lib = { slow = "build/aqm_bank/views/aqm_bank_slow.lib", fast = "build/aqm_bank/views/aqm_bank_fast.lib", typical = "build/aqm_bank/views/aqm_bank_typical.lib" }
 
 [[macro]]
 name = "aqm_decision"
 lef = "build/aqm_decision/views/aqm_decision.lef"
 gds = "build/aqm_decision/final.gds"
-lib = { slow = "build/aqm_decision/views/aqm_decision_slow.lib", fast = "build/aqm_decision/views/aqm_decision_fast.lib" }
+lib = { slow = "build/aqm_decision/views/aqm_decision_slow.lib", fast = "build/aqm_decision/views/aqm_decision_fast.lib", typical = "build/aqm_decision/views/aqm_decision_typical.lib" }
 
 # Memories inside the partitions
 [[macro]]
@@ -47,6 +47,22 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# Core ready, cleared at once by the core reset pin and set only after the
+# partitions report ready, so that no port accepts a transfer in reset
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset.core_ready", "u_reset.running"]
+modes = ["func"]
+reason = "the pin clears core ready asynchronously and core ready gates every ready and decision valid at once; it is set only on a clock edge after the synchronized reset and the partitions' readies are released, which the bench's reset run checks in mid-traffic for each reset alone"
+
+# Scan inputs, static in functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "functional mode holds scan_en at 0, so the scan inputs stay static and reach only scan inputs of flops and partitions, which take them in the shift mode alone"
+
 # Resets, functional mode only, since shift holds both inactive
 [[crossing]]
 scheme = "reset"
@@ -68,10 +84,22 @@ reason = "held stable while the request or acknowledge is high, and taken only b
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "aqm_bank/scan_in*" = 0, "aqm_decision/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement; the chains drive each partition's scan inputs in place of the RTL's ties, and functional mode reads them only behind scan_en, so they are held like it"
+
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch where a scan chain leaves a partition, open while clk is low, so that the chain holds across the partition's clock skew"
+
+# Byte lanes of the APB address
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the two byte-select bits of the address are ignored, as the interface table says"
 
 [power]
 workload = "test=workload"
