@@ -77,14 +77,23 @@ SIGNOFF_SCRIPTS += check-routed-aqm_bank check-routed-aqm_decision check-routed-
 SIGNOFF_SCRIPTS += check-four-state check-scan check-flat-timing check-slvt
 
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
-signoff: signoff-lombok_aqm
+signoff:
+	$(MAKE) --no-print-directory signoff-aqm_bank
+	$(MAKE) --no-print-directory signoff-aqm_decision
+	$(MAKE) --no-print-directory signoff-lombok_aqm
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
 
-signoff-aqm_bank signoff-aqm_decision: signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
-	signoff run -j $(SIGNOFF_JOBS) signoff/$*.toml --out $(BUILD)/signoff/$*
+# Each level's whole run. The top's levels check reads the partitions' runs
+# from their folders, on the GDS that the top merges. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
-signoff-lombok_aqm: signoff-aqm_bank signoff-aqm_decision $(BUILD)/lombok_aqm/final.def $(BUILD)/lombok_aqm/final.gds
-	signoff run -j $(SIGNOFF_JOBS) signoff/lombok_aqm.toml --out $(BUILD)/signoff/lombok_aqm
+signoff-aqm_bank signoff-aqm_decision: signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
+	signoff run -j $(SIGNOFF_JOBS) signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+
+signoff-lombok_aqm: $(BUILD)/lombok_aqm/final.def $(BUILD)/lombok_aqm/final.gds \
+  $(foreach level,aqm_bank aqm_decision,$(BUILD)/$(level)/views/$(level)_typical.lib)
+	signoff run -j $(SIGNOFF_JOBS) signoff/lombok_aqm.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lombok_aqm
 
 .PHONY: FORCE
 FORCE:
