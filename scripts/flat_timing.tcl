@@ -75,10 +75,13 @@ report_parasitic_annotation -report_unannotated > $report.parasitics.rpt
 check_setup -verbose > $report.check_setup.rpt
 
 # Count loaded nets without parasitics. A driver with no load, such as an
-# unused input, has nothing to annotate.
+# unused input, has nothing to annotate. A tie cell has no input, so its
+# output never switches and extraction may leave its net out; count those
+# apart.
 if {$annotated > 0} {
   set file [open $report.parasitics.rpt]
   set missing {}
+  set ties 0
   foreach line [split [read $file] "\n"] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} {
@@ -87,12 +90,20 @@ if {$annotated > 0} {
     set driver [get_ports -quiet $name]
     if {$driver eq ""} {
       set driver [get_pins -quiet $name]
+      if {$driver ne ""} {
+        set cell [get_cells -quiet -of_objects $driver]
+        if {[llength [get_pins -quiet -of_objects $cell -filter "direction == input"]] == 0} {
+          incr ties
+          continue
+        }
+      }
     }
     if {$driver eq "" || [llength [get_fanout -from $driver -pin_levels 1 -flat]] > 1} {
       lappend missing $name
     }
   }
   close $file
+  puts "flat-timing: $ties tie-cell outputs without parasitics left out, since they never switch"
   puts "flat-timing: UNANNOTATED [llength $missing] loaded drivers without parasitics [lrange $missing 0 4]"
 }
 
