@@ -67,7 +67,8 @@
       "+test=rate",
       "+test=congest",
       "+test=reset",
-      "+test=apb"
+      "+test=apb",
+      "+test=queues"
     ],
     "instance": "dut.u_decision"
   },

@@ -79,7 +79,8 @@
       "+test=rate",
       "+test=congest",
       "+test=reset",
-      "+test=apb"
+      "+test=apb",
+      "+test=queues"
     ]
   },
   "spec": "doc/interface.rst",

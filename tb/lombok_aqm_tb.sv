@@ -309,6 +309,8 @@ module lombok_aqm_tb;
 
   // directed runs
   longint depth_at_burst;
+  bit watch_holds;
+  longint departures_held;
 
   // the last record read
   bit record_valid;
@@ -954,6 +956,11 @@ module lombok_aqm_tb;
       driven_delay[pipe] <= offer_delay[pipe];
     end
   end
+
+  // Count cycles in which a departure is offered and held
+  always @(posedge clk)
+    if (watch_holds && rst_n && dep_valid && !dep_ready)
+      departures_held++;
 
   // APB master and the register shadow
 
@@ -1988,6 +1995,83 @@ module lombok_aqm_tb;
       read_record(hots[bank], depth, acc, rate, profile);
   endtask
 
+  // Fill one bank's departure queue and hold it full
+  // Both pipes and a departure in every cycle go to the bank, so that the event
+  // lane serves the departures one cycle in three and dep_ready must fall.
+  task automatic fill_bank(input int bank);
+    longint depth;
+    longint acc;
+    longint rate;
+    longint profile;
+    longint held_before;
+
+    // Five VOQs over the four macros, so that a departure lost or repeated
+    // in a full queue lands on another VOQ than the one behind it.
+    voq_list = {};
+    for (int index = 0; index < 5; index++)
+      voq_list.push_back(voq_in(bank, index % 4, 300 + 11 * index));
+    departure_voqs = voq_list;
+
+    // give them depth for the departures to take
+    note($sformatf("bank %0d: fill five VOQs", bank));
+    start_requests(VOQ_LIST, 1000, 1500, 40);
+    wait_budgets();
+    stop_traffic();
+
+    note($sformatf("bank %0d: both pipes and a departure every cycle", bank));
+    departure_every = 1;
+    departure_fixed_length = 100;
+    held_before = departures_held;
+    watch_holds = 1'b1;
+    start_requests(VOQ_LIST, 64, 1500, 300);
+    start_departures(PERIODIC, 300);
+    wait_budgets();
+    stop_traffic();
+    watch_holds = 1'b0;
+    note($sformatf("bank %0d: departures held for %0d cycles", bank, departures_held - held_before));
+    if (departures_held == held_before)
+      fail($sformatf("bank %0d: the departure stream was never held, so its queue never filled", bank));
+
+    // read back every VOQ at a quiet point
+    for (int index = 0; index < voq_list.size(); index++)
+      read_record(voq_list[index], depth, acc, rate, profile);
+  endtask
+
+  task automatic run_queues();
+    longint held_before;
+    write_register(CONTROL, 32'h30);
+    for (int bank = 0; bank < 4; bank++)
+      fill_bank(bank);
+
+    // reset with full queues
+    note("core reset while the queues of bank 2 are full");
+    voq_list = {voq_in(2, 0, 400), voq_in(2, 1, 401), voq_in(2, 2, 402)};
+    departure_voqs = voq_list;
+    departure_every = 1;
+    departure_fixed_length = 100;
+    start_requests(VOQ_LIST, 64, 1500);
+    start_departures(PERIODIC);
+    held_before = departures_held;
+    watch_holds = 1'b1;
+    wait_cycles(300);
+    watch_holds = 1'b0;
+    if (departures_held == held_before)
+      fail("the departure stream into bank 2 was not held before the reset");
+    random_requests[0] = 1'b0;
+    random_requests[1] = 1'b0;
+    random_departures = 1'b0;
+    assert_core_reset(0.5);
+    wait_cycles(20);
+    #(clk_period_ns * 0.3);
+    release_core_reset();
+    wait_engine_ready();
+
+    note("every bank's queues filled again after the reset");
+    write_register(CONTROL, 32'h30);
+    for (int bank = 0; bank < 4; bank++)
+      fill_bank(bank);
+  endtask
+
   task automatic run_reset();
     logic [31:0] data;
     bit error;
@@ -2289,6 +2373,8 @@ module lombok_aqm_tb;
     latency_alone_count = 0;
     latency_max = 0;
     depth_at_burst = 0;
+    watch_holds = 1'b0;
+    departures_held = 0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -2308,6 +2394,7 @@ module lombok_aqm_tb;
       "congest": run_congest();
       "reset": run_reset();
       "apb": run_apb();
+      "queues": run_queues();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
