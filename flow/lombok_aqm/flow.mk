@@ -48,7 +48,9 @@ $(TOP_GEOMETRY): flow/geometry.py FORCE
 	@$(PYTHON) flow/geometry.py $(GEOMETRY_ARGS) --make lombok_aqm --revision $(TOP_REVISION) --out $@.new > /dev/null
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "geometry: $@ changed"; fi
 
-# Floorplan, partitions, pins, the M7 reservation and the grid
+# Floorplan, partitions, pins, the M7 reservation and the grid. Its record
+# holds the digest of its inputs too, so that a setting that leaves the
+# floorplan alone, such as a repair margin, still reruns every later stage.
 $(BUILD)/lombok_aqm/pnr/floorplan.inputs: $(TOP_GEOMETRY) $(NETLIST_lombok_aqm)
 
 $(BUILD)/lombok_aqm/pnr/floorplan.done: $(BUILD)/lombok_aqm/pnr/floorplan.inputs
@@ -56,7 +58,7 @@ $(BUILD)/lombok_aqm/pnr/floorplan.done: $(BUILD)/lombok_aqm/pnr/floorplan.inputs
 	cp $(NETLIST_lombok_aqm) $(RESULTS_lombok_aqm)/1_2_yosys.v
 	echo "source $(CURDIR)/$(SDC_lombok_aqm)" > $(RESULTS_lombok_aqm)/1_2_yosys.sdc
 	$(call pnr_flow,lombok_aqm,do-1_synth do-floorplan)
-	sha256sum $(RESULTS_lombok_aqm)/2_floorplan.odb > $@
+	sha256sum $(RESULTS_lombok_aqm)/2_floorplan.odb $< > $@
 
 # Global placement, then the checks of flow/global_place_check.tcl, which
 # also write this stage's netlist and layout
