@@ -83,6 +83,11 @@ export TOP_SDC ?= $(PROJECT_ROOT)/constraints/lombok_aqm.func.sdc
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 25
 
+# Slew repair aims 20% under the limit, because the register block's long
+# nets to its scan and read-out neighbours read up to 18% slower once
+# extracted than the placement's estimate
+export SLEW_MARGIN = 20
+
 # Finishing: the partitions' layouts go into the merged GDS. The static
 # drop is left to sign-off, which feeds the grid from the bumps.
 export BANK_GDS ?= $(PROJECT_ROOT)/build/aqm_bank/final.gds
