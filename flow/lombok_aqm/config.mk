@@ -88,6 +88,10 @@ export HOLD_SLACK_MARGIN = 25
 # extracted than the placement's estimate
 export SLEW_MARGIN = 20
 
+# Hold repair on the extracted routed wires aims a little above zero,
+# because sign-off's extraction reads within a picosecond of the flow's
+export ECO_HOLD_MARGIN = 5
+
 # Finishing: the partitions' layouts go into the merged GDS. The static
 # drop is left to sign-off, which feeds the grid from the bumps.
 export BANK_GDS ?= $(PROJECT_ROOT)/build/aqm_bank/final.gds

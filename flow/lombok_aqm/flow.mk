@@ -32,6 +32,7 @@ GLOBAL_PLACE_INPUTS_lombok_aqm = \
   $(BUILD)/lombok_aqm/pnr/floorplan.done flow/global_place_check.tcl
 
 .PHONY: floorplan-lombok_aqm global-place-lombok_aqm place-lombok_aqm global-route-lombok_aqm route-lombok_aqm \
+  eco-lombok_aqm \
   final-lombok_aqm \
   views-lombok_aqm check-top-floorplan check-top-floorplan-bad
 floorplan-lombok_aqm: $(BUILD)/lombok_aqm/pnr/floorplan.done
@@ -39,6 +40,7 @@ global-place-lombok_aqm: $(BUILD)/lombok_aqm/pnr/global_place.done
 place-lombok_aqm: $(BUILD)/lombok_aqm/global_place.png
 global-route-lombok_aqm: $(BUILD)/lombok_aqm/pnr/global_route.done
 route-lombok_aqm: $(BUILD)/lombok_aqm/pnr/route.done
+eco-lombok_aqm: $(BUILD)/lombok_aqm/pnr/eco.done
 final-lombok_aqm: $(BUILD)/lombok_aqm/final.def $(BUILD)/lombok_aqm/final.gds $(BUILD)/lombok_aqm/final.png
 views-lombok_aqm: $(BUILD)/lombok_aqm/views/done
 
@@ -92,9 +94,19 @@ $(BUILD)/lombok_aqm/pnr/route.done: $(BUILD)/lombok_aqm/pnr/global_route.done
 	$(call pnr_flow,lombok_aqm,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	sha256sum $(RESULTS_lombok_aqm)/5_route.odb > $@
 
+# Hold repair on the extracted routed wires, as an ECO that pads the few
+# ends the repair before routing left short. It starts from the filled
+# routed database each time, and rewrites the one that finishing reads.
+$(BUILD)/lombok_aqm/pnr/eco.done: $(BUILD)/lombok_aqm/pnr/route.done flow/lombok_aqm/eco_hold.tcl
+	$(call pnr_flow,lombok_aqm,run RUN_SCRIPT=$(CURDIR)/flow/lombok_aqm/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
+	  ECO_DB=5_3_fillcell.odb ECO_SDC=5_route.sdc ECO_OUT=5_route.odb \
+	  ECO_SPEF=$(CURDIR)/$(BUILD)/lombok_aqm/pnr/eco.spef)
+	grep -A2 '^eco: ' $(BUILD)/lombok_aqm/pnr/logs/asap7/lombok_aqm/base/5_4_eco_hold.log
+	sha256sum $(RESULTS_lombok_aqm)/5_route.odb > $@
+
 # Final database, its DEF, netlist and parasitics, and the GDS merged with
 # the partitions' own
-$(BUILD)/lombok_aqm/pnr/final.done: $(BUILD)/lombok_aqm/pnr/route.done $(TOP_BANK_GDS) $(TOP_DECISION_GDS)
+$(BUILD)/lombok_aqm/pnr/final.done: $(BUILD)/lombok_aqm/pnr/eco.done $(TOP_BANK_GDS) $(TOP_DECISION_GDS)
 	$(call pnr_flow,lombok_aqm,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$(call pnr_flow,lombok_aqm,do-gds)
 	sha256sum $(RESULTS_lombok_aqm)/6_final.odb $(RESULTS_lombok_aqm)/6_final.gds > $@
