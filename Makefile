@@ -4,8 +4,29 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := help
 
-BUILD := build
 PYTHON ?= python3
+
+# Outline revision. The narrower one rebuilds the decision unit and the top
+# under build/narrow in 88% of the base width. It takes the base's
+# netlists, since the RTL is frozen, and the signed-off bank's views and
+# GDS unchanged, so that both revisions hold the same bank layout.
+REVISION ?= base
+BASE_BUILD := build
+ifeq ($(REVISION),base)
+BUILD := $(BASE_BUILD)
+REVISION_SUFFIX :=
+else ifeq ($(REVISION),narrow)
+BUILD := $(BASE_BUILD)/narrow
+REVISION_SUFFIX := _narrow
+NETLIST_aqm_bank := $(BASE_BUILD)/aqm_bank/synth/aqm_bank.v
+NETLIST_aqm_decision := $(BASE_BUILD)/aqm_decision/synth/aqm_decision.v
+NETLIST_lombok_aqm := $(BASE_BUILD)/lombok_aqm/synth/lombok_aqm.v
+TOP_BANK_VIEWS := $(BASE_BUILD)/aqm_bank/views
+TOP_BANK_GDS := $(BASE_BUILD)/aqm_bank/final.gds
+else
+$(error REVISION is base or narrow, not $(REVISION))
+endif
+SIGNOFF_OUT := $(BASE_BUILD)/signoff
 LEVELS := aqm_bank aqm_decision lombok_aqm
 SIGNOFF_JOBS ?= 4
 CI_PARALLEL ?= 1
@@ -17,7 +38,7 @@ include $(sort $(wildcard flow/*/flow.mk))
 include scripts/checks.mk
 
 # Floorplan from the current netlist
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/pnr/floorplan.inputs: $(BUILD)/$(level)/synth/$(level).v))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/pnr/floorplan.inputs: $(NETLIST_$(level))))
 
 .PHONY: help
 help:
@@ -25,6 +46,8 @@ help:
 	@echo "make signoff     rebuild every level to GDS and run the full sign-off"
 	@echo "make synth       synthesize every level (synth-LEVEL for one)"
 	@echo "make place-LEVEL floorplan and place a partition"
+	@echo "make handoff     collect the routed top's hand-off views in build/handoff/REVISION"
+	@echo "REVISION=narrow  the same targets for the narrower outline, in build/narrow"
 
 # Sign-off checks on the sources alone. Coverage and mutants run at the top,
 # whose bench and draw cover the RTL of every level.
@@ -50,10 +73,19 @@ EARLY_lombok_aqm = $(BUILD)/lombok_aqm/synth/lombok_aqm.v
 
 $(BUILD)/aqm_bank/global_place.def: $(BUILD)/aqm_bank/pnr/global_place.done
 
+# The narrower revision is checked on its own placed DEFs
+ifeq ($(REVISION),narrow)
+EARLY_aqm_decision = $(BUILD)/aqm_decision/global_place.def
+EARLY_lombok_aqm = $(BUILD)/lombok_aqm/global_place.def
+$(BUILD)/aqm_decision/global_place.def: $(BUILD)/aqm_decision/pnr/global_place.done
+$(BUILD)/lombok_aqm/global_place.def: $(BUILD)/lombok_aqm/pnr/global_place.done
+endif
+
 define early_rules
 .PHONY: early-$(1)
 early-$(1): $$(EARLY_$(1))
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(1).toml --early $$(EARLY_$(1)) --out $(BUILD)/signoff/$(1).early
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(1)$(REVISION_SUFFIX).toml --early $$(EARLY_$(1)) \
+	  --out $(SIGNOFF_OUT)/$(1)$(REVISION_SUFFIX).early
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
@@ -72,15 +104,20 @@ ci:
 	@echo "ci: passed"
 
 # Full rebuild and sign-off, partitions first, then the project's own checks
-# of what sign-off doesn't measure
+# of what sign-off doesn't measure. The narrower revision signs off its
+# own decision unit and top, and compares its pins and bank with the base.
+ifeq ($(REVISION),base)
+SIGNOFF_LEVELS = aqm_bank aqm_decision lombok_aqm
 SIGNOFF_SCRIPTS += check-routed-aqm_bank check-routed-aqm_decision check-routed-lombok_aqm
 SIGNOFF_SCRIPTS += check-four-state check-scan check-flat-timing check-slvt
+else
+SIGNOFF_LEVELS = aqm_decision lombok_aqm
+SIGNOFF_SCRIPTS = check-routed-aqm_decision check-routed-lombok_aqm compare-revisions
+endif
 
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
 signoff:
-	$(MAKE) --no-print-directory signoff-aqm_bank
-	$(MAKE) --no-print-directory signoff-aqm_decision
-	$(MAKE) --no-print-directory signoff-lombok_aqm
+	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) --no-print-directory signoff-$(level) &&) true
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
 
 # Each level's whole run. The top's levels check reads the partitions' runs
@@ -89,11 +126,19 @@ signoff:
 SIGNOFF_FLAGS ?=
 
 signoff-aqm_bank signoff-aqm_decision: signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
-	signoff run -j $(SIGNOFF_JOBS) signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+	signoff run -j $(SIGNOFF_JOBS) signoff/$*$(REVISION_SUFFIX).toml $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT)/$*$(REVISION_SUFFIX)
 
 signoff-lombok_aqm: $(BUILD)/lombok_aqm/final.def $(BUILD)/lombok_aqm/final.gds \
-  $(foreach level,aqm_bank aqm_decision,$(BUILD)/$(level)/views/$(level)_typical.lib)
-	signoff run -j $(SIGNOFF_JOBS) signoff/lombok_aqm.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lombok_aqm
+  $(TOP_BANK_VIEWS)/aqm_bank_typical.lib $(TOP_DECISION_VIEWS)/aqm_decision_typical.lib
+	signoff run -j $(SIGNOFF_JOBS) signoff/lombok_aqm$(REVISION_SUFFIX).toml $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT)/lombok_aqm$(REVISION_SUFFIX)
 
 .PHONY: FORCE
 FORCE:
+
+# The narrower revision reuses the base's bank and never builds one
+ifeq ($(REVISION),narrow)
+$(BUILD)/aqm_bank/pnr/floorplan.inputs:
+	$(error the narrower revision takes the bank from $(BASE_BUILD)/aqm_bank; build it with REVISION=base)
+endif

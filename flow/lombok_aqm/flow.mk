@@ -1,6 +1,6 @@
 # Floorplan and global placement of the top
 
-TOP_REVISION ?= base
+TOP_REVISION ?= $(REVISION)
 NETLIST_lombok_aqm ?= $(BUILD)/lombok_aqm/synth/lombok_aqm.v
 SDC_lombok_aqm ?= constraints/lombok_aqm.func.sdc
 TOP_BANK_VIEWS ?= $(BUILD)/aqm_bank/views
@@ -167,5 +167,6 @@ check-top-floorplan-bad:
 
 # Sign-off's feed points for the static drop, from the bump model on the
 # block's outline
-signoff/lombok_aqm.bumps.toml: $(TOP_GEOMETRY) flow/lombok_aqm/bumps.py flow/lombok_aqm/config.mk
+TOP_BUMPS = signoff/lombok_aqm$(REVISION_SUFFIX).bumps.toml
+$(TOP_BUMPS): $(TOP_GEOMETRY) flow/lombok_aqm/bumps.py flow/lombok_aqm/config.mk
 	$(PYTHON) flow/lombok_aqm/bumps.py $(GEOMETRY_ARGS) --revision $(TOP_REVISION) --toml $@
