@@ -76,6 +76,57 @@ FF) and is an estimate, because the kit gives the macros no other corner.
 If a revision has not passed sign-off when it is handed over, its views come
 from its best routed database, and the README lists what is still open.
 
+Hand-off files
+--------------
+
+``make handoff`` collects the views of the base revision in
+``build/handoff/base``, and ``make handoff REVISION=narrow`` those of the
+narrower revision in ``build/handoff/narrow``. The target rebuilds whatever
+is out of date in that revision first, and then empties the folder, so it
+never holds files of an earlier run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - content
+   * - ``lombok_aqm.gds``
+     - merged layout
+   * - ``lombok_aqm.lef``
+     - abstract
+   * - ``lombok_aqm_slow.lib``
+     - timing model at SS
+   * - ``lombok_aqm_fast.lib``
+     - timing model at FF
+   * - ``lombok_aqm.v``
+     - routed netlist
+   * - ``lombok_aqm.spef``
+     - parasitics of the routed netlist
+   * - ``lombok_aqm.func.sdc``, ``lombok_aqm.shift.sdc``
+     - constraints of each mode
+   * - ``lombok_aqm.pins.csv``
+     - pin placement table
+   * - ``SHA256SUMS``
+     - digest of every file above
+
+The mode constraints are read on the final database with its clock trees
+and parasitics and written out again. Each port budget therefore names the
+register clock pin at the mean clock arrival that it counts from, and the
+files need none of the project's scripts.
+
+The pin table has one row for each signal pin shape, with the columns
+``pin``, ``edge``, ``layer``, ``x``, ``y``, ``width`` and ``height``. The
+position is the shape's lower left corner and the sizes are in um, from the
+block's origin at its south-west corner. The supply pins are left out,
+because they are the M9 straps over the whole block.
+
+You can check a copy with ``sha256sum -c SHA256SUMS`` in the folder. The two
+revisions' tops are compared by ``make compare-revisions``, which holds every
+west, north and south pin to the same layer, shape and position in both,
+keeps the east edge free of signal pins, and shows that both merged layouts
+contain the same bank.
+
 Pins
 ----
 
