@@ -120,6 +120,8 @@ def cell_differences(db, cell_a, cell_b):
     layout_a, layout_b = cell_a.layout(), cell_b.layout()
     names_a = {layout_a.cell(index).name for index in cell_a.called_cells()} | {cell_a.name}
     names_b = {layout_b.cell(index).name for index in cell_b.called_cells()} | {cell_b.name}
+    if abs(layout_a.dbu - layout_b.dbu) > 1e-12:
+        return len(names_a | names_b), sorted(names_a | names_b)
     differ = sorted(names_a ^ names_b)
     layers = {}
     for layout in (layout_a, layout_b):
