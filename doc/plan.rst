@@ -728,3 +728,11 @@ the east strip holds only the top's grid and fill. In the revision:
 
 The revision is measured by comparing pin positions between the two
 databases and by a bank GDS identical to the base's.
+
+On the measured outline the strip is 38.88 um of the base's 324 um, so the
+narrower revision is 285.12 um wide and its pin limit lies at 250.906 um.
+You build the revision with ``REVISION=narrow`` on the usual targets, which
+place and route the decision unit and the top under ``build/narrow`` from
+the base's netlists and take the bank's views and GDS from the base's
+build. ``make compare-revisions`` then reads both routed tops and fails on
+any pin, placement or bank layout that differs.
