@@ -1,4 +1,7 @@
-# Typical timing views of the partitions
+# Timing views of the partitions
+
+# The slow and fast views and the abstract come with the partition's final
+# stage, which the top's floorplan and clock tree wait for.
 
 # Write each partition's typical timing model in a session of its own, from
 # the same database, parasitics and constraints as its slow and fast models.
@@ -14,5 +17,8 @@ $(BUILD)/$(1)/views/$(1)_typical.lib: $(BUILD)/$(1)/pnr/finish.done flow/write_v
 	  VIEW_SDC=$(CURDIR)/$(BUILD)/$(1)/views/views.sdc VIEW_DIR=$(CURDIR)/$(BUILD)/$(1)/views)
 
 views-$(1): $(BUILD)/$(1)/views/$(1)_typical.lib
+
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/$(1)/views/$(1)_fast.lib: \
+  $(BUILD)/$(1)/pnr/finish.done ;
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call typical_view_rules,$(level))))

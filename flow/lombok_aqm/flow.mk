@@ -53,7 +53,7 @@ $(TOP_GEOMETRY): flow/geometry.py FORCE
 # Floorplan, partitions, pins, the M7 reservation and the grid. Its record
 # holds the digest of its inputs too, so that a setting that leaves the
 # floorplan alone, such as a repair margin, still reruns every later stage.
-$(BUILD)/lombok_aqm/pnr/floorplan.inputs: $(TOP_GEOMETRY) $(NETLIST_lombok_aqm)
+$(BUILD)/lombok_aqm/pnr/floorplan.inputs: $(TOP_GEOMETRY) $(NETLIST_lombok_aqm) $(TOP_PARTITION_LEFS)
 
 $(BUILD)/lombok_aqm/pnr/floorplan.done: $(BUILD)/lombok_aqm/pnr/floorplan.inputs
 	mkdir -p $(RESULTS_lombok_aqm)
