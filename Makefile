@@ -78,13 +78,13 @@ SIGNOFF_SCRIPTS += check-four-state check-scan check-flat-timing check-slvt
 
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
 signoff:
-	$(MAKE) --no-print-directory signoff-aqm_bank
-	$(MAKE) --no-print-directory signoff-aqm_decision
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-aqm_bank signoff-aqm_decision
 	$(MAKE) --no-print-directory signoff-lombok_aqm
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
 
-# Each level's whole run. The top's levels check reads the partitions' runs
-# from their folders, on the GDS that the top merges. SIGNOFF_FLAGS=--record
+# Each level's whole run, the two partitions side by side. The top's levels
+# check reads the partitions' runs from their folders, on the GDS that the
+# top merges. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
