@@ -107,21 +107,23 @@ ci:
 # of what sign-off doesn't measure. The narrower revision signs off its
 # own decision unit and top, and compares its pins and bank with the base.
 ifeq ($(REVISION),base)
-SIGNOFF_LEVELS = aqm_bank aqm_decision lombok_aqm
+SIGNOFF_PARTITIONS = aqm_bank aqm_decision
 SIGNOFF_SCRIPTS += check-routed-aqm_bank check-routed-aqm_decision check-routed-lombok_aqm
 SIGNOFF_SCRIPTS += check-four-state check-scan check-flat-timing check-slvt
 else
-SIGNOFF_LEVELS = aqm_decision lombok_aqm
+SIGNOFF_PARTITIONS = aqm_decision
 SIGNOFF_SCRIPTS = check-routed-aqm_decision check-routed-lombok_aqm compare-revisions
 endif
 
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
 signoff:
-	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) --no-print-directory signoff-$(level) &&) true
+	$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix signoff-,$(SIGNOFF_PARTITIONS))
+	$(MAKE) --no-print-directory signoff-lombok_aqm
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
 
-# Each level's whole run. The top's levels check reads the partitions' runs
-# from their folders, on the GDS that the top merges. SIGNOFF_FLAGS=--record
+# Each level's whole run, the two partitions side by side. The top's levels
+# check reads the partitions' runs from their folders, on the GDS that the
+# top merges. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
