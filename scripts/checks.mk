@@ -51,8 +51,12 @@ check_final_parasitics = $(BUILD)/signoff/$(1)/parasitics/{corner}.spef
 FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --timer '$(CHECK_TIMER)'
 
 .PHONY: check-flat-timing check-flat-timing-synth check-flat-timing-bad
-check-flat-timing:
+# The top's constraints come as resolved on its final database, so that each
+# port counts from the same register as in sign-off and the hand-off. With
+# the partitions' registers in the design, the mean arrival would move.
+check-flat-timing: $(BUILD)/handoff/base/SHA256SUMS
 	$(FLAT_TIMING) --work $(CHECKS_DIR)/flat_timing/final \
+	  $(foreach mode,func shift,--sdc $(mode)=$(BUILD)/handoff/base/lombok_aqm.$(mode).sdc) \
 	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(call check_final_netlist,$(level)) --spef $(level)=$(call check_final_parasitics,$(level)))
 
 # Time the synthesized netlists with ideal clocks and no wires, as a preview

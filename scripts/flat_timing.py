@@ -54,6 +54,9 @@ def main():
                         help="LEVEL=PATH with {corner} for the corner's name, once for each level")
     parser.add_argument("--no-parasitics", action="store_true",
                         help="time netlists without wires and with ideal clocks, which is no sign-off figure")
+    parser.add_argument("--sdc", action="append", default=[],
+                        help="MODE=PATH, the top's constraints of a mode as resolved on its final database; "
+                             "default the mode's committed constraints")
     parser.add_argument("--modes", nargs="+", default=list(MODES))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     args = parser.parse_args()
@@ -64,6 +67,7 @@ def main():
     try:
         netlists = parse_pairs(args.netlist, "netlist")
         spefs = parse_pairs(args.spef, "spef")
+        sdcs = parse_pairs(args.sdc, "sdc")
     except ValueError as error:
         print(f"flat-timing: FAIL {error}")
         return 1
@@ -86,10 +90,12 @@ def main():
                 problems.append(f"no parasitics for {level} at {corner}: {spef}")
     if "FLOW_HOME" not in os.environ:
         problems.append("FLOW_HOME is not set, so the kit's Liberty can't be found")
+    sdc_paths = {}
     for mode in args.modes:
-        sdc = ROOT / "constraints" / f"{TOP}.{mode}.sdc"
+        sdc = Path(sdcs[mode]).resolve() if mode in sdcs else ROOT / "constraints" / f"{TOP}.{mode}.sdc"
         if not sdc.is_file():
             problems.append(f"no constraints for {mode}: {sdc}")
+        sdc_paths[mode] = sdc
     if problems:
         for problem in problems:
             print(f"flat-timing: FAIL {problem}")
@@ -110,11 +116,11 @@ def main():
                                FLAT_NETLISTS=" ".join(str(Path(netlists[level]).resolve()) for level in levels),
                                FLAT_SPEF=" ".join(spef_words),
                                FLAT_CLOCK_TREE_BUILT="0" if args.no_parasitics else "1",
-                               FLAT_SDC=str(ROOT / "constraints" / f"{TOP}.{mode}.sdc"),
+                               FLAT_SDC=str(sdc_paths[mode]),
                                FLAT_PARTITION_SDCS=" ".join(str(ROOT / "constraints" / f"{level}.{mode}.sdc")
                                                             for level in PARTITIONS),
                                FLAT_REPORT=str(work / name))
-            print(f"flat-timing: timing {mode} at {corner}", flush=True)
+            print(f"flat-timing: timing {mode} at {corner} with {sdc_paths[mode]}", flush=True)
             status, lines = run_timer(args.timer, ROOT / "scripts" / "flat_timing.tcl", environment,
                                       work / f"{name}.log")
             figures = None

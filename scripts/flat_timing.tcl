@@ -75,7 +75,8 @@ report_parasitic_annotation -report_unannotated > $report.parasitics.rpt
 check_setup -verbose > $report.check_setup.rpt
 
 # Count loaded nets without parasitics. A driver with no load, such as an
-# unused input, has nothing to annotate. A tie cell has no input, so its
+# unused input or a full adder's carry output that feeds only its own cell's
+# sum, has nothing to annotate. A tie cell has no input, so its
 # output never switches and extraction may leave its net out; count those
 # apart.
 if {$annotated > 0} {
@@ -98,7 +99,22 @@ if {$annotated > 0} {
         }
       }
     }
-    if {$driver eq "" || [llength [get_fanout -from $driver -pin_levels 1 -flat]] > 1} {
+    if {$driver eq ""} {
+      lappend missing $name
+      continue
+    }
+    set loads 0
+    set owner [get_cells -quiet -of_objects $driver]
+    foreach pin [get_fanout -from $driver -pin_levels 1 -flat] {
+      if {[get_full_name $pin] eq [get_full_name $driver]} {
+        continue
+      }
+      if {$owner ne "" && [get_cells -quiet -of_objects $pin] eq $owner} {
+        continue
+      }
+      incr loads
+    }
+    if {$loads > 0} {
       lappend missing $name
     }
   }
