@@ -13,3 +13,9 @@ top_scan_enable_tree,lombok_aqm,final,-116.6,-196.0,8.8,0,0,2852,lombok_aqm_firs
 signoff_top,lombok_aqm,sign-off,-116.6,-196.0,8.8,0,0,2852,lombok_aqm_first_route.rst
 top_partition_feeds,lombok_aqm,sign-off,-189.6,-458.0,17.3,0,0,2968,lombok_aqm_first_route.rst
 top_strap_widths,lombok_aqm,sign-off,-208.0,-635.7,15.2,0,0,2993,lombok_aqm_first_route.rst
+top_reset_scan_ports,lombok_aqm,sign-off (partial),83.0,0,15.2,0,0,2993,lombok_aqm_signoff.rst
+top_slew_margin,lombok_aqm,final,101.9,0,-1.4,0,0,,lombok_aqm_signoff.rst
+top_hold_eco,lombok_aqm,final,101.9,0,13.0,0,0,2872,lombok_aqm_signoff.rst
+signoff_bank_2,aqm_bank,sign-off,56.1,0,5.9,0,0,2793,signoff_verdicts.rst
+signoff_decision_2,aqm_decision,sign-off,45.9,0,8.4,0,0,4457,signoff_verdicts.rst
+signoff_top_pass,lombok_aqm,sign-off,101.0,0,12.9,0,0,2872,signoff_verdicts.rst

@@ -37,3 +37,23 @@ aqm_decision,setup_slack_ns,0.045904
 aqm_decision,synth_cells,17312
 aqm_decision,timed_endpoints,32134
 aqm_decision,wire_length_um,223740
+lombok_aqm,bench_decision_rate,2
+lombok_aqm,bench_departure_rate,1
+lombok_aqm,bench_drop_fraction,0.48
+lombok_aqm,bench_same_macro_decision_rate,2
+lombok_aqm,bench_same_macro_departure_rate,1
+lombok_aqm,bench_same_macro_drop_fraction,0.249
+lombok_aqm,bench_uncontended_latency_cycles,22
+lombok_aqm,cell_area_um2,2871.82
+lombok_aqm,core_area_um2,56710.4
+lombok_aqm,die_area_um2,66834.7
+lombok_aqm,excepted_endpoints,380
+lombok_aqm,exceptions,20
+lombok_aqm,hold_slack_ns,0.012869
+lombok_aqm,max_delays_ns,1.176
+lombok_aqm,period_ns,1.176
+lombok_aqm,power_mw,177.527
+lombok_aqm,setup_slack_ns,0.101043
+lombok_aqm,synth_cells,10335
+lombok_aqm,timed_endpoints,14521
+lombok_aqm,wire_length_um,201120
