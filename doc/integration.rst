@@ -14,27 +14,29 @@ Revisions
 
 The block comes in two revisions that differ only in width. The narrower
 revision gives up a strip along the east edge for the grown descriptor
-manager. Both are signed off, and you can place either in the chip without
-moving a wire that reaches the west, north or south edge.
+manager. The base revision is signed off; the narrower one is built and
+matches the base's pins and bank layout, and is not yet signed off. You can
+place either in the chip without moving a wire that reaches the west, north
+or south edge.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 20 60
 
    * - revision
-     - outline, planned
+     - outline
      - content
    * - base
-     - 304 x 191 um
-     - every partition and top cell west of 268 um, the eastern strip holding
-       only the power grid and fill
+     - 324.00 x 206.28 um
+     - every partition and top cell west of 282.96 um, the eastern strip
+       holding only the power grid and fill
    * - narrow
-     - 268 x 191 um
+     - 285.12 x 206.28 um
      - the frozen bank GDS reused, the top and the decision unit implemented
        again, every pin in its base position
 
-The outline figures are planned values, and the hand-off LEF gives the
-measured ones. In the narrow revision the RTL is the same, the four bank
+The outlines come from the synthesized netlists (``flow/geometry.py``),
+and the hand-off LEF gives the same figures. In the narrow revision the RTL is the same, the four bank
 copies come from the base revision's bank layout unchanged, and the decision
 unit keeps its base position and pins. The revision is accepted when its pin
 positions match the base's and its bank GDS is identical to the base's.
@@ -153,8 +155,8 @@ Signal pins sit on three edges, next to the logic that registers them.
      - none
      - faces the descriptor manager
 
-No north or south pin lies east of 235 um from the west edge, which is 88% of
-the narrow outline. That keeps the eastern 12% of both edges clear in both
+No north or south pin lies east of 250.906 um from the west edge, which is
+88% of the narrow outline; the furthest ends at 55.08 um. That keeps the eastern 12% of both edges clear in both
 revisions. Every pin keeps its exact position between the two revisions, so
 your routes to the block stay valid when you change revision.
 
