@@ -88,8 +88,9 @@ export HOLD_SLACK_MARGIN = 25
 # extracted than the placement's estimate
 export SLEW_MARGIN = 20
 
-# Hold repair on the extracted routed wires aims a little above zero,
-# because sign-off's extraction reads within a picosecond of the flow's
+# Repair on the extracted routed wires aims a little above zero, because
+# sign-off's extraction reads within a picosecond of the flow's
+export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 
 # Finishing: the partitions' layouts go into the merged GDS. The static

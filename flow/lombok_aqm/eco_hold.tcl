@@ -15,11 +15,12 @@ puts "eco: before the repair"
 report_worst_slack -min -digits 2
 report_worst_slack -max -digits 2
 
-# Pad the ends that miss hold on the routed wires. The flow's repair before
-# routing saw the clock tree's estimated wires, and a few scan paths come
-# out a few picoseconds short once the tree is routed.
+# Repair setup, then pad the ends that miss hold, on the routed wires. The
+# flow's repair before routing saw estimated wires, and a few paths come out
+# a few picoseconds short once the clock tree and the long nets are routed.
 remove_fillers
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
