@@ -1,0 +1,69 @@
+Narrower revision: first layouts
+================================
+
+The narrower revision gives up the eastern 38.88 um of the block, 12% of
+its 324 um width, and keeps everything else: the frozen bank's views and
+GDS, the decision unit's outline, lane pins and place, the partitions'
+placements and every west, north and south pin. It is built under
+``build/narrow`` with ``make REVISION=narrow PNR_THREADS=4
+final-aqm_decision views-aqm_decision final-lombok_aqm views-lombok_aqm``.
+
+Decision unit
+-------------
+
+The decision unit was implemented again in the narrower revision, from the
+same netlist, constraints and settings. Its outline and pins come from
+``flow/geometry.py`` whatever the revision, so every input is the same, and
+the result equals the base's: the DEF, netlist, SPEF, abstract and all three
+timing views are byte for byte the same, and the GDS differs only in its
+time stamps.
+
+Top
+---
+
+The top's first narrower layout routed with no violation but ended short
+on setup, on a path from ``u_apb_core.access_addr[6]`` into
+``u_regs.record[0]`` with two long routed nets, which the repair before
+routing had seen as met on estimated wires. The ECO on the extracted routed
+database now repairs setup to a 5 ps margin before it pads hold. On the
+base top it changes nothing: the base's final DEF comes out equal to the
+signed-off one below its header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, flow's extraction
+     - base top
+     - narrower top, first
+     - narrower top, setup ECO
+   * - worst setup at SS (ps)
+     - +101.86
+     - -2.20
+     - +15.53
+   * - worst hold (ps)
+     - +12.97
+     - +20.11
+     - +20.11
+   * - router violations
+     - 0
+     - 0
+     - 0
+
+Comparison with the base
+------------------------
+
+``make compare-revisions`` reads both routed tops and passes: the outline
+is 285.120 um wide, 88% of 324.000 um; 110 west, 103 north and 27 south
+pins are the same by layer, shape and position; no pin is on the east edge
+and the furthest north or south pin ends at 55.080 um against 250.906 um;
+the five partition placements are the same; both merges read the bank GDS
+with one hash, and the ``aqm_bank`` cell is the same in both merged GDS
+files and equal to the bank's own GDS. ``make compare-revisions-bad`` shows
+it failing on a pair of revisions that breaks each rule (8 rules missed).
+
+Sign-off
+--------
+
+No whole sign-off run of the narrower decision unit or top has ended yet.
+Before the setup ECO, ``--early`` passed on both placed DEFs, and
+``--only placement,grid,routing`` passed on the top.
