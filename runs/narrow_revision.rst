@@ -64,6 +64,25 @@ it failing on a pair of revisions that breaks each rule (8 rules missed).
 Sign-off
 --------
 
-No whole sign-off run of the narrower decision unit or top has ended yet.
 Before the setup ECO, ``--early`` passed on both placed DEFs, and
-``--only placement,grid,routing`` passed on the top.
+``--only placement,grid,routing`` passed on the top. A whole run of the
+narrower top on the layout with the setup ECO (``make REVISION=narrow
+signoff-lombok_aqm``) failed two of its first checks and was stopped there::
+
+   fail slew/func/SS: 3 pins over; worst u_regs.record[46]$_SDFF_PP0_/SI 0.4943 ns
+        (at most 0.32), load_slew5507/A 0.4271 ns (at most 0.32)
+   fail setup/func/SS: -4e-05 ns (at least 0), u_apb_core.access_addr[6]$_SDFF_PP0_/QN
+        to u_regs.record[0]$_SDFF_PP0_/D
+
+Sign-off's extraction reads the path 15.5 ps slower than the flow's. The path
+crosses two nets of about 50 fF, from ``load_slew6922`` and from a
+``CKINVDCx20`` to ``load_slew6996``, each with about 180 ps of wire delay,
+and ends in five hold buffers (about 220 ps) in front of ``D``, which hold
+repair put there for a shorter path into the same register. Slew repair on
+the extracted routed wires, tried in a scratch build ahead of the setup
+ECO, buffered 34 long wires and left setup at -139 ps, so it was dropped.
+The register block's placement in the west strip, and hold padding on the
+short branch rather than at ``D``, are the next things to look at.
+
+The narrower decision unit's whole run was started on its layout, which
+equals the base's.
