@@ -84,5 +84,6 @@ ECO, buffered 34 long wires and left setup at -139 ps, so it was dropped.
 The register block's placement in the west strip, and hold padding on the
 short branch rather than at ``D``, are the next things to look at.
 
-The narrower decision unit's whole run was started on its layout, which
-equals the base's.
+The narrower decision unit's whole run (``make REVISION=narrow
+signoff-aqm_decision SIGNOFF_FLAGS=--record``, at commit ``859f103``) read SIGNOFF PASS, with the same figures as the base decision
+unit's run.

@@ -37,6 +37,25 @@ aqm_decision,setup_slack_ns,0.045904
 aqm_decision,synth_cells,17312
 aqm_decision,timed_endpoints,32134
 aqm_decision,wire_length_um,223740
+aqm_decision_narrow,bench_decision_rate,2
+aqm_decision_narrow,bench_departure_rate,1
+aqm_decision_narrow,bench_drop_fraction,0.48
+aqm_decision_narrow,bench_same_macro_decision_rate,2
+aqm_decision_narrow,bench_same_macro_departure_rate,1
+aqm_decision_narrow,bench_same_macro_drop_fraction,0.249
+aqm_decision_narrow,bench_uncontended_latency_cycles,22
+aqm_decision_narrow,cell_area_um2,4456.61
+aqm_decision_narrow,core_area_um2,16738.5
+aqm_decision_narrow,die_area_um2,17437.7
+aqm_decision_narrow,excepted_endpoints,0
+aqm_decision_narrow,exceptions,2
+aqm_decision_narrow,hold_slack_ns,0.00842
+aqm_decision_narrow,period_ns,1.176
+aqm_decision_narrow,power_mw,34.3703
+aqm_decision_narrow,setup_slack_ns,0.045904
+aqm_decision_narrow,synth_cells,17312
+aqm_decision_narrow,timed_endpoints,32134
+aqm_decision_narrow,wire_length_um,223740
 lombok_aqm,bench_decision_rate,2
 lombok_aqm,bench_departure_rate,1
 lombok_aqm,bench_drop_fraction,0.48
