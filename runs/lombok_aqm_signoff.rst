@@ -225,5 +225,8 @@ clone's own synthesis. Each final DEF equals the signed-off one line for
 line below its header, as do the partitions' slow and typical views and the
 top's netlist; the bank's DEF came out the same at three threads too. The
 merged GDS files differ only in their time stamps. This covers the layouts
-that ``make signoff`` rebuilds; the whole ``make signoff`` from a clean
-checkout, with its three sign-off runs, was not run as one command.
+that ``make signoff`` rebuilds. The whole ``make signoff`` from a clean clone
+at commit ``27b0e1f``, at three threads, then passed both partitions' whole
+runs (each 28 checks, their records compared), and the top's run passed
+29 checks and failed only ``record``, since that commit's
+``runs/signoff.csv`` had no row for the top yet.
