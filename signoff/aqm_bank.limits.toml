@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 38000
 
 [limits]
-ir_drop_pct = 0.7
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M6"
@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at 54% utilization, 61.344 by 116.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 7156

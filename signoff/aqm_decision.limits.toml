@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 42000
 
 [limits]
-ir_drop_pct = 0.7
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M6"
@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at 52% utilization, 258.336 by 67.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 17438

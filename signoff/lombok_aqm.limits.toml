@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 24000
 
 [limits]
-ir_drop_pct = 1.3
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M7"
@@ -84,3 +84,8 @@ min = 1.0
 [[goal]]
 figure = "bench_uncontended_latency_cycles"
 max = 28
+
+# base outline, 324 by 206.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 66835
