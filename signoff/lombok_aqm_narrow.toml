@@ -1,4 +1,4 @@
-include = ["signoff/lombok_aqm.limits.toml", "signoff/lombok_aqm_narrow.bumps.toml"]
+include = ["signoff/lombok_aqm_narrow.limits.toml", "signoff/lombok_aqm_narrow.bumps.toml"]
 design = "designs/lombok_aqm.json"
 
 # Narrower outline revision: the top in 88% of the base width, from the
