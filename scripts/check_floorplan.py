@@ -495,6 +495,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--revision", default="base", choices=["base", "narrow"])
     parser.add_argument("--stage", choices=["placed", "routed"])
+    parser.add_argument("--only", choices=["pins"], help="hold the layout to one group of rules")
     args = parser.parse_args()
     rules = LEVELS[args.level]
 
@@ -517,12 +518,15 @@ def main():
     print(f"check_floorplan: {args.level}, {stage}, {len(design['components'])} components, "
           f"{len(design['pins'])} pins")
     try:
-        check_utilization(design, masters, config, rules, stage)
-        check_pins(design, rules, args.level, args.revision)
-        check_pin_table(design, args.level)
-        check_macros(design, masters, rules)
-        check_layers(design, config, rules)
-        check_chains(design, rules, config)
+        if args.only == "pins":
+            check_pins(design, rules, args.level, args.revision)
+        else:
+            check_utilization(design, masters, config, rules, stage)
+            check_pins(design, rules, args.level, args.revision)
+            check_pin_table(design, args.level)
+            check_macros(design, masters, rules)
+            check_layers(design, config, rules)
+            check_chains(design, rules, config)
     except (KeyError, ValueError, IndexError, TypeError) as error:
         print(f"check_floorplan: FAIL cannot complete the checks: {error!r}")
         return 1

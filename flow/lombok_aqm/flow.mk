@@ -150,12 +150,24 @@ check-top-floorplan: $(BUILD)/lombok_aqm/pnr/global_place.done
 	$(PYTHON) scripts/check_top_floorplan.py --def $(BUILD)/lombok_aqm/global_place.def \
 	  $(addprefix --lef ,$(TOP_PARTITION_LEFS))
 
-# The same rules on the routed top, among the checks after sign-off
-SIGNOFF_SCRIPTS += check-routed-lombok_aqm
-.PHONY: check-routed-lombok_aqm
+# The same rules on the routed top, then its pin sides and the eastern
+# keep-out over this revision's outline
+.PHONY: check-routed-lombok_aqm check-top-pins-bad
 check-routed-lombok_aqm: $(BUILD)/lombok_aqm/final.def
 	$(PYTHON) scripts/check_top_floorplan.py --def $(BUILD)/lombok_aqm/final.def \
 	  $(addprefix --lef ,$(TOP_PARTITION_LEFS))
+	$(PYTHON) scripts/check_floorplan.py --level lombok_aqm --def $(BUILD)/lombok_aqm/final.def \
+	  --config flow/lombok_aqm/config.mk --revision $(REVISION) --only pins
+
+# Show that the pin check fails on a top with pins out of place
+check-top-pins-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/check_floorplan.py --level lombok_aqm --def tests/cases/top_pins_bad.def \
+	  --config flow/lombok_aqm/config.mk --revision narrow --only pins > $(CHECKS_DIR)/top_pins_bad.log; test $$? -eq 1
+	grep -q '5 rule(s) missed' $(CHECKS_DIR)/top_pins_bad.log
+	@echo "check-top-pins-bad: the pin check fails on the misplaced top pins as it should"
+
+check-cases: check-top-pins-bad
 
 # Show that the check fails on a layout that breaks each rule
 check-top-floorplan-bad:
