@@ -15,9 +15,11 @@ BASE_BUILD := build
 ifeq ($(REVISION),base)
 BUILD := $(BASE_BUILD)
 REVISION_SUFFIX :=
+SHARED_LEVELS :=
 else ifeq ($(REVISION),narrow)
 BUILD := $(BASE_BUILD)/narrow
 REVISION_SUFFIX := _narrow
+SHARED_LEVELS := aqm_bank
 NETLIST_aqm_bank := $(BASE_BUILD)/aqm_bank/synth/aqm_bank.v
 NETLIST_aqm_decision := $(BASE_BUILD)/aqm_decision/synth/aqm_decision.v
 NETLIST_lombok_aqm := $(BASE_BUILD)/lombok_aqm/synth/lombok_aqm.v
@@ -28,6 +30,10 @@ $(error REVISION is base or narrow, not $(REVISION))
 endif
 SIGNOFF_OUT := $(BASE_BUILD)/signoff
 LEVELS := aqm_bank aqm_decision lombok_aqm
+
+# Build folder and sign-off run of a level in this revision
+level_build = $(if $(filter $(1),$(SHARED_LEVELS)),$(BASE_BUILD),$(BUILD))
+signoff_run = $(SIGNOFF_OUT)/$(1)$(if $(filter $(1),$(SHARED_LEVELS)),,$(REVISION_SUFFIX))
 SIGNOFF_JOBS ?= 4
 CI_PARALLEL ?= 1
 
@@ -105,14 +111,15 @@ ci:
 
 # Full rebuild and sign-off, partitions first, then the project's own checks
 # of what sign-off doesn't measure. The narrower revision signs off its
-# own decision unit and top, and compares its pins and bank with the base.
+# own decision unit and top, checks them with the base's bank, and compares
+# its pins and bank with the base.
+SIGNOFF_SCRIPTS = check-routed-aqm_bank check-routed-aqm_decision check-routed-lombok_aqm
+SIGNOFF_SCRIPTS += check-four-state check-scan check-flat-timing check-slvt
 ifeq ($(REVISION),base)
 SIGNOFF_PARTITIONS = aqm_bank aqm_decision
-SIGNOFF_SCRIPTS += check-routed-aqm_bank check-routed-aqm_decision check-routed-lombok_aqm
-SIGNOFF_SCRIPTS += check-four-state check-scan check-flat-timing check-slvt
 else
 SIGNOFF_PARTITIONS = aqm_decision
-SIGNOFF_SCRIPTS = check-routed-aqm_decision check-routed-lombok_aqm compare-revisions
+SIGNOFF_SCRIPTS += compare-revisions
 endif
 
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))

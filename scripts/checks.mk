@@ -7,21 +7,22 @@ PYTHON ?= python3
 CHECKS_DIR = $(BUILD)/checks
 CHECK_LEVELS = aqm_bank aqm_decision lombok_aqm
 
-# Netlists of each level by stage, where they exist
-check_synth_netlist = $(BUILD)/$(1)/synth/$(1).v
-check_final_netlist = $(BUILD)/signoff/$(1)/layout/final.v
-check_netlist_args = $(strip $(foreach level,$(CHECK_LEVELS),\
-  $(if $(wildcard $(call check_$(1)_netlist,$(level))),--netlist $(level)=$(call check_$(1)_netlist,$(level)))))
+# Netlists of each level by stage. Both revisions share synthesis, and each
+# takes its final netlists and parasitics from its own sign-off runs, the
+# narrower one the bank's from the base's. A missing file fails the check.
+check_synth_netlist = $(BASE_BUILD)/$(1)/synth/$(1).v
+check_final_netlist = $(call signoff_run,$(1))/layout/final.v
+check_final_parasitics = $(call signoff_run,$(1))/parasitics/{corner}.spef
+check_final_def = $(call level_build,$(1))/$(1)/final.def
+check_netlist_args = $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(call check_$(1)_netlist,$(level)))
 
 FOUR_STATE = $(PYTHON) scripts/four_state.py --simulator '$(CHECK_SIMULATOR)'
 
 .PHONY: check-four-state check-four-state-bad
 check-four-state:
 	$(FOUR_STATE) --work $(CHECKS_DIR)/four_state/rtl
-	$(if $(call check_netlist_args,synth),$(FOUR_STATE) --work $(CHECKS_DIR)/four_state/synth $(call check_netlist_args,synth),\
-	  @echo "check-four-state: no synthesized netlist yet, RTL only")
-	$(if $(call check_netlist_args,final),$(FOUR_STATE) --work $(CHECKS_DIR)/four_state/final $(call check_netlist_args,final),\
-	  @echo "check-four-state: no final netlist yet")
+	$(FOUR_STATE) --work $(CHECKS_DIR)/four_state/synth $(call check_netlist_args,synth)
+	$(FOUR_STATE) --work $(CHECKS_DIR)/four_state/final $(call check_netlist_args,final)
 
 # Show that the check fails on a top whose pready has no reset
 check-four-state-bad:
@@ -31,12 +32,10 @@ check-four-state-bad:
 	grep -q 'FAIL apb_pready unknown' $(CHECKS_DIR)/four_state_bad.log
 	@echo "check-four-state-bad: the check fails on the unreset pready as it should"
 
-# Count each level from its latest layout, or else its netlist
-check_slvt_source = $(firstword $(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/placed.def) $(wildcard $(call check_synth_netlist,$(1))))
-
+# Count each level on its final layout
 .PHONY: check-slvt check-slvt-bad
 check-slvt:
-	$(PYTHON) scripts/slvt_share.py $(foreach level,$(CHECK_LEVELS),$(if $(call check_slvt_source,$(level)),--level $(level)=$(call check_slvt_source,$(level))))
+	$(PYTHON) scripts/slvt_share.py $(foreach level,$(CHECK_LEVELS),--level $(level)=$(call check_final_def,$(level)))
 
 # Show that the check fails where a bank is 30% SLVT
 check-slvt-bad:
@@ -47,16 +46,15 @@ check-slvt-bad:
 	@echo "check-slvt-bad: the check fails on the SLVT-heavy bank as it should"
 
 # Flat timing from the final netlists and parasitics that sign-off writes
-check_final_parasitics = $(BUILD)/signoff/$(1)/parasitics/{corner}.spef
 FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --timer '$(CHECK_TIMER)'
 
 .PHONY: check-flat-timing check-flat-timing-synth check-flat-timing-bad
 # The top's constraints come as resolved on its final database, so that each
 # port counts from the same register as in sign-off and the hand-off. With
 # the partitions' registers in the design, the mean arrival would move.
-check-flat-timing: $(BUILD)/handoff/base/SHA256SUMS
+check-flat-timing: $(HANDOFF)/SHA256SUMS
 	$(FLAT_TIMING) --work $(CHECKS_DIR)/flat_timing/final \
-	  $(foreach mode,func shift,--sdc $(mode)=$(BUILD)/handoff/base/lombok_aqm.$(mode).sdc) \
+	  $(foreach mode,func shift,--sdc $(mode)=$(HANDOFF)/lombok_aqm.$(mode).sdc) \
 	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(call check_final_netlist,$(level)) --spef $(level)=$(call check_final_parasitics,$(level)))
 
 # Time the synthesized netlists with ideal clocks and no wires, as a preview
@@ -76,17 +74,16 @@ check-flat-timing-bad:
 	grep -q 'FAIL no parasitics given for lombok_aqm' $(CHECKS_DIR)/flat_timing_missing.log
 	@echo "check-flat-timing-bad: the check fails on the slow path and on missing parasitics as it should"
 
-# Shift every chain of each level's latest stitched netlist, the partitions
-# alone and then the top over all of them
-check_stitched_netlist = $(firstword $(wildcard $(call check_final_netlist,$(1)) $(BUILD)/$(1)/global_place.v) $(BUILD)/$(1)/global_place.v)
+# Shift every chain of each level's final netlist, the partitions alone and
+# then the top over all of them
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator '$(CHECK_SIMULATOR)'
 
 .PHONY: check-scan check-scan-standin check-scan-bad
 check-scan:
-	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan/aqm_bank --level aqm_bank --netlist $(call check_stitched_netlist,aqm_bank)
-	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan/aqm_decision --level aqm_decision --netlist $(call check_stitched_netlist,aqm_decision)
+	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan/aqm_bank --level aqm_bank --netlist $(call check_final_netlist,aqm_bank)
+	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan/aqm_decision --level aqm_decision --netlist $(call check_final_netlist,aqm_decision)
 	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan/lombok_aqm --level lombok_aqm \
-	  $(foreach level,$(CHECK_LEVELS),--netlist $(call check_stitched_netlist,$(level)))
+	  $(foreach level,$(CHECK_LEVELS),--netlist $(call check_final_netlist,$(level)))
 
 # Shift the stand-in hierarchy of eight chains with lockup latches
 check-scan-standin:
