@@ -40,6 +40,12 @@ export MACRO_PLACE_HALO = 0 0
 export POST_FLOORPLAN_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/scan_stitch.tcl
 
+# The register block's record stays in one place, at the west end of the
+# middle channel, so that its gated clock tree stays small
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/record_region.tcl
+export RECORD_REGION_CELLS = u_regs.record*
+export RECORD_REGION_WIDTH_UM = 40
+
 # Power grid: the M7 reservation goes in first, so that no strap can take
 # a reserved track
 export PRE_PDN_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/reserve_m7.tcl
