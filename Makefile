@@ -49,7 +49,8 @@ $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/pnr/floorplan.inputs: $(NETLI
 .PHONY: help
 help:
 	@echo "make ci          checks of every landing: bench, synthesis, bank placement, equivalence, constraints"
-	@echo "make signoff     rebuild every level to GDS and run the full sign-off"
+	@echo "make signoff     rebuild both revisions to GDS, sign off all five runs and run the project's checks"
+	@echo "make signoff-revision  the same for one REVISION, partitions first"
 	@echo "make synth       synthesize every level (synth-LEVEL for one)"
 	@echo "make place-LEVEL floorplan and place a partition"
 	@echo "make handoff     collect the routed top's hand-off views in build/handoff/REVISION"
@@ -109,10 +110,11 @@ ci:
 	$(MAKE) --no-print-directory -j $(CI_PARALLEL) --output-sync=target $(CI_CHECKS)
 	@echo "ci: passed"
 
-# Full rebuild and sign-off, partitions first, then the project's own checks
-# of what sign-off doesn't measure. The narrower revision signs off its
-# own decision unit and top, checks them with the base's bank, and compares
-# its pins and bank with the base.
+# Full rebuild and sign-off of both revisions. Every layout is built
+# first, then the five whole runs go side by side, and the project's own
+# checks of what sign-off doesn't measure follow for each revision. The
+# narrower revision signs off its own decision unit and top, checks them
+# with the base's bank, and compares its pins and bank with the base.
 SIGNOFF_SCRIPTS = check-routed-aqm_bank check-routed-aqm_decision check-routed-lombok_aqm
 SIGNOFF_SCRIPTS += check-four-state check-scan check-flat-timing check-slvt
 ifeq ($(REVISION),base)
@@ -122,16 +124,57 @@ SIGNOFF_PARTITIONS = aqm_decision
 SIGNOFF_SCRIPTS += compare-revisions
 endif
 
-.PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
+# The top's levels check reads the partitions' runs at its end, and a top
+# run takes about twice as long as a partition's, so all five start at
+# once, each on three jobs to keep within the machine's cores. They call
+# sign-off directly, since every layout is built by then. The layouts and
+# the checks go one revision after the other, because both revisions'
+# stage records reach the base's synthesis and bank.
+SIGNOFF_RUNS = aqm_bank aqm_decision aqm_decision_narrow lombok_aqm lombok_aqm_narrow
+SIGNOFF_RUN_JOBS ?= 3
+SIGNOFF_PNR_THREADS ?= 7
+
+.PHONY: signoff signoff-layouts signoff-checks
 signoff:
+	@echo "signoff: started $$(date -u '+%F %T') at commit $$(git rev-parse --short HEAD)"
+	$(MAKE) --no-print-directory signoff-layouts
+	$(MAKE) --no-print-directory -j 5 --output-sync=target $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+	$(MAKE) --no-print-directory signoff-checks
+	@echo "signoff: finished $$(date -u '+%F %T')"
+
+# Synthesis and the base partitions first, since the narrower revision
+# takes their netlists, bank views and GDS
+signoff-layouts:
+	$(MAKE) --no-print-directory REVISION=base PNR_THREADS=$(SIGNOFF_PNR_THREADS) -j 2 --output-sync=target \
+	  final-aqm_bank final-aqm_decision
+	$(MAKE) --no-print-directory REVISION=base PNR_THREADS=$(SIGNOFF_PNR_THREADS) -j 2 --output-sync=target \
+	  views-aqm_bank views-aqm_decision
+	$(MAKE) --no-print-directory REVISION=base PNR_THREADS=$(SIGNOFF_PNR_THREADS) final-lombok_aqm
+	$(MAKE) --no-print-directory REVISION=narrow PNR_THREADS=$(SIGNOFF_PNR_THREADS) \
+	  final-aqm_decision views-aqm_decision final-lombok_aqm
+
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+$(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
+	signoff run -j $(SIGNOFF_RUN_JOBS) signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
+
+signoff-checks:
+	$(MAKE) --no-print-directory REVISION=base signoff-scripts
+	$(MAKE) --no-print-directory REVISION=narrow signoff-scripts
+
+.PHONY: signoff-scripts
+signoff-scripts: $(SIGNOFF_SCRIPTS)
+
+# One revision's whole runs, partitions side by side and then the top
+.PHONY: signoff-revision
+signoff-revision:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix signoff-,$(SIGNOFF_PARTITIONS))
 	$(MAKE) --no-print-directory signoff-lombok_aqm
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
 
-# Each level's whole run, the two partitions side by side. The top's levels
-# check reads the partitions' runs from their folders, on the GDS that the
-# top merges. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
+# Each level's whole run. The top's levels check reads the partitions' runs
+# from their folders, on the GDS that the top merges. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release
+# bars.
 SIGNOFF_FLAGS ?=
 
 signoff-aqm_bank signoff-aqm_decision: signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
