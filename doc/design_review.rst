@@ -151,7 +151,8 @@ testbench checks is described in the Lombok-AQM interface.
      - The reservation is a fixed third of every M7 track period, feeds to
        the partitions' M6 straps are at most 16 um apart, M6 straps are wider
        over the 64x256 macros, and the IR split is 0.7% per partition and
-       1.3% at the top.
+       1.3% at the top. The split later moved to 0.5% and 1.5% on the
+       measured drops (plan, section Power).
      - the IR check at every level, and the M7 reservation check
    * - R16
      - Both pipes sending to one congested VOQ kept its bank's event lane on

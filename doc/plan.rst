@@ -381,6 +381,32 @@ um (285.12 um wide in the narrower revision), a bank of 61.344 by 116.64 um
 and a decision unit of 258.336 by 67.5 um. Those measured values replace the
 planned ones below.
 
+Each level's sign-off holds its die area to the measured outline, so that a
+level cannot grow without a change to its locked limits. The narrower top
+also has its own limits, with a width goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - level
+     - measured outline
+     - sign-off goal
+   * - ``aqm_bank``
+     - 61.344 x 116.64 um
+     - area at most 7,156 um2
+   * - ``aqm_decision``
+     - 258.336 x 67.5 um
+     - area at most 17,438 um2
+   * - ``lombok_aqm``, base
+     - 324.00 x 206.28 um
+     - area at most 66,835 um2
+   * - ``lombok_aqm``, narrower
+     - 285.12 x 206.28 um
+     - width at most 285.12 um, area at most 58,815 um2
+
+Each area goal is the outline's area rounded up to the next whole um2.
+
 Partition areas
 ^^^^^^^^^^^^^^^
 
@@ -542,57 +568,161 @@ M7 reservation
 
 The chip reserves a third of the M7 tracks over the whole block for the
 descriptor manager's buses. The reservation is a fixed third of every M7 track
-period, not wide bands, so that the power feeds from M8 reach every partition.
-The period is the power feed pitch of 16 um, which is 250 M7 tracks at 64 nm.
-In each period, 84 consecutive tracks (5.38 um, 33.6%) are blocked for the
-descriptor manager, one M7 feed strap of 0.544 um takes about 10 tracks, and
-the remaining 156 are free for the top's vertical signals. The blocked band
-starts at the same offset in every period, from the block's west edge, so the
-descriptor manager sees a regular grid.
+period, not wide bands, so that the top's M7 power straps reach every
+partition. The period is 192 tracks at 64 nm (12.288 um), a multiple of three,
+so that the reserved third is exactly 64 tracks (4.096 um). The reserved
+tracks are the first 64 of every period, counted from the block's west edge,
+so the descriptor manager sees a regular grid in both revisions. The other
+128 tracks of each period hold three VDD and three VSS straps of 0.608 um and
+the top's vertical signals.
 
 Power
 ^^^^^
 
-The partitions have M1 and M2 rails with M5 and M6 straps. The top's M8 and
-M9 mesh feeds the partitions' M6 straps through M7 at a pitch of 16 um or
-less, with wider M6 straps over the 64x256 macros. Power enters at the chip's
-bumps over the block, which sign-off takes as the power sources.
+The partitions have M1 and M2 rails with M5 and M6 straps, and their M6
+straps are their supply pins. The top's M7 straps cross every partition and
+feed those pins. Above them, M8 straps every 5.4 um and M9 straps of 2 um,
+VDD and VSS in turn four to an M7 period, carry the current from the chip's
+bumps over the block. No bump plan is given, so sign-off takes an assumed
+one as the power sources: an array of 20 um pads at 40 um pitch, VDD and VSS
+alternating like a chessboard, each pad joining the M9 straps of its net
+under it (``flow/lombok_aqm/bumps.py``). The Lombok-AQM integration notes
+give its positions.
 
 Static IR drop may take 2% of the supply on each rail, and the drops of the
 levels add, so the limit is shared out. A partition's drop runs from the M7
-feeds through its own straps to its rails, at most half a feed pitch (8 um)
-from a feed. The top's drop runs from the bumps through M9 and M8 to the
-feeds across the whole block, so it gets the larger share. The split is:
+straps over it through its own M6 and M5 straps to its rails, a few microns
+at most. The top's drop runs from the bumps through M9, M8 and M7 across the
+whole block, and it carries the partitions' current as well as its own, so it
+gets the larger share. The analysis uses 3 mW for each 128x64 macro and 5 mW
+for each 64x256 macro at full load (68 mW for the 20 macros) and the
+workload's activity for the logic.
+
+The first split gave each partition 0.7% and the top 1.3%, before any grid
+had been analysed. The sign-off runs of the base revision then measured the
+drops below (the run record *Top: constraints, hold ECO and whole sign-off
+runs*, section Whole runs). The top's figure includes the partitions' power
+drawn through its grid.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - level
-     - share of the supply
-     - at 0.7 V
-   * - each partition
+     - measured drop
+     - first share
+     - share
+     - margin left
+   * - ``aqm_bank``
+     - 0.35%
      - 0.7%
-     - 4.9 mV
-   * - top
+     - 0.5%
+     - 0.15 points
+   * - ``aqm_decision``
+     - 0.26%
+     - 0.7%
+     - 0.5%
+     - 0.24 points
+   * - ``lombok_aqm``, VDD
+     - 1.27%
      - 1.3%
-     - 9.1 mV
-   * - together
-     - 2.0%
-     - 14.0 mV
+     - 1.5%
+     - 0.23 points
+   * - ``lombok_aqm``, VSS
+     - 1.17%
+     - 1.3%
+     - 1.5%
+     - 0.33 points
 
-The analysis uses 3 mW for each 128x64 macro and 5 mW for each 64x256 macro at
-full load (68 mW for the 20 macros) and the workload's activity for the logic.
-The split is checked against the first IR run of each level's grid, and
-changed there if one level cannot meet its share.
+Under the first split the partitions used half of their shares or less,
+while the top kept only 0.03 points on VDD, so a small change in the top's
+cells or bump plan would fail it with 0.35 points or more unused in each
+partition. The measured drops stand about four to one between the top and a
+bank, and a split of 1.5% to 0.5% follows them more closely than 1.3% to
+0.7%. The shares are therefore 0.5% in each partition and 1.5% at the top,
+which still add to 2.0% on each rail (14.0 mV at 0.7 V) and leave every
+level between 0.15 and 0.33 points. The worst sum measured is 0.35% + 1.27% =
+1.62%, on VDD in a bank. Both revisions have the same shares. The narrower
+top has fewer bumps over its smaller area (35 against 40), and its drop
+comes from its own sign-off run.
 
 Threshold voltage
 ^^^^^^^^^^^^^^^^^
 
-The chip's leakage budget allows at most 25% SLVT cells. Each level is held to
-25% on its own, so the block meets the limit in either revision whatever the
-mix of levels. LVT is the base flavour. SLVT comes only from timing repair,
-mainly on the divider's subtract chains and the bank's modify stage.
+The chip's leakage budget allows at most 25% SLVT cells, and leaves LVT and
+RVT free. Each level is held to 25% on its own, so the block meets the limit
+in either revision whatever the mix of levels.
+
+Synthesis maps the logic to LVT alone, the fastest flavour without a limit.
+Only the clock gate (``ICGx1_ASAP7_75t_R``), which the wrapper names, is RVT.
+The layout reads all three flavours at every corner, LVT first
+(``ASAP7_USE_VT`` in ``flow/common/asap7.mk``), so its tap and tie cells are
+LVT. Its repairs then choose each cell's flavour for slack and area
+together. They take RVT wherever a path has slack, and SLVT only where a path
+needs it. In the bank, for example, the floorplan holds 11,597 LVT cells and
+the 129 RVT clock gates. After timing-driven global placement, whose repair
+also buffers the ports in SLVT, it holds 1,712 LVT, 10,296 RVT and 749 SLVT
+cells. The repair behind the clock tree returns most of those SLVT cells to
+RVT and adds its hold buffers in RVT.
+
+The layouts are therefore mostly RVT, which is accepted because RVT leaks
+less than LVT in the same footprint and every level meets its timing with
+it. The partitions' clock trees use the LVT buffers that their settings name
+(``BUFx4`` to ``BUFx16f``), and the top's tree builder, which is given no
+list, chose RVT buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - level
+     - cells
+     - LVT
+     - RVT
+     - SLVT
+     - SLVT share
+   * - ``aqm_bank``
+     - 14,944
+     - 1,516
+     - 13,123
+     - 305
+     - 2.04%
+   * - ``aqm_decision``
+     - 24,178
+     - 2,394
+     - 21,309
+     - 475
+     - 1.96%
+   * - ``lombok_aqm``, base
+     - 21,495
+     - 1,166
+     - 19,885
+     - 444
+     - 2.07%
+   * - block, base
+     - 105,449
+     - 9,624
+     - 93,686
+     - 2,139
+     - 2.03%
+   * - ``lombok_aqm``, narrower
+     - 21,523
+     - 1,188
+     - 19,843
+     - 492
+     - 2.29%
+   * - block, narrower
+     - 105,477
+     - 9,646
+     - 93,644
+     - 2,187
+     - 2.07%
+
+The counts are those of ``scripts/slvt_share.py`` (``make check-slvt``) on the
+final DEFs of the signed-off base layouts, with taps, fill and decap cells
+left out and the bank counted four times in the block. The narrower rows
+come from the narrower top's latest routed DEF, which is not signed off, and
+its decision unit, whose layout equals the base's.
 
 Port budgets
 ------------
