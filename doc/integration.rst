@@ -4,42 +4,49 @@ Lombok-AQM integration
 Lombok-AQM is delivered to the chip as a hardened block, ``lombok_aqm``, with
 four copies of the bank partition and one decision partition inside. The
 chip places eight engines, one for each pair of ingress pipes. Each is a
-rectangle with its signal pins on the west, north and south edges, its power
-on M8 and M9, and its east edge facing the packet buffer's descriptor
-manager. The engine's ports and registers are specified in the Lombok-AQM
-interface, and its floorplan and margins are derived in the Lombok-AQM plan.
+rectangle with its signal pins on the west, north and south edges, its supply
+pins on M9, and its east edge facing the packet buffer's descriptor manager.
+The engine's ports and registers are specified in the Lombok-AQM interface,
+and its floorplan and margins are derived in the Lombok-AQM plan.
 
 Revisions
 ---------
 
 The block comes in two revisions that differ only in width. The narrower
 revision gives up a strip along the east edge for the grown descriptor
-manager. The base revision is signed off; the narrower one is built and
-matches the base's pins and bank layout, and is not yet signed off. You can
-place either in the chip without moving a wire that reaches the west, north
-or south edge.
+manager. You can place either in the chip without moving a wire that reaches
+the west, north or south edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 14 22 64
 
    * - revision
      - outline
-     - content
+     - content and state
    * - base
      - 324.00 x 206.28 um
      - every partition and top cell west of 282.96 um, the eastern strip
-       holding only the power grid and fill
+       holding only the power grid; signed off
    * - narrow
      - 285.12 x 206.28 um
-     - the frozen bank GDS reused, the top and the decision unit implemented
-       again, every pin in its base position
+     - the frozen bank layout reused, the top and the decision unit
+       implemented again, every pin in its base position; built and
+       compared with the base, not yet signed off
 
-The outlines come from the synthesized netlists (``flow/geometry.py``),
-and the hand-off LEF gives the same figures. In the narrow revision the RTL is the same, the four bank
-copies come from the base revision's bank layout unchanged, and the decision
-unit keeps its base position and pins. The revision is accepted when its pin
-positions match the base's and its bank GDS is identical to the base's.
+The outlines come from the synthesized netlists (``flow/geometry.py``), and
+the hand-off LEF gives the same figures. The bank in the narrower revision
+is the base revision's bank layout, unchanged, and the decision unit keeps
+its base position, pins and layout. ``make compare-revisions`` accepts the
+narrower revision when every west, north and south pin matches the base's
+and both merged layouts hold the same bank.
+
+.. image:: ../runs/lombok_aqm_narrow.png
+   :width: 400
+   :alt: narrower revision, four banks over the decision unit, the top's logic in the west strip and channels
+
+``runs/lombok_aqm.png`` shows the base revision at the same scale, with its
+empty east strip.
 
 Views
 -----
@@ -71,12 +78,9 @@ For each revision you receive the views below, all from one routed database.
      - the block's constraints for the ``func`` and ``shift`` modes
 
 The Liberty models are written without a driving cell on the input ports, so
-that you time the real driver at the chip level. Every timing figure on a path through a
-macro rests on a derate of the macros' typical view (1.45 at SS and 0.75 at
-FF) and is an estimate, because the kit gives the macros no other corner.
-
-If a revision has not passed sign-off when it is handed over, its views come
-from its best routed database, and the README lists what is still open.
+that you time the real driver at the chip level. If a revision has not passed
+sign-off when it is handed over, its views come from its best routed
+database, and the README lists what is still open.
 
 Hand-off files
 --------------
@@ -121,60 +125,184 @@ The pin table has one row for each signal pin shape, with the columns
 ``pin``, ``edge``, ``layer``, ``x``, ``y``, ``width`` and ``height``. The
 position is the shape's lower left corner and the sizes are in um, from the
 block's origin at its south-west corner. The supply pins are left out,
-because they are the M9 straps over the whole block.
-
-You can check a copy with ``sha256sum -c SHA256SUMS`` in the folder. The two
-revisions' tops are compared by ``make compare-revisions``, which holds every
-west, north and south pin to the same layer, shape and position in both,
-keeps the east edge free of signal pins, and shows that both merged layouts
-contain the same bank.
+because they are the M9 straps over the whole block. You can check a copy
+with ``sha256sum -c SHA256SUMS`` in the folder.
 
 Pins
 ----
 
-Signal pins sit on three edges, next to the logic that registers them.
+Signal pins sit on three edges, next to the logic that registers them. Both
+revisions have the same 240 signal pins at the same positions. Every pin is
+a shape 0.024 um wide that reaches 0.084 um into the block. The spans below
+run along the edge from the block's south-west corner and are read from the
+final DEFs of both revisions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 30 10 10 10 40
 
-   * - edge
-     - pins
-     - placement
-   * - west
-     - ``reqN_*`` in the northern half, ``decN_*`` in the southern half
-     - on the horizontal layers M4 and M6
-   * - south
-     - ``dep_*``
-     - at the western end, on M5
-   * - north
-     - APB, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_*``,
-       ``test_mode``
-     - in the western part, on M5
-   * - east
-     - none
-     - faces the descriptor manager
+   * - pins
+     - edge
+     - layer
+     - count
+     - span (um)
+   * - ``dec0_data``, ``dec0_valid``
+     - west
+     - M4
+     - 20
+     - 3.360 to 50.136
+   * - ``dec1_data``, ``dec1_valid``
+     - west
+     - M4
+     - 20
+     - 52.992 to 99.768
+   * - ``req0_data``, ``req0_ready``, ``req0_valid``
+     - west
+     - M4
+     - 35
+     - 105.984 to 153.816
+   * - ``req1_data``, ``req1_ready``, ``req1_valid``
+     - west
+     - M4
+     - 35
+     - 155.616 to 203.448
+   * - ``dep_data``, ``dep_ready``, ``dep_valid``
+     - south
+     - M5
+     - 27
+     - 2.544 to 22.104
+   * - ``pclk``, ``presetn``
+     - north
+     - M5
+     - 2
+     - 2.400 to 2.904
+   * - ``apb_*``
+     - north
+     - M5
+     - 81
+     - 3.792 to 43.560
+   * - ``clk``, ``rst_n``
+     - north
+     - M5
+     - 2
+     - 44.448 to 44.952
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - north
+     - M5
+     - 18
+     - 45.792 to 55.080
 
 No north or south pin lies east of 250.906 um from the west edge, which is
-88% of the narrow outline; the furthest ends at 55.08 um. That keeps the eastern 12% of both edges clear in both
-revisions. Every pin keeps its exact position between the two revisions, so
-your routes to the block stay valid when you change revision.
+88% of the narrow outline. The furthest ends at 55.08 um. Pins are on M4 and
+M5 only, because M7 pins would block tracks that the descriptor manager may
+need near the edges.
 
-Pins are on M4 to M6 only. M7 pins would block tracks that the descriptor
-manager may need near the edges.
+East edge
+---------
+
+The east edge has no signal pin in either revision. In the base revision the
+38.88 um east of the partitions (282.96 to 324.00 um) holds only the power
+grid and no cell, so the narrower revision can give it up without moving
+anything else. In the narrower revision the last bank ends
+2.16 um from the east edge. ``make compare-revisions`` fails on any signal
+pin on the east edge of either revision.
+
+M7 reservation
+--------------
+
+A third of the M7 tracks over the whole block is kept free for the
+descriptor manager's buses, which run north to south. The M7 tracks are
+64 nm apart and start 0.016 um from the block's west edge. In every period
+of 192 tracks (12.288 um), counted from the west edge, the first 64 tracks
+(4.096 um) are reserved, and the block's own M7 wires and power straps lie
+in the other 128. The LEF leaves the reserved tracks open, so your router
+sees them as free. The same grid holds in both revisions, and the narrower
+revision's reservation covers its whole width. M8 and M9 carry the block's
+power only.
+
+Power
+-----
+
+The block's supplies are ``VDD`` and ``VSS``. Its supply pins are M9 straps
+2 um wide over the whole core height, VDD and VSS in turn every 3.072 um.
+The VDD straps are centred at 4.384 + 6.144 n um from the west edge and the
+VSS straps at 7.456 + 6.144 n um, in both revisions. Under them an M8 mesh
+and the M7 straps feed the partitions.
+
+Power enters at the chip's bumps over the block. No bump plan was given, so
+the block's IR analysis assumes one, written by ``flow/lombok_aqm/bumps.py``
+into ``signoff/lombok_aqm.bumps.toml`` and
+``signoff/lombok_aqm_narrow.bumps.toml``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - bump plan
+     - base
+     - narrow
+   * - pad, pitch
+     - 20 um, 40 um
+     - 20 um, 40 um
+   * - pad centres
+     - x = 20 to 300 um, y = 20 to 180 um
+     - x = 20 to 260 um, y = 20 to 180 um
+   * - bumps (VDD, VSS)
+     - 40 (20, 20)
+     - 35 (18, 17)
+
+VDD and VSS alternate like a chessboard, with VDD at (20, 20) um, and a pad
+whose edge would cross the block's edge is left out. Each pad joins every M9
+strap of its net under it, and sign-off takes feed points on a 2 um grid
+wherever pad and strap overlap. Your bumps must sit at these positions, or
+the block's drop must be analysed again with yours.
+
+The specification allows 2% of the supply in static IR drop per rail, shared
+between the levels, measured from the bumps. The chip's drop up to the bumps
+comes on top of that. The analysis takes 3 mW for each 128x64 macro and 5 mW
+for each 64x256 macro at full load, and the logic's power from the sustained
+workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 30 28
+
+   * - level
+     - share
+     - base, measured
+     - narrow, measured
+   * - each bank
+     - 0.5%
+     - 0.35%
+     - the same layout as the base
+   * - decision unit
+     - 0.5%
+     - 0.26%
+     - 0.26%
+   * - top, with the partitions' power
+     - 1.5%
+     - 1.27% on VDD, 1.17% on VSS
+     - from its sign-off run
+
+The measured figures are the ``ir`` checks of each level's whole sign-off
+run. The base runs were made when the shares were 0.7% and 1.3%, and their
+figures lie within the present shares as well. The narrower top is being
+laid out again, and its drop will come from its sign-off run.
 
 Timing at the boundary
 ----------------------
 
 The block is built to the external delays below. Your logic outside must meet
 them, measured from the clock's mean arrival at the block's port registers,
-with the driver and load given.
+with a ``BUFx2_ASAP7_75t_R`` driver on every input and 5 fF on every output.
+A longer wire or a weaker driver at the chip level comes out of your side of
+the budget.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 34 30
+   :widths: 40 30 30
 
-   * - ports
+   * - ports, ``func`` mode
      - external delay
      - clock
    * - ``reqN_valid``, ``reqN_data``
@@ -196,67 +324,134 @@ with the driver and load given.
      - 4 ns in and out
      - ``pclk``
 
-Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. A
-longer wire or a weaker driver at the chip level comes out of your side of
-the budget.
+In the ``shift`` mode both clocks run at 10 ns, and every data and scan port
+has 4 ns in and out, on ``clk`` for the core ports and ``scan_in[6:0]`` and
+``scan_out[6:0]``, and on ``pclk`` for the APB ports and ``scan_in[7]`` and
+``scan_out[7]``.
+
+``rst_n`` and ``presetn`` have no budget. They are timed from the clock's
+source with a bound of one core period (1,176 ps) to the first register and
+no hold or removal check, because each is released through a synchronizer.
+In the ``func`` mode the scan ports are static and take the same bound.
 
 Clocks and resets
 -----------------
 
-``clk`` (850 MHz) and ``pclk`` (100 MHz) enter on the north edge and are
-asynchronous to each other. Both run at 10 ns in ``shift`` mode. The block
-builds its own clock trees from these pins, and the Liberty models carry the
-insertion delay, so you balance your clock to the block's ``clk`` pin with
-that latency. The block has no generated or divided clock.
+You provide both clocks from the chip's clock generation. The block has no
+generated or divided clock and builds its own trees from its pins, and the
+Liberty models carry the insertion delay, so you balance your clock to each
+pin with that latency.
 
-``rst_n`` and ``presetn`` are asynchronous and active low. You can assert and
-release them at any time, because the block synchronizes each inside. A core
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 16 24
+
+   * - clock
+     - pin
+     - ``func``
+     - ``shift``
+     - insertion delay at SS
+   * - ``clk``
+     - north, 44.448 um
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - 590 ps, base
+   * - ``pclk``
+     - north, 2.400 um
+     - 10 ns (100 MHz)
+     - 10 ns
+     - in the Liberty model
+
+``clk`` and ``pclk`` are asynchronous to each other. The ``clk`` figure is
+the mean latency to the top's port registers in the base top's sign-off run,
+with a skew of 86.1 ps. The narrower top's figure comes from its sign-off
+run.
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+active low and asynchronous, and the block synchronizes each inside, so you
+can assert and release them at any time and in either order. A release takes
+effect on the edges of that domain's clock, so the clock must run. A core
 reset forces the readies and decision valids low at once, so the block takes
-no transfer in the cycle in which you assert it. The effect of each reset
-alone is given in the Lombok-AQM interface, section Resets.
-
-Power
------
-
-The block's supplies are ``VDD`` and ``VSS``, on an M8 and M9 mesh over the
-whole block. Power enters at the chip's bumps over the block, and the block's
-IR analysis takes the bump positions as its sources. The mesh feeds the
-partitions through M7 straps at a pitch of 16 um or less.
-
-The specification allows 2% of the supply in static IR drop per rail, shared
-between the levels. The block uses 1.3% at the top and 0.7% in each
-partition, measured from the bumps, so the chip's drop up to the bumps comes
-on top of that. The analysis assumes 3 mW for each 128x64 macro and 5 mW for
-each 64x256 macro at full load, and the logic's power from the sustained
-workload.
-
-M7 reservation
---------------
-
-A third of the M7 tracks over the whole block is kept free for the descriptor
-manager's buses, which run north to south. The reservation repeats every
-16 um from the block's west edge, the pitch of the power feeds. In each
-period 84 consecutive tracks at 64 nm (5.38 um) are free, and the block's own
-M7 wires and power straps lie in the other 166. The LEF leaves the reserved
-tracks open, so your router sees them as free. The same grid holds in both
-revisions, and the narrow revision's reservation covers its whole width.
-
-M8 and M9 carry the block's power only.
+no transfer in the cycle in which you assert it. After ``rst_n`` rises the
+block initializes for up to 256 ``clk`` cycles, with its readies low, and an
+APB access in that time completes with ``apb_pslverr`` set. At power-up you
+therefore hold both resets low until both clocks run, release them, and poll
+``ID`` until a read completes without error. The effect of each reset alone
+is given in the Lombok-AQM interface, section Resets.
 
 Scan
 ----
 
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
-Chains 0 to 6 hold the ``clk`` registers and chain 7 the ``pclk`` registers,
-so no chain mixes the two clocks. To shift, hold ``scan_en`` and
-``test_mode`` at 1 and run both clocks at 10 ns. With ``test_mode`` at 1 the
-reset synchronizers are bypassed, and ``rst_n`` and ``presetn`` control the
-registers directly.
+To shift, hold ``scan_en`` and ``test_mode`` at 1 and both resets at 1, and
+run both clocks at 10 ns. With ``test_mode`` at 1 the reset synchronizers
+are bypassed, and ``rst_n`` and ``presetn`` control the registers directly.
+No chain mixes the two clocks, and a ``DLLx1`` lockup latch follows every
+partition chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 46 30
+
+   * - chain
+     - clock
+     - contents
+     - length, base
+   * - 0, 1
+     - ``clk``
+     - one decision unit chain each, and 743 top flops
+     - 4,413 and 4,414
+   * - 2, 3, 4
+     - ``clk``
+     - both chains of bank 0, 1 or 2, and one top flop
+     - 4,733 each
+   * - 5, 6
+     - ``clk``
+     - one chain of bank 3 each, and 743 or 742 top flops
+     - 3,109 and 3,108
+   * - 7
+     - ``pclk``
+     - the APB side's flops
+     - 80
+
+The lengths are those that ``make check-scan`` shifted through the base
+revision's final netlists. The narrower top is stitched to the same plan,
+with the same number of top flops in each chain, and its shift has not been
+checked yet.
 
 The scan flip-flops of the kit (``SDFHx1``) have only an inverted output, so
-the chains invert between some stages. The chain order, inversions and
-lengths can be read from the netlist. The reset synchronizers and the
-core-ready register stay off the chains, because they have an asynchronous
-clear.
+the chains invert between some stages (chains 1, 6 and 7 end uninverted, the
+others inverted). The chain order can be read from the netlist. The reset
+synchronizers and the core-ready register stay off the chains, because they
+have an asynchronous clear. In functional operation, tie ``scan_en`` and
+``test_mode`` to 0.
 
-In functional operation, tie ``scan_en`` and ``test_mode`` to 0.
+What you provide
+----------------
+
+* ``clk`` at 850 MHz and ``pclk`` at 100 MHz, balanced to the pins with the
+  insertion delay of the Liberty models, and both at 10 ns for shift.
+* ``rst_n`` and ``presetn``, held low at power-up until both clocks run.
+* ``scan_en`` and ``test_mode`` tied to 0 in functional operation, and the
+  tester's scan connections on the north edge.
+* Drivers and wires that meet the external delays above with a
+  ``BUFx2_ASAP7_75t_R`` or stronger and a load of 5 fF or less.
+* Supply bumps over the block at the positions above, or a new IR analysis
+  with yours, and the chip's own drop up to the bumps.
+* Layouts of the ``fakeregfile_128x64`` and ``fakeram7_64x256`` macros in
+  your merge, or black boxes for them.
+* The descriptor manager's routes over the block on the reserved M7 tracks
+  only.
+
+Estimates
+---------
+
+The kit gives both SRAM macros a typical timing view only and no layout.
+Every timing figure on a path through a macro rests on a derate of that view
+(1.45 at SS and 0.75 at FF) and is an estimate. That covers the setup and
+hold figures of the partitions and of flat timing across the levels. The
+macros' power of 3 mW and
+5 mW is the specification's estimate, so the IR figures above are estimates
+too. The throughput and latency figures come from the bench on the RTL, and
+the hand-off Liberty models of the narrower revision are not yet checked
+against a sign-off run.
