@@ -37,6 +37,9 @@ proc partition_macros { def } {
 set added 0
 foreach {master def} $::env(PARTITION_DEFS) {
   set macros [partition_macros $def]
+  if { [llength $macros] == 0 } {
+    error "block picture: $def places no macro"
+  }
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] ne $master } {
       continue
