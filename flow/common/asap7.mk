@@ -5,8 +5,9 @@ PROJECT_ROOT := $(abspath $(FLOW_SOURCE_DIR)/..)
 
 export PLATFORM = asap7
 
-# Libraries: LVT is the base flavour, RVT carries the clock gate cell and
-# SLVT is left to timing repair. The first flavour gives flops and taps.
+# Libraries: synthesis maps to LVT, with the clock gate cell in RVT. Timing
+# repair picks each cell's flavour from all three, and moves most cells to
+# RVT. The first flavour named gives the tap and tie cells.
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # Corners: setup at SS, hold at SS and FF. The macros have a typical view
