@@ -19,3 +19,11 @@ top_hold_eco,lombok_aqm,final,101.9,0,13.0,0,0,2872,lombok_aqm_signoff.rst
 signoff_bank_2,aqm_bank,sign-off,56.1,0,5.9,0,0,2793,signoff_verdicts.rst
 signoff_decision_2,aqm_decision,sign-off,45.9,0,8.4,0,0,4457,signoff_verdicts.rst
 signoff_top_pass,lombok_aqm,sign-off,101.0,0,12.9,0,0,2872,signoff_verdicts.rst
+narrow_top_first,lombok_aqm_narrow,final,-2.2,,20.1,0,0,,narrow_revision.rst
+narrow_top_setup_eco,lombok_aqm_narrow,final,15.5,0,20.1,0,0,,narrow_revision.rst
+signoff_narrow_decision,aqm_decision_narrow,sign-off,45.9,0,8.4,0,0,4457,narrow_revision.rst
+signoff_narrow_top_stopped,lombok_aqm_narrow,sign-off (stopped),-0.04,,,0,,,narrow_revision.rst
+narrow_top_record_region,lombok_aqm_narrow,final,106.7,0,10.3,0,0,,register_block.rst
+top_record_region,lombok_aqm,final,53.2,0,9.7,0,0,,register_block.rst
+narrow_top_record_region_slack,lombok_aqm_narrow,sign-off (slack and electrical),110.6,0,9.2,,,,register_block.rst
+top_record_region_slack,lombok_aqm,sign-off (slack and electrical),58.8,0,8.4,,,,register_block.rst
