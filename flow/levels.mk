@@ -30,31 +30,40 @@ FLOW_ARGS_$(1) = \
 RESULTS_$(1) = $(BUILD)/$(1)/pnr/results/asap7/$(1)/base
 REPORTS_$(1) = $(BUILD)/$(1)/pnr/reports/asap7/$(1)/base
 
+# Files that every stage's call reads: the settings, the flow's own make
+# files, the wire model and the constraints with what they source
+STAGE_SETTINGS_$(1) = \
+  flow/$(1)/config.mk $(wildcard flow/common/*.mk) flow/levels.mk tools/pnr.mk \
+  flow/parasitics.tcl $$(SDC_$(1)) constraints/common.sdc /opt/signoff/sdc.tcl
+
 FLOORPLAN_INPUTS_$(1) = \
-  $$(GEOMETRY_NETLISTS) $$(SDC_$(1)) \
-  flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/common/asap7.mk \
+  $$(GEOMETRY_NETLISTS) $$(STAGE_SETTINGS_$(1)) $(wildcard flow/$(1)/*.tcl) \
   flow/geometry.py flow/pin_groups.tcl flow/scan_chains.tcl flow/scan_swap.tcl \
-  flow/partition_grid.tcl flow/levels.mk tools/pnr.mk
+  flow/partition_grid.tcl
 
 GLOBAL_PLACE_INPUTS_$(1) = \
-  $(BUILD)/$(1)/pnr/floorplan.done flow/scan_stitch.tcl flow/scan_chains.tcl flow/global_place_check.tcl
+  $(BUILD)/$(1)/pnr/floorplan.done $$(STAGE_SETTINGS_$(1)) $(BUILD)/$(1)/pnr/floorplan.mk \
+  flow/scan_stitch.tcl flow/scan_chains.tcl flow/global_place_check.tcl
 
 PLACE_INPUTS_$(1) = \
-  $(BUILD)/$(1)/pnr/global_place.done flow/place_report.tcl flow/timing_report.tcl \
-  flow/parasitics.tcl
+  $(BUILD)/$(1)/pnr/global_place.done $$(STAGE_SETTINGS_$(1)) $(BUILD)/$(1)/pnr/floorplan.mk \
+  flow/place_report.tcl flow/timing_report.tcl
 
 CTS_INPUTS_$(1) = \
-  $(BUILD)/$(1)/pnr/place.done flow/common/partition.mk flow/clock_tree_pre.tcl \
-  flow/clock_tree_post.tcl flow/macro_clocks.tcl
+  $(BUILD)/$(1)/pnr/place.done $$(STAGE_SETTINGS_$(1)) $(BUILD)/$(1)/pnr/floorplan.mk \
+  $(BUILD)/$(1)/pnr/flow.sdc flow/clock_tree_pre.tcl flow/clock_tree_post.tcl \
+  flow/macro_clocks.tcl flow/timing_report.tcl
 
 GLOBAL_ROUTE_INPUTS_$(1) = \
-  $(BUILD)/$(1)/pnr/cts.done flow/global_route_report.tcl
+  $(BUILD)/$(1)/pnr/cts.done $$(STAGE_SETTINGS_$(1)) $(BUILD)/$(1)/pnr/floorplan.mk \
+  flow/global_route_report.tcl flow/timing_report.tcl
 
 ROUTE_INPUTS_$(1) = \
-  $(BUILD)/$(1)/pnr/global_route.done
+  $(BUILD)/$(1)/pnr/global_route.done $$(STAGE_SETTINGS_$(1)) $(BUILD)/$(1)/pnr/floorplan.mk
 
 FINISH_INPUTS_$(1) = \
-  $(BUILD)/$(1)/pnr/route.done flow/routed_report.tcl flow/write_views.tcl flow/layout_picture.tcl
+  $(BUILD)/$(1)/pnr/route.done $$(STAGE_SETTINGS_$(1)) $(BUILD)/$(1)/pnr/floorplan.mk \
+  flow/routed_report.tcl flow/timing_report.tcl flow/write_views.tcl flow/layout_picture.tcl
 
 # Let synthesis make the netlists first, where a rule for them exists
 $(BUILD)/$(1)/pnr/floorplan.inputs: $$(GEOMETRY_NETLISTS)
@@ -81,7 +90,10 @@ endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call level_rules,$(level))))
 
 # Keep a digest of each stage's inputs, rewritten only when their content
-# changes, so that a stage reruns on a real change and not on a touch.
+# changes, so that a stage reruns on a real change and not on a touch. Each
+# stage's record holds the digest of its inputs beside that of its database,
+# so that a change which leaves one database as it was, such as a comment in
+# a hook, still reruns every stage after it.
 $(BUILD)/%/pnr/floorplan.inputs: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(FLOORPLAN_INPUTS_$*) > $@.new
@@ -124,7 +136,7 @@ $(BUILD)/%/pnr/floorplan.done: $(BUILD)/%/pnr/floorplan.inputs
 	printf 'source %s\nunset_case_analysis [get_ports scan_en]\n' $(CURDIR)/$(SDC_$*) > $(BUILD)/$*/pnr/flow.sdc
 	cp $(BUILD)/$*/pnr/flow.sdc $(RESULTS_$*)/1_2_yosys.sdc
 	$(call pnr_flow,$*,do-1_synth do-floorplan)
-	sha256sum $(RESULTS_$*)/2_floorplan.odb > $@
+	sha256sum $(RESULTS_$*)/2_floorplan.odb $< > $@
 
 # Global placement, then checks that fail on a constraint that matches
 # nothing, an untimed endpoint, an illegal macro or a loose supply. The
@@ -134,14 +146,14 @@ $(BUILD)/%/pnr/global_place.done: $(BUILD)/%/pnr/global_place.inputs
 	$(call pnr_flow,$*,run RUN_SCRIPT=$(CURDIR)/flow/global_place_check.tcl RUN_LOG_NAME_STEM=3_3_place_gp_check \
 	  FLOW_SDC=$(CURDIR)/$(SDC_$*) GLOBAL_PLACE_NETLIST=$(CURDIR)/$(BUILD)/$*/global_place.v \
 	  GLOBAL_PLACE_DEF=$(CURDIR)/$(BUILD)/$*/global_place.def)
-	sha256sum $(RESULTS_$*)/3_3_place_gp.odb > $@
+	sha256sum $(RESULTS_$*)/3_3_place_gp.odb $< > $@
 
 # Placement to legal sites, a database saved after each stage, then the
 # timing report
 $(BUILD)/%/pnr/place.done: $(BUILD)/%/pnr/place.inputs
 	$(call pnr_flow,$*,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	grep -E '^(setup|hold) ' $(REPORTS_$*)/3_place_timing.rpt
-	sha256sum $(RESULTS_$*)/3_place.odb > $@
+	sha256sum $(RESULTS_$*)/3_place.odb $< > $@
 
 # Views of the placed partition, which let the top start before the
 # partition is routed
@@ -157,18 +169,18 @@ $(BUILD)/%/placed_views/done: $(BUILD)/%/pnr/place.done flow/write_views.tcl
 $(BUILD)/%/pnr/cts.done: $(BUILD)/%/pnr/cts.inputs
 	$(call pnr_flow,$*,do-4_1_cts do-4_cts)
 	grep -E '^(setup|hold) ' $(REPORTS_$*)/4_cts_timing.rpt
-	sha256sum $(RESULTS_$*)/4_cts.odb > $@
+	sha256sum $(RESULTS_$*)/4_cts.odb $< > $@
 
 # Global route with repair
 $(BUILD)/%/pnr/global_route.done: $(BUILD)/%/pnr/global_route.inputs
 	$(call pnr_flow,$*,do-5_1_grt)
 	grep -E '^(setup|hold) ' $(REPORTS_$*)/5_1_grt_timing.rpt
-	sha256sum $(RESULTS_$*)/5_1_grt.odb > $@
+	sha256sum $(RESULTS_$*)/5_1_grt.odb $< > $@
 
 # Detailed route, then filler cells in every row
 $(BUILD)/%/pnr/route.done: $(BUILD)/%/pnr/route.inputs
 	$(call pnr_flow,$*,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-	sha256sum $(RESULTS_$*)/5_route.odb > $@
+	sha256sum $(RESULTS_$*)/5_route.odb $< > $@
 
 # The final database, DEF, netlist and merged GDS; extraction and timing at
 # each corner; the views for the top; the picture. Each timing model comes
@@ -194,7 +206,7 @@ $(BUILD)/%/pnr/finish.done: $(BUILD)/%/pnr/finish.inputs
 	LEVEL=$* DEF_IN=$(CURDIR)/$(BUILD)/$*/final.def IMAGE_OUT=$(CURDIR)/$(BUILD)/$*/final.png \
 	  IMAGE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_picture.tcl
 	sha256sum $(BUILD)/$*/final.def $(BUILD)/$*/final.gds $(BUILD)/$*/views/$*.lef \
-	  $(BUILD)/$*/views/$*_slow.lib $(BUILD)/$*/views/$*_fast.lib > $@
+	  $(BUILD)/$*/views/$*_slow.lib $(BUILD)/$*/views/$*_fast.lib $< > $@
 
 $(BUILD)/%/placed.def: $(BUILD)/%/pnr/place.done
 	RESULTS_DIR=$(CURDIR)/$(RESULTS_$*) DEF_OUT=$(CURDIR)/$@ $(call pnr_script,flow/write_def.tcl)

@@ -24,10 +24,10 @@ RESULTS_lombok_aqm = $(BUILD)/lombok_aqm/pnr/results/asap7/lombok_aqm/base
 
 # Digests of each stage's inputs, kept by the rules of flow/levels.mk
 FLOORPLAN_INPUTS_lombok_aqm = \
-  $(NETLIST_lombok_aqm) $(SDC_lombok_aqm) constraints/common.sdc \
+  $(NETLIST_lombok_aqm) $(SDC_lombok_aqm) constraints/common.sdc /opt/signoff/sdc.tcl \
   $(TOP_GEOMETRY) $(TOP_PARTITION_LEFS) \
   flow/lombok_aqm/config.mk $(wildcard flow/lombok_aqm/*.tcl) flow/common/asap7.mk \
-  flow/pin_groups.tcl tools/pnr.mk
+  flow/pin_groups.tcl flow/lombok_aqm/flow.mk flow/levels.mk tools/pnr.mk
 GLOBAL_PLACE_INPUTS_lombok_aqm = \
   $(BUILD)/lombok_aqm/pnr/floorplan.done flow/global_place_check.tcl
 
@@ -75,7 +75,7 @@ $(BUILD)/lombok_aqm/pnr/global_place.done: $(BUILD)/lombok_aqm/pnr/global_place.
 # partitions' timing models come in here, because the tree balances the
 # top's registers against their insertion delays.
 $(BUILD)/lombok_aqm/pnr/place.done: $(BUILD)/lombok_aqm/pnr/global_place.done flow/place_report.tcl \
-  flow/lombok_aqm/scan_enable_free.tcl
+  flow/timing_report.tcl flow/lombok_aqm/scan_enable_free.tcl
 	$(call pnr_flow,lombok_aqm,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	sha256sum $(RESULTS_lombok_aqm)/3_place.odb > $@
 
