@@ -19,3 +19,5 @@ top_hold_eco,lombok_aqm,final,101.9,0,13.0,0,0,2872,lombok_aqm_signoff.rst
 signoff_bank_2,aqm_bank,sign-off,56.1,0,5.9,0,0,2793,signoff_verdicts.rst
 signoff_decision_2,aqm_decision,sign-off,45.9,0,8.4,0,0,4457,signoff_verdicts.rst
 signoff_top_pass,lombok_aqm,sign-off,101.0,0,12.9,0,0,2872,signoff_verdicts.rst
+stage_records_bank,aqm_bank,final,51.3,0,7.5,0,0,,stage_records.rst
+stage_records_decision,aqm_decision,final,44.3,0,9.6,0,0,,stage_records.rst
