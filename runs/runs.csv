@@ -27,3 +27,5 @@ narrow_top_record_region,lombok_aqm_narrow,final,106.7,0,10.3,0,0,,register_bloc
 top_record_region,lombok_aqm,final,53.2,0,9.7,0,0,,register_block.rst
 narrow_top_record_region_slack,lombok_aqm_narrow,sign-off (slack and electrical),110.6,0,9.2,,,,register_block.rst
 top_record_region_slack,lombok_aqm,sign-off (slack and electrical),58.8,0,8.4,,,,register_block.rst
+stage_records_bank,aqm_bank,final,51.3,0,7.5,0,0,,stage_records.rst
+stage_records_decision,aqm_decision,final,44.3,0,9.6,0,0,,stage_records.rst
