@@ -23,3 +23,33 @@ $(HANDOFF)/SHA256SUMS: $(BUILD)/lombok_aqm/final.gds $(BUILD)/lombok_aqm/final.d
 	$(PYTHON) scripts/pin_table.py --def $(BUILD)/lombok_aqm/final.def --out $(HANDOFF)/lombok_aqm.pins.csv
 	cd $(HANDOFF) && sha256sum lombok_aqm* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 	@echo "handoff: $(REVISION) revision in $(HANDOFF)" && cat $(HANDOFF)/SHA256SUMS
+
+# Check the views against the database that sign-off read: the digests of
+# the GDS and DEF it recorded, its own netlist, the DEF's pins, and each
+# port arc of the timing models against the routed design's timing at SS
+# and FF. The open timer times the design, not the router that wrote the
+# models, so that the comparison shares none of their code.
+HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/lombok_aqm$(REVISION_SUFFIX)
+HANDOFF_CHECK_WORK = $(BUILD)/checks/handoff
+HANDOFF_TIMER ?= sta -no_splash -threads $(CHECK_THREADS) -exit {script}
+CHECK_HANDOFF = $(PYTHON) scripts/check_handoff.py --config signoff/lombok_aqm$(REVISION_SUFFIX).toml \
+  --build-root $(BASE_BUILD) --timer '$(HANDOFF_TIMER)'
+
+.PHONY: check-handoff check-handoff-bad
+check-handoff:
+	$(CHECK_HANDOFF) --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) \
+	  --model-sdc $(BUILD)/lombok_aqm/views/views.sdc --work $(HANDOFF_CHECK_WORK)/$(REVISION)
+
+# Show that the check fails on views with one pin moved, one arc changed
+# and one byte of the GDS changed, at SS only
+HANDOFF_BAD = $(HANDOFF_CHECK_WORK)/bad
+check-handoff-bad:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views
+	cp $(HANDOFF)/* $(HANDOFF_BAD)/views/
+	$(PYTHON) scripts/handoff_bad_views.py --views $(HANDOFF_BAD)/views
+	$(CHECK_HANDOFF) --handoff $(HANDOFF_BAD)/views --signoff $(HANDOFF_SIGNOFF) --corners SS \
+	  --model-sdc $(BUILD)/lombok_aqm/views/views.sdc --work $(HANDOFF_BAD)/work > $(HANDOFF_BAD)/check.log; test $$? -eq 1
+	grep -q 'FAIL merged GDS' $(HANDOFF_BAD)/check.log
+	grep -q 'FAIL abstract pin apb_psel has' $(HANDOFF_BAD)/check.log
+	grep -q 'FAIL arc SS setup clk -> req0_valid rise max' $(HANDOFF_BAD)/check.log
+	@echo "check-handoff-bad: the check fails on the moved pin, the changed arc and the changed GDS as it should"

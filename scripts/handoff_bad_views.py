@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+# Spoiled copy of the hand-off views
+
+import argparse
+import hashlib
+import re
+import sys
+from pathlib import Path
+
+TOP = "lombok_aqm"
+MOVED_PIN = "apb_psel"
+CHANGED_PIN = "req0_valid"
+ARC_STEP_PS = 10.0
+
+
+def shift_values(match):
+    values = re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) + ARC_STEP_PS:g}", match.group(2))
+    return match.group(1) + values
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Spoil a copy of the hand-off views in three ways")
+    parser.add_argument("--views", required=True, help="folder holding the copy")
+    args = parser.parse_args()
+    views = Path(args.views)
+
+    # Move one pin of the abstract by two manufacturing grids
+    lef = views / f"{TOP}.lef"
+    text = lef.read_text()
+    pattern = rf"(  PIN {re.escape(MOVED_PIN)}\n.*?RECT\s+)(\S+)"
+    text, count = re.subn(pattern, lambda match: f"{match.group(1)}{float(match.group(2)) + 0.008:g}",
+                          text, count=1, flags=re.S)
+    if count != 1:
+        sys.exit(f"handoff-bad: no shape of {MOVED_PIN} in {lef}")
+    lef.write_text(text)
+
+    # Make one setup arc slower at every table point
+    lib = views / f"{TOP}_slow.lib"
+    text = lib.read_text()
+    start = text.index(f'pin("{CHANGED_PIN}")')
+    setup = text.index("timing_type : setup_rising;", start)
+    block = re.compile(r"(rise_constraint\([^)]*\) \{\s*values\()([^;]*)")
+    match = block.search(text, setup)
+    if match is None:
+        sys.exit(f"handoff-bad: no setup arc of {CHANGED_PIN} in {lib}")
+    text = text[:match.start()] + shift_values(match) + text[match.end():]
+    lib.write_text(text)
+
+    # Change one byte in the middle of the GDS
+    gds = views / f"{TOP}.gds"
+    data = bytearray(gds.read_bytes())
+    data[len(data) // 2] ^= 0x01
+    gds.write_bytes(bytes(data))
+
+    # List the spoiled files' own digests, so that only the comparisons fail
+    lines = []
+    for line in (views / "SHA256SUMS").read_text().splitlines():
+        _, _, name = line.partition("  ")
+        lines.append(f"{hashlib.sha256((views / name).read_bytes()).hexdigest()}  {name}")
+    (views / "SHA256SUMS").write_text("\n".join(lines) + "\n")
+    print(f"handoff-bad: moved {MOVED_PIN}, slowed the setup of {CHANGED_PIN} by {ARC_STEP_PS:g} ps, "
+          f"changed one byte of the GDS in {views}")
+
+
+if __name__ == "__main__":
+    main()
