@@ -116,9 +116,10 @@ ci:
 # narrower revision signs off its own decision unit and top, checks them
 # with the base's bank, and compares its pins and bank with the base.
 SIGNOFF_SCRIPTS = check-routed-aqm_bank check-routed-aqm_decision check-routed-lombok_aqm
-SIGNOFF_SCRIPTS += check-four-state check-scan check-flat-timing check-slvt
+SIGNOFF_SCRIPTS += check-four-state check-scan check-flat-timing check-slvt check-handoff
 ifeq ($(REVISION),base)
 SIGNOFF_PARTITIONS = aqm_bank aqm_decision
+SIGNOFF_SCRIPTS += check-handoff-bad
 else
 SIGNOFF_PARTITIONS = aqm_decision
 SIGNOFF_SCRIPTS += compare-revisions

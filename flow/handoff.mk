@@ -36,14 +36,14 @@ CHECK_HANDOFF = $(PYTHON) scripts/check_handoff.py --config signoff/lombok_aqm$(
   --build-root $(BASE_BUILD) --timer '$(HANDOFF_TIMER)'
 
 .PHONY: check-handoff check-handoff-bad
-check-handoff:
+check-handoff: $(HANDOFF)/SHA256SUMS
 	$(CHECK_HANDOFF) --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) \
 	  --model-sdc $(BUILD)/lombok_aqm/views/views.sdc --work $(HANDOFF_CHECK_WORK)/$(REVISION)
 
 # Show that the check fails on views with one pin moved, one arc changed
 # and one byte of the GDS changed, at SS only
 HANDOFF_BAD = $(HANDOFF_CHECK_WORK)/bad
-check-handoff-bad:
+check-handoff-bad: $(HANDOFF)/SHA256SUMS
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views
 	cp $(HANDOFF)/* $(HANDOFF_BAD)/views/
 	$(PYTHON) scripts/handoff_bad_views.py --views $(HANDOFF_BAD)/views
