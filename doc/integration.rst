@@ -128,6 +128,39 @@ block's origin at its south-west corner. The supply pins are left out,
 because they are the M9 straps over the whole block. You can check a copy
 with ``sha256sum -c SHA256SUMS`` in the folder.
 
+Checking the views
+------------------
+
+``make check-handoff`` shows that the views in ``build/handoff/base`` belong
+to the database that sign-off passed (add ``REVISION=narrow`` for the
+narrower outline). It needs the top's sign-off run and the views of the same
+build, and it fails if either is missing.
+
+The merged GDS must have the digest that the sign-off run recorded for the
+GDS it read, and the DEF that the run kept must have the digest recorded for
+its DEF. The netlist must equal, instance by instance and pin by pin, the
+one that sign-off wrote from that DEF. The abstract's signal pins must equal
+the DEF's pins by layer and shape, its size must equal the die, and the pin
+table must equal the DEF's pins row by row.
+
+Each port arc of the SS and FF timing models is compared with the routed
+design's own timing at the same corner. The design is timed from the
+signed-off netlist, the hand-off parasitics and the constraints that the
+models were written with, at 40 ps slew on every input and 5 fF on every
+output. Setup and hold are compared for each input and clock, and
+clock-to-output and input-to-output delays, early and late, for each output.
+An arc must lie within 2 ps of the routed figure, and an arc found on one
+side only fails. Every arc's two figures are in ``arcs_SS.csv`` and
+``arcs_FF.csv`` in the check's folder.
+
+The check prints what it leaves out. The reset pins' setup arcs end under a
+max-delay exception, so their difference is printed but not judged.
+Clock-tree insertion, pulse-width and period arcs, supply pins beyond their
+names, the parasitics' digest and the mode constraints are not compared.
+Only one point of each table is compared, so a wrong slope away from 40 ps
+and 5 fF would pass. ``make check-handoff-bad`` spoils a copy of the views
+and shows that the check fails on each kind of fault.
+
 Pins
 ----
 
