@@ -63,16 +63,36 @@ lombok_aqm,bench_same_macro_decision_rate,2
 lombok_aqm,bench_same_macro_departure_rate,1
 lombok_aqm,bench_same_macro_drop_fraction,0.249
 lombok_aqm,bench_uncontended_latency_cycles,22
-lombok_aqm,cell_area_um2,2871.82
+lombok_aqm,cell_area_um2,2865.36
 lombok_aqm,core_area_um2,56710.4
 lombok_aqm,die_area_um2,66834.7
 lombok_aqm,excepted_endpoints,380
 lombok_aqm,exceptions,20
-lombok_aqm,hold_slack_ns,0.012869
+lombok_aqm,hold_slack_ns,0.00842
 lombok_aqm,max_delays_ns,1.176
 lombok_aqm,period_ns,1.176
-lombok_aqm,power_mw,177.527
-lombok_aqm,setup_slack_ns,0.101043
+lombok_aqm,power_mw,177.451
+lombok_aqm,setup_slack_ns,0.058756
 lombok_aqm,synth_cells,10335
 lombok_aqm,timed_endpoints,14521
-lombok_aqm,wire_length_um,201120
+lombok_aqm,wire_length_um,193006
+lombok_aqm_narrow,bench_decision_rate,2
+lombok_aqm_narrow,bench_departure_rate,1
+lombok_aqm_narrow,bench_drop_fraction,0.48
+lombok_aqm_narrow,bench_same_macro_decision_rate,2
+lombok_aqm_narrow,bench_same_macro_departure_rate,1
+lombok_aqm_narrow,bench_same_macro_drop_fraction,0.249
+lombok_aqm_narrow,bench_uncontended_latency_cycles,22
+lombok_aqm_narrow,cell_area_um2,2855.3
+lombok_aqm_narrow,core_area_um2,56710.4
+lombok_aqm_narrow,die_area_um2,58814.6
+lombok_aqm_narrow,excepted_endpoints,380
+lombok_aqm_narrow,exceptions,20
+lombok_aqm_narrow,hold_slack_ns,0.0092
+lombok_aqm_narrow,max_delays_ns,1.176
+lombok_aqm_narrow,period_ns,1.176
+lombok_aqm_narrow,power_mw,177.479
+lombok_aqm_narrow,setup_slack_ns,0.110634
+lombok_aqm_narrow,synth_cells,10335
+lombok_aqm_narrow,timed_endpoints,14521
+lombok_aqm_narrow,wire_length_um,190440
