@@ -1,6 +1,10 @@
 include = ["signoff/lombok_aqm.limits.toml", "signoff/lombok_aqm.bumps.toml"]
 design = "designs/lombok_aqm.json"
 
+# Five whole runs share the machine in make signoff, so every tool gets
+# twice its usual time before it is stopped
+patience = 2
+
 [files]
 synth = "build/lombok_aqm/synth/lombok_aqm.v"
 def = "build/lombok_aqm/final.def"

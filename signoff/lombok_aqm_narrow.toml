@@ -1,6 +1,10 @@
 include = ["signoff/lombok_aqm_narrow.limits.toml", "signoff/lombok_aqm_narrow.bumps.toml"]
 design = "designs/lombok_aqm.json"
 
+# Five whole runs share the machine in make signoff, so every tool gets
+# twice its usual time before it is stopped
+patience = 2
+
 # Narrower outline revision: the top in 88% of the base width, from the
 # base revision's netlist
 [files]
