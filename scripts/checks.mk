@@ -100,6 +100,18 @@ check-scan-bad:
 	grep -q 'FAIL chain 0 never passes the pattern' $(CHECKS_DIR)/scan_bad.log
 	@echo "check-scan-bad: the check fails on the chain with a flop out of shift as it should"
 
+# Run every run of the top bench with its claim checkers bound
+BENCH_CLAIMS = $(PYTHON) scripts/bench_claims.py --simulator '$(CHECK_SIMULATOR)'
+
+.PHONY: check-claims check-claims-bad
+check-claims:
+	$(BENCH_CLAIMS) --work $(CHECKS_DIR)/claims/runs
+
+# Show that each claim checker fails the run in which its claim is broken
+check-claims-bad:
+	$(BENCH_CLAIMS) --work $(CHECKS_DIR)/claims/bad --bad
+
 # Run every check on its stand-ins, which need no build
 .PHONY: check-cases
-check-cases: check-four-state-bad check-slvt-bad check-flat-timing-bad check-scan-standin check-scan-bad
+check-cases: check-four-state-bad check-slvt-bad check-flat-timing-bad check-scan-standin check-scan-bad \
+  check-claims-bad

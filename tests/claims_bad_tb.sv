@@ -1,0 +1,56 @@
+// Broken design claims
+
+// Bound into the top bench, this module breaks one claim in mid-traffic,
+// chosen by +break=head, +break=reset or +break=queue, so that the claim's
+// checker must fire.
+module aqm_claims_bad;
+
+  string broken;
+
+  initial begin
+    if (!$value$plusargs("break=%s", broken))
+      broken = "none";
+
+    // Wait for traffic
+    wait (lombok_aqm_tb.dut.running === 1'b1);
+    repeat (400) @(posedge lombok_aqm_tb.clk);
+    $display("claims-bad: breaking %s at cycle %0d", broken, lombok_aqm_tb.cycle);
+
+    case (broken)
+      // Hold the head of pipe 0 as if its bank had no credit
+      "head": begin
+        wait (lombok_aqm_tb.dut.u_ingress0.head_valid === 1'b1);
+        @(negedge lombok_aqm_tb.clk);
+        force lombok_aqm_tb.dut.u_ingress0.head_pop = 1'b0;
+        repeat (8) @(negedge lombok_aqm_tb.clk);
+        release lombok_aqm_tb.dut.u_ingress0.head_pop;
+      end
+
+      // Hold the reset of bank 1 low for one edge only
+      // Force its register rather than its pin, because a forced port is not
+      // seen inside the partition by every simulator.
+      "reset": begin
+        @(negedge lombok_aqm_tb.clk);
+        force lombok_aqm_tb.dut.u_bank1.reset_n = 1'b0;
+        @(negedge lombok_aqm_tb.clk);
+        force lombok_aqm_tb.dut.u_bank1.reset_n = 1'b1;
+        @(negedge lombok_aqm_tb.clk);
+        release lombok_aqm_tb.dut.u_bank1.reset_n;
+      end
+
+      // Hold the profile replicas while results arrive
+      "queue": begin
+        wait (lombok_aqm_tb.dut.u_decision.u_lane2.input_valid === 1'b1);
+        repeat (100) @(negedge lombok_aqm_tb.clk);
+        force lombok_aqm_tb.dut.u_decision.table_hold = 1'b1;
+        repeat (400) @(negedge lombok_aqm_tb.clk);
+        release lombok_aqm_tb.dut.u_decision.table_hold;
+      end
+
+      default: $display("claims-bad: no claim named %s is broken", broken);
+    endcase
+  end
+
+endmodule
+
+bind lombok_aqm_tb aqm_claims_bad u_claims_bad ();
