@@ -91,11 +91,11 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
 # Every landing: the bench, coverage and mutants on the RTL, synthesis, the
 # bank through global placement with its equivalence proof, each level's
-# constraints, the floorplan and scan targets, and the project's own checks
-# on their bad inputs. CI_PARALLEL runs that many of them at once; each
-# reports when it ends.
+# constraints, the floorplan and scan targets, the bench with its claim
+# checkers, and the project's own checks on their bad inputs. CI_PARALLEL
+# runs that many of them at once; each reports when it ends.
 CI_CHECKS = $(foreach level,$(LEVELS),function-$(level)) equivalence-aqm_bank \
-  $(foreach level,$(LEVELS),early-$(level)) check-floorplan-aqm_bank check-floorplan-bad check-cases
+  $(foreach level,$(LEVELS),early-$(level)) check-floorplan-aqm_bank check-floorplan-bad check-claims check-cases
 
 .PHONY: ci
 ci:
