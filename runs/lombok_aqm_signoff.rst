@@ -4,8 +4,9 @@ Top: constraints, hold ECO and whole sign-off runs
 The top's first sign-off (``runs/lombok_aqm_first_route.rst``) missed on
 its constraints and configuration rather than on its layout. This record
 covers the fixes to those, two layout fixes that the next runs called for,
-the bench's new queue-fill run, and the whole sign-off runs of all three
-levels that followed, each from ``make signoff-LEVEL SIGNOFF_FLAGS=--record``.
+the bench's new queue-fill run, the assertions behind the surviving
+mutants, and the whole sign-off runs of all three levels that followed,
+each from ``make signoff-LEVEL SIGNOFF_FLAGS=--record``.
 
 Reset and scan ports in functional mode
 ---------------------------------------
@@ -123,17 +124,94 @@ all four banks again and reads back every VOQ it touched. It fails if
 event bus's departure valid), whose stale departure returned one credit too
 many, so that a full queue overflowed and record depths came out wrong.
 With it the top's sign-off read 26 of 30 on bench, coverage and mutants
-alone. The four mutants left cannot be told apart at the ports:
+alone. The four mutants left cannot be told apart at the ports.
 
-- 7 (the ingress skid head's clock enable held on) matters only when the
-  head waits, and it never does, since each bank's request credits equal
-  the in-flight limit.
+Claims behind the surviving mutants
+-----------------------------------
+
+Three of the four survivors are harmless only because of a property of the
+design. Each property is now an assertion in ``tb/aqm_claims.sv``, bound to
+the RTL module that holds it, and ``make check-claims`` runs all eleven top
+bench runs in the simulator with the assertions in place. Sign-off's own
+bench runs leave the file out, because its design check refuses a bench
+that reaches inside the design. With the file in the bench's list it read::
+
+   fail bench/inside: 3 places where the bench reaches inside the design:
+        tb/aqm_claims.sv:76 bind aqm_top_ingress, ...
+
+``make check-claims-bad`` runs ``+test=congest`` three times with
+``tests/claims_bad_tb.sv``, which breaks one claim in each, and passes only
+when that claim's assertion, and no other, fails the run.
+
+- 7 (the ingress skid head's clock enable held on) matters only when a
+  request waits at the head. ``head_never_waits``, bound into each request
+  pipe's ``aqm_top_ingress``, fails in any cycle in which the head holds a
+  request that does not leave. It held in every run. Holding pipe 0's head
+  pop low for eight cycles fails it. The departure pipe is built from the
+  same module but is left out, because its head waits whenever a departure
+  queue is full. A first version that included it failed in
+  ``+test=order``. The same claim covers control mutant 97 (pipe 1's spare
+  register loading every cycle), because the spare loads only while the
+  head waits.
 - 10 (a sweep always ranked ahead of a management access in bank 1) changes
-  an order that the interface leaves free.
-- 11 (the divider's stage 2 valid without reset) is cleared before release,
-  because the bank's reset lasts at least two edges.
-- 14 (entry 14 of lane 2's result queue reloading) needs that queue full,
-  which its credits and the pipeline behind them never allow.
+  an order that the interface leaves free (Lombok-AQM interface, sections
+  "Sweeps" and "Requests that meet"). No assertion stands for it.
+- 11 (the divider's stage 2 valid without reset) is cleared before release
+  whenever the bank's reset lasts two edges, since stage 1 is cleared on the
+  first and hands its zero to stage 2 on the second. ``reset_two_edges``,
+  bound into each bank's divider, fails when the bank's registered reset is
+  low at one edge and high at the next. It held in every run. Forcing bank
+  1's reset register low for one edge fails it. The claim holds in
+  functional mode only, because ``test_mode`` bypasses the synchronizers.
+- 14 (entry 14 of lane 2's result queue reloading) matters only when that
+  queue is full. ``queue_never_full``, bound into each lane's result queue,
+  fails when a queue holds 24 results, its depth and its bank's result
+  credits. It held in every run. Holding the profile replicas for 400 cycles
+  while ``+test=congest`` sends both pipes to bank 2 fills lane 2's queue
+  and fails it.
+
+A probe bound beside the assertions for the same eleven runs (not
+committed) showed how much room the claims have. The shortest bank reset
+was exactly two edges, in ``+test=reset``, where the pin is released
+between edges and the synchronizer gives the two edges of its release. The
+fullest result queue held 3 results, in ``+test=macro``.
+
+Each assertion checks the condition that keeps its mutant harmless, so it
+cannot kill that mutant. With each of the three changes applied to a copy
+of the RTL, widened to every instance of its module (both request pipes,
+all banks, all lanes), all eleven runs still passed in the simulator and no
+assertion fired.
+
+The three breaks also failed their runs in a build by hand with sign-off's
+simulator command and the breaking file added. Sign-off's bench check passed
+all eleven runs with the assertions bound, in a ``--only design,bench`` run
+that listed the file. Sign-off's mutant count
+is unchanged, since its own bench runs do not include the assertions. Its
+mutants run on a flattened netlist, which the assertions could not be bound
+into in any case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-claims``
+     - 11 of 11 runs pass, no assertion fired
+   * - ``make check-claims-bad``
+     - each break fails its run on its own assertion
+   * - sign-off bench
+     - 15 of 15 items
+   * - sign-off mutants, all and control
+     - 26 of 30, 18 of 20, the same survivors
+   * - sign-off coverage, lines and branches
+     - 100%, 99.4%
+   * - sign-off gatesim, synthesized and final netlists
+     - 22 of 22 items
+
+The sign-off rows come from ``signoff run signoff/lombok_aqm.toml --only
+bench,coverage,mutants,gatesim`` (folder ``build/signoff/tb_probe``, SIGNOFF
+PARTIAL with all four passed), with the bench's file list unchanged and
+gatesim on the netlists of the signed-off base layout.
 
 Partitions
 ----------

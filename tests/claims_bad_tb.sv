@@ -1,8 +1,6 @@
 // Broken design claims
 
-// Bound into the top bench, this module breaks one claim in mid-traffic,
-// chosen by +break=head, +break=reset or +break=queue, so that the claim's
-// checker must fire.
+// Bound into the top bench, it breaks the claim that +break names
 module aqm_claims_bad;
 
   string broken;
