@@ -119,7 +119,7 @@ SIGNOFF_SCRIPTS = check-routed-aqm_bank check-routed-aqm_decision check-routed-l
 SIGNOFF_SCRIPTS += check-four-state check-scan check-flat-timing check-slvt check-handoff
 ifeq ($(REVISION),base)
 SIGNOFF_PARTITIONS = aqm_bank aqm_decision
-SIGNOFF_SCRIPTS += check-handoff-bad
+SIGNOFF_SCRIPTS += check-handoff-bad check-claims
 else
 SIGNOFF_PARTITIONS = aqm_decision
 SIGNOFF_SCRIPTS += compare-revisions
