@@ -60,9 +60,7 @@ help:
 # whose bench and draw cover the RTL of every level.
 FUNCTION_CHECKS_aqm_bank = lock,design,bench
 FUNCTION_CHECKS_aqm_decision = lock,design,bench
-FUNCTION_CHECKS_lombok_aqm = lock,design,bench,coverage,mutants
-
-FUNCTION_JOBS_lombok_aqm ?= $(SIGNOFF_JOBS)
+FUNCTION_CHECKS_lombok_aqm = lock,design,bench
 
 define function_rules
 .PHONY: function-$(1)
@@ -71,6 +69,16 @@ function-$(1):
 	  --out $(BUILD)/signoff/$(1).function
 endef
 $(foreach level,$(LEVELS),$(eval $(call function_rules,$(level))))
+
+# Run the top's coverage and mutants apart from its bench, each in a run of
+# its own. One run builds its benches one after another on its own cores,
+# so the mutated bench was built last and ended CI long after the rest.
+MUTANTS_JOBS ?= $(SIGNOFF_JOBS)
+
+.PHONY: coverage-lombok_aqm mutants-lombok_aqm
+coverage-lombok_aqm mutants-lombok_aqm: %-lombok_aqm:
+	signoff run -j $(if $(filter mutants,$*),$(MUTANTS_JOBS),$(SIGNOFF_JOBS)) signoff/lombok_aqm.toml --only $* \
+	  --out $(BUILD)/signoff/lombok_aqm.$*
 
 # Constraints and taps before routing, on the placed DEF where CI places the
 # level, else on its synthesized netlist
@@ -99,10 +107,11 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 # Every landing: the bench, coverage and mutants on the RTL, synthesis, the
 # bank through global placement with its equivalence proof, each level's
 # constraints, the floorplan and scan targets, and the project's own checks
-# on their bad inputs. CI_PARALLEL runs that many of them at once; each
-# reports when it ends.
-CI_CHECKS = $(foreach level,$(LEVELS),function-$(level)) equivalence-aqm_bank \
-  $(foreach level,$(LEVELS),early-$(level)) check-floorplan-aqm_bank check-floorplan-bad check-cases
+# on their bad inputs. CI_PARALLEL runs that many of them at once, longest
+# first, and each reports when it ends.
+CI_CHECKS = mutants-lombok_aqm coverage-lombok_aqm function-lombok_aqm function-aqm_bank function-aqm_decision \
+  early-aqm_bank equivalence-aqm_bank check-floorplan-aqm_bank early-aqm_decision early-lombok_aqm \
+  check-floorplan-bad check-cases
 
 .PHONY: ci
 ci:
