@@ -29,3 +29,4 @@ narrow_top_record_region_slack,lombok_aqm_narrow,sign-off (slack and electrical)
 top_record_region_slack,lombok_aqm,sign-off (slack and electrical),58.8,0,8.4,,,,register_block.rst
 stage_records_bank,aqm_bank,final,51.3,0,7.5,0,0,,stage_records.rst
 stage_records_decision,aqm_decision,final,44.3,0,9.6,0,0,,stage_records.rst
+ci_time_split_runs,all,CI (make ci),,,,,,,ci_time.rst
