@@ -563,6 +563,14 @@ channel is planned at 10 um and the middle channel at the 12 um limit, which
 leaves room for the spine registers in the middle channel and for the top's
 cells along both.
 
+The bank read data is captured in the middle channel under each bank, and
+the 4-to-1 multiplexer that fills the register block's 64-bit record sits
+beside those registers. The record itself is kept in a region at the west
+end of the middle channel, 40 um wide, so that its gated clock tree stays
+within one spot. Left to the placer, the record was split between the
+channel and the west strip, and its clock arrivals spread by up to 161 ps in
+the narrower revision (the register block's run record has the figures).
+
 M7 reservation
 ^^^^^^^^^^^^^^
 
