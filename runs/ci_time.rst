@@ -107,3 +107,10 @@ list stood beside them, and it was not exercised here. The mutant verdicts
 of the two runs were the same: 2 of 2 items passed, with the same six
 survivors. CI on its own service and on more than 8 cores was not timed
 after the change.
+
+A later clean clone at commit ``2483a27``, which adds the claim checkers
+(``make check-claims``) to CI, passed ``.ci/run`` with an empty HOME in
+851 s. It ran beside the base and narrower tops' whole sign-off runs, at
+lower priority, with four checks at once, 2 jobs each and 4 for the
+mutants. That clone stood beside the lock list, and each lock check
+passed.
