@@ -135,21 +135,26 @@ SIGNOFF_PARTITIONS = aqm_decision
 SIGNOFF_SCRIPTS += compare-revisions
 endif
 
-# The top's levels check reads the partitions' runs at its end, and a top
-# run takes about twice as long as a partition's, so all five start at
-# once, each on three jobs to keep within the machine's cores. They call
-# sign-off directly, since every layout is built by then. The layouts and
-# the checks go one revision after the other, because both revisions'
+# The tops' power, drop and levels checks read the partitions' runs, so the
+# three partition runs go first, side by side, and then both tops. They
+# call sign-off directly, since every layout is built by then. The layouts
+# and the checks go one revision after the other, because both revisions'
 # stage records reach the base's synthesis and bank.
-SIGNOFF_RUNS = aqm_bank aqm_decision aqm_decision_narrow lombok_aqm lombok_aqm_narrow
-SIGNOFF_RUN_JOBS ?= 3
+SIGNOFF_PARTITION_RUNS = aqm_bank aqm_decision aqm_decision_narrow
+SIGNOFF_TOP_RUNS = lombok_aqm lombok_aqm_narrow
+SIGNOFF_RUNS = $(SIGNOFF_PARTITION_RUNS) $(SIGNOFF_TOP_RUNS)
+SIGNOFF_PARTITION_JOBS ?= 5
+SIGNOFF_TOP_JOBS ?= 7
 SIGNOFF_PNR_THREADS ?= 7
 
 .PHONY: signoff signoff-layouts signoff-checks
 signoff:
 	@echo "signoff: started $$(date -u '+%F %T') at commit $$(git rev-parse --short HEAD)"
 	$(MAKE) --no-print-directory signoff-layouts
-	$(MAKE) --no-print-directory -j 5 --output-sync=target $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+	$(MAKE) --no-print-directory -j 3 --output-sync=target SIGNOFF_RUN_JOBS=$(SIGNOFF_PARTITION_JOBS) \
+	  $(addprefix signoff-run-,$(SIGNOFF_PARTITION_RUNS))
+	$(MAKE) --no-print-directory -j 2 --output-sync=target SIGNOFF_RUN_JOBS=$(SIGNOFF_TOP_JOBS) \
+	  $(addprefix signoff-run-,$(SIGNOFF_TOP_RUNS))
 	$(MAKE) --no-print-directory signoff-checks
 	@echo "signoff: finished $$(date -u '+%F %T')"
 
