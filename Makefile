@@ -148,15 +148,19 @@ SIGNOFF_TOP_JOBS ?= 7
 SIGNOFF_PNR_THREADS ?= 7
 
 .PHONY: signoff signoff-layouts signoff-checks
+# A run that fails does not stop the later runs and checks, so that one
+# make gives every verdict; make then ends with the failure.
 signoff:
 	@echo "signoff: started $$(date -u '+%F %T') at commit $$(git rev-parse --short HEAD)"
 	$(MAKE) --no-print-directory signoff-layouts
-	$(MAKE) --no-print-directory -j 3 --output-sync=target SIGNOFF_RUN_JOBS=$(SIGNOFF_PARTITION_JOBS) \
-	  $(addprefix signoff-run-,$(SIGNOFF_PARTITION_RUNS))
-	$(MAKE) --no-print-directory -j 2 --output-sync=target SIGNOFF_RUN_JOBS=$(SIGNOFF_TOP_JOBS) \
-	  $(addprefix signoff-run-,$(SIGNOFF_TOP_RUNS))
-	$(MAKE) --no-print-directory signoff-checks
-	@echo "signoff: finished $$(date -u '+%F %T')"
+	@failed=; \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target SIGNOFF_RUN_JOBS=$(SIGNOFF_PARTITION_JOBS) \
+	  $(addprefix signoff-run-,$(SIGNOFF_PARTITION_RUNS)) || failed="$$failed partitions"; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target SIGNOFF_RUN_JOBS=$(SIGNOFF_TOP_JOBS) \
+	  $(addprefix signoff-run-,$(SIGNOFF_TOP_RUNS)) || failed="$$failed tops"; \
+	$(MAKE) --no-print-directory -k signoff-checks || failed="$$failed checks"; \
+	echo "signoff: finished $$(date -u '+%F %T')$${failed:+; failed:$$failed}"; \
+	test -z "$$failed"
 
 # Synthesis and the base partitions first, since the narrower revision
 # takes their netlists, bank views and GDS
@@ -174,8 +178,10 @@ $(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
 	signoff run -j $(SIGNOFF_RUN_JOBS) signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
 signoff-checks:
-	$(MAKE) --no-print-directory REVISION=base signoff-scripts
-	$(MAKE) --no-print-directory REVISION=narrow signoff-scripts
+	@failed=; \
+	$(MAKE) --no-print-directory -k REVISION=base signoff-scripts || failed="$$failed base"; \
+	$(MAKE) --no-print-directory -k REVISION=narrow signoff-scripts || failed="$$failed narrow"; \
+	test -z "$$failed" || { echo "signoff-checks: failed on$$failed"; exit 1; }
 
 .PHONY: signoff-scripts
 signoff-scripts: $(SIGNOFF_SCRIPTS)
