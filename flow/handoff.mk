@@ -41,15 +41,20 @@ check-handoff: $(HANDOFF)/SHA256SUMS
 	  --model-sdc $(BUILD)/lombok_aqm/views/views.sdc --work $(HANDOFF_CHECK_WORK)/$(REVISION)
 
 # Show that the check fails on views with one pin moved, one arc changed
-# and one byte of the GDS changed, at SS only
+# and one byte of the GDS changed, and on a build whose routed DEF has one
+# component moved, at SS only
 HANDOFF_BAD = $(HANDOFF_CHECK_WORK)/bad
 check-handoff-bad: $(HANDOFF)/SHA256SUMS
-	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views $(HANDOFF_BAD)/build
 	cp $(HANDOFF)/* $(HANDOFF_BAD)/views/
-	$(PYTHON) scripts/handoff_bad_views.py --views $(HANDOFF_BAD)/views
-	$(CHECK_HANDOFF) --handoff $(HANDOFF_BAD)/views --signoff $(HANDOFF_SIGNOFF) --corners SS \
+	$(PYTHON) scripts/handoff_bad_views.py --views $(HANDOFF_BAD)/views \
+	  --build-root $(BASE_BUILD) --def $(patsubst $(BASE_BUILD)/%,%,$(BUILD)/lombok_aqm/final.def) --bad-build $(HANDOFF_BAD)/build
+	$(subst --build-root $(BASE_BUILD),--build-root $(HANDOFF_BAD)/build,$(CHECK_HANDOFF)) \
+	  --handoff $(HANDOFF_BAD)/views --signoff $(HANDOFF_SIGNOFF) --corners SS \
 	  --model-sdc $(BUILD)/lombok_aqm/views/views.sdc --work $(HANDOFF_BAD)/work > $(HANDOFF_BAD)/check.log; test $$? -eq 1
 	grep -q 'FAIL merged GDS' $(HANDOFF_BAD)/check.log
+	grep -q 'FAIL DEF in the build' $(HANDOFF_BAD)/check.log
+	grep -q 'FAIL the DEF kept by the sign-off run differs' $(HANDOFF_BAD)/check.log
 	grep -q 'FAIL abstract pin apb_psel has' $(HANDOFF_BAD)/check.log
 	grep -q 'FAIL arc SS setup clk -> req0_valid rise max' $(HANDOFF_BAD)/check.log
-	@echo "check-handoff-bad: the check fails on the moved pin, the changed arc and the changed GDS as it should"
+	@echo "check-handoff-bad: the check fails on the moved pin, the changed arc, the changed GDS and the moved component as it should"

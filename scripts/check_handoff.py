@@ -62,7 +62,45 @@ def configured_path(path, build_root):
 
 # Digests of the views against what the sign-off run read
 
-def check_digests(report, handoff, signoff, config, record):
+def def_digest(path):
+    """Digest of a DEF without its comment lines and with each group's members in sorted order.
+
+    Sign-off keeps its own export of the DEF it read. That export drops the
+    header comment and lists a group's members in another order, and is
+    otherwise the same file."""
+    lines = Path(path).read_text().splitlines()
+    out = []
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        index += 1
+        if line.startswith("#"):
+            continue
+        if line.startswith("GROUPS "):
+            out.append(line)
+            while index < len(lines) and not lines[index].startswith("END GROUPS"):
+                statement = []
+                while index < len(lines):
+                    statement.append(lines[index])
+                    index += 1
+                    if lines[index - 1].rstrip().endswith(";"):
+                        break
+                tokens = " ".join(statement).split()
+                # "- NAME member ... [+ ...] ;": sort the members, keep the rest
+                members = []
+                rest = []
+                for position, token in enumerate(tokens[2:], start=2):
+                    if token in ("+", ";"):
+                        rest = tokens[position:]
+                        break
+                    members.append(token)
+                out.append(" ".join(tokens[:2] + sorted(members) + rest))
+            continue
+        out.append(line)
+    return hashlib.sha256("\n".join(out).encode()).hexdigest()
+
+
+def check_digests(report, handoff, signoff, config, record, build_root):
     sums = handoff / "SHA256SUMS"
     if not sums.is_file():
         report.fail(f"no SHA256SUMS in {handoff}")
@@ -80,12 +118,15 @@ def check_digests(report, handoff, signoff, config, record):
         report.passed(f"SHA256SUMS lists {len(listed)} views and each matches its file")
 
     inputs = record.get("inputs", {})
+    # The merged GDS of the hand-off and the DEF in the build, from which the
+    # views were made, against the digests that sign-off recorded
     for key, label, path in (("gds", "merged GDS", handoff / view_name("gds")),
-                             ("def", "DEF kept by the sign-off run", signoff / "layout" / "final.def")):
+                             ("def", "DEF in the build, from which the views were made,", None)):
         name = config["files"].get(key)
         if name not in inputs:
             report.fail(f"the sign-off record has no digest for {key} = {name}")
             continue
+        path = path or configured_path(name, build_root)
         if not path.is_file():
             report.fail(f"no {label} at {path}")
             continue
@@ -94,6 +135,21 @@ def check_digests(report, handoff, signoff, config, record):
             report.fail(f"{label} {actual[:12]} differs from the {name} that sign-off read, {inputs[name][:12]}")
         else:
             report.passed(f"{label} has the digest that sign-off recorded for {name} ({actual[:12]})")
+
+    # Sign-off's own export of the DEF that it read, which the pin check
+    # below reads, against the build's DEF
+    kept = signoff / "layout" / "final.def"
+    built = configured_path(config["files"].get("def", ""), build_root)
+    if not kept.is_file() or not built.is_file():
+        report.fail(f"can't compare the DEF kept by the sign-off run, {kept}, with {built}: a file is missing")
+    elif digest(kept) == digest(built):
+        report.passed(f"the DEF kept by the sign-off run equals {built}")
+    elif def_digest(kept) == def_digest(built):
+        report.passed(f"the DEF kept by the sign-off run equals {built} but for comment lines "
+                      f"and the order of group members")
+    else:
+        report.fail(f"the DEF kept by the sign-off run differs from {built} beyond comment lines "
+                    f"and the order of group members")
 
 
 # Routed netlist against the one that sign-off wrote from the DEF it read
@@ -442,13 +498,12 @@ def main():
     else:
         report.passed(f"the sign-off run in {signoff} reads PASS")
 
-    check_digests(report, handoff, signoff, config, record)
-    for key in ("def", "gds"):
-        name = config["files"].get(key)
-        path = configured_path(name, args.build_root)
-        if path.is_file() and digest(path) != record.get("inputs", {}).get(name):
-            report.skip(f"{name} has changed since the sign-off run, and the views are checked against "
-                        f"the run's record, not the new file")
+    check_digests(report, handoff, signoff, config, record, args.build_root)
+    name = config["files"].get("gds")
+    path = configured_path(name, args.build_root)
+    if path.is_file() and digest(path) != record.get("inputs", {}).get(name):
+        report.skip(f"{name} has changed since the sign-off run, and the hand-off GDS is checked against "
+                    f"the run's record, not the new file")
     check_netlist(report, handoff / view_name("v"), signoff / "layout" / "final.v")
     try:
         design = read_def(signoff / "layout" / "final.def")

@@ -18,11 +18,41 @@ def shift_values(match):
     return match.group(1) + values
 
 
+def spoil_def(build_root, def_path, bad_build):
+    """Link every file of the build into bad_build, but copy the routed DEF
+    with one component moved by one placement site."""
+    source = (build_root / def_path).resolve()
+    if not source.is_file():
+        sys.exit(f"handoff-bad: no DEF at {source}")
+    folder = bad_build
+    for part in def_path.parts[:-1]:
+        level = folder.relative_to(bad_build)
+        for entry in (build_root / level).iterdir():
+            if entry.name != part and not (folder / entry.name).exists():
+                (folder / entry.name).symlink_to(entry.resolve())
+        folder = folder / part
+        folder.mkdir(parents=True, exist_ok=True)
+    for entry in source.parent.iterdir():
+        if entry.name != source.name and not (folder / entry.name).exists():
+            (folder / entry.name).symlink_to(entry.resolve())
+    text = source.read_text()
+    text, count = re.subn(r"(\+ PLACED \( )(\d+)", lambda match: f"{match.group(1)}{int(match.group(2)) + 54}",
+                          text, count=1)
+    if count != 1:
+        sys.exit(f"handoff-bad: no placed component in {source}")
+    (folder / source.name).write_text(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spoil a copy of the hand-off views in three ways")
     parser.add_argument("--views", required=True, help="folder holding the copy")
+    parser.add_argument("--build-root", help="build folder whose routed DEF is spoiled in a copy")
+    parser.add_argument("--def", dest="def_path", help="the routed DEF, under --build-root")
+    parser.add_argument("--bad-build", help="folder for the copy: links to --build-root, and the spoiled DEF")
     args = parser.parse_args()
     views = Path(args.views)
+    if args.bad_build:
+        spoil_def(Path(args.build_root), Path(args.def_path), Path(args.bad_build))
 
     # Move one pin of the abstract by two manufacturing grids
     lef = views / f"{TOP}.lef"
@@ -60,6 +90,8 @@ def main():
     (views / "SHA256SUMS").write_text("\n".join(lines) + "\n")
     print(f"handoff-bad: moved {MOVED_PIN}, slowed the setup of {CHANGED_PIN} by {ARC_STEP_PS:g} ps, "
           f"changed one byte of the GDS in {views}")
+    if args.bad_build:
+        print(f"handoff-bad: moved one component of {args.def_path} by one site in {args.bad_build}")
 
 
 if __name__ == "__main__":
