@@ -1,0 +1,259 @@
+Release 1.0 sign-off
+====================
+
+Release 1.0 was made from a clean clone of commit ``ca729f4`` with an empty
+``build/`` (a link to an empty folder) and an empty ``HOME``, in one
+session, by one command::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+The make target synthesizes every level, builds both revisions' layouts,
+runs the five whole sign-off runs with the release bars, and then runs the
+project's own checks on each revision, the revision comparison among them.
+The clone stood beside the locked limits, so every run's ``lock`` check
+judged it. Its log opens with::
+
+   signoff: started 2026-12-21 12:13:57 at commit ca729f4
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - from (UTC)
+     - to
+     - minutes
+   * - synthesis and both revisions' layouts, 7 threads a layout
+     - 12:14
+     - 12:23
+     - 9
+   * - three partition runs side by side, 5 jobs each
+     - 12:23
+     - 13:05
+     - 42
+   * - both top runs side by side, 7 jobs each
+     - 13:05
+     - 14:05
+     - 60
+   * - the project's checks, base then narrower
+     - 12:01
+     - 14:16
+     - 11
+
+The whole run took 122 minutes on 15 cores, from 12:13:57 to 14:16:09.
+
+Layouts
+-------
+
+Every final DEF equals, below its header, the layout of the runs recorded
+before (``runs/register_block.rst`` for the tops, ``runs/stage_records.rst``
+for the partitions). The SHA-256 digests of the DEFs without their header
+lines, first 16 digits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - digest
+   * - ``aqm_bank``
+     - ``8f74d40e55545c43``
+   * - ``aqm_decision``, both revisions
+     - ``d8f0c2b8bc329b6a``
+   * - ``lombok_aqm``, base
+     - ``480e84b94caf236a``
+   * - ``lombok_aqm``, narrower
+     - ``ff9daa1823937188``
+
+Verdicts
+--------
+
+::
+
+   SIGNOFF PASS aqm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aqm_decision: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aqm_decision_narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lombok_aqm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL lombok_aqm_narrow (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+   ERROR goals        4 of 5 items passed, 0 s
+           error width_um: this run measured no figure width_um; it has all_levels_cells, ...
+
+Four of the five runs read SIGNOFF PASS with ``--release``. The narrower
+top passed every check but one item of ``goals``: its locked limits bound a
+figure ``width_um`` at 285.12 um, and sign-off measures the die's width as
+``die_width_um`` (285.12 um in this run) and has no figure of that name.
+The goal errs whatever the layout. A formula goal of the project's own
+that names ``width_um`` is computed after the locked bound is judged, and
+does not help. The item stands in ``signoff/pending`` with the measured
+width. Without ``--release``, which admits no pending item, the same run
+reads SIGNOFF OPEN. Each run's check lines are in
+``runs/signoff_verdicts.rst``.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``aqm_bank``
+     - ``aqm_decision`` (both)
+     - ``lombok_aqm`` base
+     - ``lombok_aqm`` narrower
+   * - run time (min)
+     - 36
+     - 42 and 40
+     - 60
+     - 57
+   * - setup at SS, functional (ps)
+     - +56.1
+     - +45.9
+     - +58.8
+     - +110.6
+   * - hold at SS / FF (ps)
+     - +28.2 / +5.9
+     - +22.6 / +8.4
+     - +24.5 / +8.4
+     - +40.1 / +9.2
+   * - clock skew / slew (ps)
+     - 10.6 / 29.7
+     - 33.6 / 38.9
+     - 48.5 / 35.6
+     - 45.7 / 33.9
+   * - static drop, VDD / VSS
+     - 0.35% / 0.34% (share 0.5%)
+     - 0.26% / 0.21% (share 0.5%)
+     - 1.27% / 1.17% (share 1.5%)
+     - 1.26% / 1.17% (share 1.5%)
+   * - power at TT on the workload (mW)
+     - 34.67
+     - 34.37
+     - 177.45
+     - 177.48
+   * - placed cells of the level
+     - 14,944
+     - 24,178
+     - 21,701
+     - 21,270
+   * - outline (um)
+     - 61.344 x 116.64
+     - 258.336 x 67.5
+     - 324.00 x 206.28
+     - 285.12 x 206.28
+   * - mutants, all and control
+     - 90%, 85%
+     - 96.7%, 95%
+     - 86.7%, 90%
+     - 86.7%, 90%
+   * - DRC, LVS, router
+     - clean
+     - clean
+     - clean
+     - clean
+
+The tops' power and drop count each partition with its own run's power.
+The DRC deck ran on a sample of each die's windows, as sign-off draws them
+(36 of 84 in the bank, 37 of 182 in the decision unit, 122 of 609 in the
+narrower top); markers in the rules that stock blocks break too are not
+judged. The base top's worst setup path is bank 2's ``scan_out[0]`` into
+its lockup latch, and both tops' worst hold is the register block's record
+into a spine register's scan input. The narrower top's worst setup path
+starts at ``req1_valid``.
+
+The project's checks
+--------------------
+
+``make signoff-checks`` ran every project check on the base revision and
+then on the narrower one, from 14:05 to 14:16 UTC. The make ended with::
+
+   signoff: finished 2026-12-21 14:16:09; failed: tops checks
+
+``tops`` is the narrower top's run above, and ``checks`` is
+``make check-handoff REVISION=narrow``. Every other check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - narrower
+   * - ``check-routed-aqm_bank``, ``check-routed-aqm_decision``
+     - every rule met; utilization 53.4% and 51.6%
+     - the same layouts, every rule met
+   * - ``check-routed-lombok_aqm``
+     - channels 11.88, 8.10 and 4.32 um; a third of every M7 period free
+       over 26 whole periods; pins, keep-out and feeds met
+     - the same channels; 23 whole periods; met
+   * - ``check-four-state``
+     - PASS on the RTL, synthesized and final netlists
+     - PASS
+   * - ``check-scan``
+     - PASS: the partitions' chains and the top's 8 chains shift as traced
+       (4,413 to 4,733 flops on ``clk``, 80 on ``pclk``)
+     - PASS, the same lengths and inversions
+   * - ``check-flat-timing``
+     - PASS: func SS setup +45.9 ps, hold +22.7 ps; FF hold +7.8 ps;
+       shift SS setup +1,008 ps
+     - PASS: the same func figures; shift SS setup +1,004 ps
+   * - ``check-slvt``
+     - PASS: top 2.31%, block 2.08%
+     - PASS: top 1.99%, block 2.01%
+   * - ``check-handoff``
+     - PASS: digests, netlist, abstract, pin table; 948 arcs at SS (worst
+       1.49 ps) and at FF (worst 0.53 ps) within 2 ps
+     - FAIL on two items, below; every other item passed, 947 arcs at SS
+       and 948 at FF within 2 ps
+   * - ``check-handoff-bad``
+     - fails on the moved pin, the changed arc, the changed GDS and the
+       moved DEF component, as it should
+     - not run (base only)
+   * - ``check-claims``
+     - PASS: every claim held in all 11 top bench runs
+     - not run (the same RTL)
+   * - ``compare-revisions``
+     - 
+     - PASS: 240 pins, 5 partition placements and the bank cell identical
+
+The narrower hand-off check failed on::
+
+   check-handoff: FAIL the sign-off run in build/signoff/lombok_aqm_narrow reads FAIL, not PASS
+   check-handoff: FAIL arc SS setup clk -> req0_valid fall max: model -138.81 ps, routed -133.14 ps, -5.67 ps
+
+The first is the width goal. The second is a difference between the
+narrower SS model and the routed design on one arc. The worst path from a
+falling ``req0_valid`` runs into ``u_inflight0.count[4]`` through a chain
+of full adders and, in the last one, from ``A`` through the carry output
+``CON`` to the sum output ``SN``. Both the router's timer and the open
+timer follow that output-to-output arc (399.88 and 399.85 ps of arrival);
+with the arc disabled the open timer gives 394.21 ps, which matches the
+model. The model writer leaves the arc out (``tools/README.rst``, section
+Timing models). The base model's worst ``req0_valid`` path ends at
+``u_ingress0.u_skid.in_ready`` and lies within 0.13 ps. The integration
+notes give the margin to allow.
+
+Earlier attempts
+----------------
+
+An attempt in an earlier session ran all five sign-off runs side by side,
+and both tops failed. Their power and drop checks read the partitions'
+reports about 45 minutes into the top's run, and the levels check keeps
+what was read then; no partition run had ended at that point, so the base
+top's power came out as its own 4.39 mW. ``make signoff`` now runs the
+three partitions side by side and then both tops.
+
+A first release run in this session, from a clean clone of commit
+``68e79b6``, built the same layouts (the same DEF digests) and gave the
+same five verdicts and the same figures as the run above. Its project
+checks failed ``make check-handoff`` on both revisions::
+
+   check-handoff: FAIL DEF kept by the sign-off run ed6b9f78eac2 differs from the
+        build/lombok_aqm/final.def that sign-off read, 73cf03a1fd56
+
+Sign-off keeps its own export of the DEF that it reads, and that export
+lists a group's members in another order. Since the register block's
+record has a placement region, both tops' DEFs hold a group, so the export
+no longer equalled the build's DEF byte for byte. The check now compares
+the build's DEF, from which the views are made, with the digest that
+sign-off recorded, and the kept export with the build's DEF but for
+comment lines and the order of group members. ``make check-handoff-bad``
+also moves one component of a copy of the DEF and shows both comparisons
+failing. That is the only change from ``68e79b6`` to ``ca729f4``, and the
+release run was made again from a new clone.
