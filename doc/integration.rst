@@ -27,12 +27,14 @@ the west, north or south edge.
    * - base
      - 324.00 x 206.28 um
      - every partition and top cell west of 282.96 um, the eastern strip
-       holding only the power grid; signed off
+       holding only the power grid; signed off in release 1.0
    * - narrow
      - 285.12 x 206.28 um
      - the frozen bank layout reused, the top and the decision unit
-       implemented again, every pin in its base position; built and
-       compared with the base, not yet signed off
+       implemented again, every pin in its base position; in release 1.0
+       its decision unit is signed off, and its top passes every sign-off
+       check but the locked width goal, which names a figure that sign-off
+       does not measure (the README gives the figure)
 
 The outlines come from the synthesized netlists (``flow/geometry.py``), and
 the hand-off LEF gives the same figures. The bank in the narrower revision
@@ -137,8 +139,10 @@ narrower outline). It needs the top's sign-off run and the views of the same
 build, and it fails if either is missing.
 
 The merged GDS must have the digest that the sign-off run recorded for the
-GDS it read, and the DEF that the run kept must have the digest recorded for
-its DEF. The netlist must equal, instance by instance and pin by pin, the
+GDS it read, and the build's DEF, from which the views were made, must have
+the digest recorded for its DEF. Sign-off keeps its own export of that DEF,
+which drops the header comment and lists a group's members in another order;
+it must equal the build's DEF but for those. The netlist must equal, instance by instance and pin by pin, the
 one that sign-off wrote from that DEF. The abstract's signal pins must equal
 the DEF's pins by layer and shape, its size must equal the die, and the pin
 table must equal the DEF's pins row by row.
@@ -159,7 +163,26 @@ Clock-tree insertion, pulse-width and period arcs, supply pins beyond their
 names, the parasitics' digest and the mode constraints are not compared.
 Only one point of each table is compared, so a wrong slope away from 40 ps
 and 5 fF would pass. ``make check-handoff-bad`` spoils a copy of the views
-and shows that the check fails on each kind of fault.
+and of the routed DEF, and shows that the check fails on each kind of
+fault.
+
+In the release 1.0 run the base revision's views passed every comparison:
+948 arcs at each corner, the worst 1.49 ps from the routed figure at SS
+(``clk`` to ``scan_out[0]``) and 0.53 ps at FF. The narrower revision's
+views passed the digests, netlist, abstract and pin table, and 947 of its
+948 arcs at SS and all 948 at FF. Two items fail:
+
+* The top's sign-off run does not read PASS, for the width goal above.
+* The SS model's setup arc from ``clk`` to a falling ``req0_valid`` is
+  -138.81 ps against -133.14 ps on the routed design, 5.67 ps optimistic.
+  The worst path runs into ``u_inflight0.count[4]`` through a chain of
+  full adders, and in the last one from ``A`` through the carry output
+  ``CON`` to the sum output ``SN``. The model writer leaves out that
+  output-to-output arc of ``FAx1``: timed with the arc disabled, the routed
+  path arrives 5.64 ps earlier and matches the model. Allow 6 ps more on
+  ``req0_valid`` than the narrower model gives, until the model is written
+  again. The base model's worst ``req0_valid`` path ends elsewhere and is
+  within 0.13 ps.
 
 Pins
 ----
@@ -315,12 +338,11 @@ workload.
    * - top, with the partitions' power
      - 1.5%
      - 1.27% on VDD, 1.17% on VSS
-     - from its sign-off run
+     - 1.26% on VDD, 1.17% on VSS
 
 The measured figures are the ``ir`` checks of each level's whole sign-off
-run. The base runs were made when the shares were 0.7% and 1.3%, and their
-figures lie within the present shares as well. The narrower top is being
-laid out again, and its drop will come from its sign-off run.
+run in release 1.0, each against its share. The narrower top's drop is
+taken with its own bump plan above.
 
 Timing at the boundary
 ----------------------
@@ -388,7 +410,7 @@ pin with that latency.
      - north, 44.448 um
      - 1.176 ns (850 MHz)
      - 10 ns
-     - 590 ps, base
+     - 544 ps base, 607 ps narrower
    * - ``pclk``
      - north, 2.400 um
      - 10 ns (100 MHz)
@@ -396,9 +418,9 @@ pin with that latency.
      - in the Liberty model
 
 ``clk`` and ``pclk`` are asynchronous to each other. The ``clk`` figure is
-the mean latency to the top's port registers in the base top's sign-off run,
-with a skew of 86.1 ps. The narrower top's figure comes from its sign-off
-run.
+sign-off's clock arrival at the top's registers at SS in each top's
+release 1.0 run, with a skew of 48.5 ps in the base and 45.7 ps in the
+narrower top.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
 active low and asynchronous, and the block synchronizes each inside, so you
@@ -429,7 +451,7 @@ partition chain.
    * - chain
      - clock
      - contents
-     - length, base
+     - length, both revisions
    * - 0, 1
      - ``clk``
      - one decision unit chain each, and 743 top flops
@@ -447,10 +469,10 @@ partition chain.
      - the APB side's flops
      - 80
 
-The lengths are those that ``make check-scan`` shifted through the base
-revision's final netlists. The narrower top is stitched to the same plan,
-with the same number of top flops in each chain, and its shift has not been
-checked yet.
+The lengths are those that ``make check-scan`` shifted through the final
+netlists of each revision in the release 1.0 run. The narrower top is
+stitched to the same plan, and its chains shifted with the same lengths and
+the same inversions.
 
 The scan flip-flops of the kit (``SDFHx1``) have only an inverted output, so
 the chains invert between some stages (chains 1, 6 and 7 end uninverted, the
@@ -485,6 +507,6 @@ Every timing figure on a path through a macro rests on a derate of that view
 hold figures of the partitions and of flat timing across the levels. The
 macros' power of 3 mW and
 5 mW is the specification's estimate, so the IR figures above are estimates
-too. The throughput and latency figures come from the bench on the RTL, and
-the hand-off Liberty models of the narrower revision are not yet checked
-against a sign-off run.
+too. The throughput and latency figures come from the bench on the RTL. The
+narrower revision's SS model is 5.67 ps optimistic on one arc, as the
+section on checking the views says.

@@ -651,8 +651,9 @@ bank, and a split of 1.5% to 0.5% follows them more closely than 1.3% to
 which still add to 2.0% on each rail (14.0 mV at 0.7 V) and leave every
 level between 0.15 and 0.33 points. The worst sum measured is 0.35% + 1.27% =
 1.62%, on VDD in a bank. Both revisions have the same shares. The narrower
-top has fewer bumps over its smaller area (35 against 40), and its drop
-comes from its own sign-off run.
+top has fewer bumps over its smaller area (35 against 40), and its release
+1.0 run measured 1.26% on VDD and 1.17% on VSS against the same 1.5%; the
+base figures above were measured again in that run and are unchanged.
 
 Threshold voltage
 ^^^^^^^^^^^^^^^^^
@@ -702,35 +703,34 @@ list, chose RVT buffers.
      - 475
      - 1.96%
    * - ``lombok_aqm``, base
-     - 21,495
-     - 1,166
-     - 19,885
-     - 444
-     - 2.07%
+     - 21,701
+     - 1,524
+     - 19,675
+     - 502
+     - 2.31%
    * - block, base
-     - 105,449
-     - 9,624
-     - 93,686
-     - 2,139
-     - 2.03%
+     - 105,655
+     - 9,982
+     - 93,476
+     - 2,197
+     - 2.08%
    * - ``lombok_aqm``, narrower
-     - 21,523
-     - 1,188
-     - 19,843
-     - 492
-     - 2.29%
+     - 21,270
+     - 1,209
+     - 19,637
+     - 424
+     - 1.99%
    * - block, narrower
-     - 105,477
-     - 9,646
-     - 93,644
-     - 2,187
-     - 2.07%
+     - 105,224
+     - 9,667
+     - 93,438
+     - 2,119
+     - 2.01%
 
 The counts are those of ``scripts/slvt_share.py`` (``make check-slvt``) on the
-final DEFs of the signed-off base layouts, with taps, fill and decap cells
-left out and the bank counted four times in the block. The narrower rows
-come from the narrower top's latest routed DEF, which is not signed off, and
-its decision unit, whose layout equals the base's.
+final DEFs of the release 1.0 run, with taps, fill and decap cells left out
+and the bank counted four times in the block. The narrower rows count the
+narrower top and its decision unit, whose layout equals the base's.
 
 Port budgets
 ------------

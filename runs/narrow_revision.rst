@@ -81,9 +81,31 @@ and ends in five hold buffers (about 220 ps) in front of ``D``, which hold
 repair put there for a shorter path into the same register. Slew repair on
 the extracted routed wires, tried in a scratch build ahead of the setup
 ECO, buffered 34 long wires and left setup at -139 ps, so it was dropped.
-The register block's placement in the west strip, and hold padding on the
-short branch rather than at ``D``, are the next things to look at.
+The register block's placement and the hold padding were read next
+(``runs/register_block.rst``): the record registers were split between the
+middle channel and the west strip in both revisions, so their gated clock
+leaf reached the endpoint late and hold repair padded ``D``. A placement
+region now keeps the record together at the west end of the middle
+channel in both revisions.
 
 The narrower decision unit's whole run (``make REVISION=narrow
 signoff-aqm_decision SIGNOFF_FLAGS=--record``, at commit ``859f103``) read SIGNOFF PASS, with the same figures as the base decision
 unit's run.
+
+After the register block's fix
+-------------------------------
+
+The release 1.0 run (``runs/release.rst``) rebuilt the narrower revision
+from a clean clone and ran its whole sign-off with the release bars. The
+narrower top passed 29 checks, among them slack (setup +110.6 ps at SS,
+hold +9.2 ps at FF), electrical, its drop of 1.26% against its 1.5% share
+with its own bump plan, DRC and LVS, and failed only the locked goal
+``width_um``, a figure that sign-off does not measure; its measured
+``die_width_um`` is 285.12 um, at the bound. The narrower decision unit
+read SIGNOFF PASS. The project's checks passed on the narrower revision's
+final databases (floorplan and utilization, channels, the M7 third, pin
+sides and the eastern keep-out, scan shift through all eight chains,
+four-state outputs, flat timing at SS and FF in both modes, the SLVT share,
+and the comparison with the base) except the hand-off check, whose two
+misses ``doc/integration.rst`` gives.
+
