@@ -121,8 +121,9 @@ ci:
 	@echo "ci: passed"
 
 # Full rebuild and sign-off of both revisions. Every layout is built
-# first, then the five whole runs go side by side, and the project's own
-# checks of what sign-off doesn't measure follow for each revision. The
+# first, then the five whole runs, partitions before tops, and the
+# project's own checks of what sign-off doesn't measure follow for each
+# revision. The
 # narrower revision signs off its own decision unit and top, checks them
 # with the base's bank, and compares its pins and bank with the base.
 SIGNOFF_SCRIPTS = check-routed-aqm_bank check-routed-aqm_decision check-routed-lombok_aqm
