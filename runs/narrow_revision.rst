@@ -107,5 +107,5 @@ final databases (floorplan and utilization, channels, the M7 third, pin
 sides and the eastern keep-out, scan shift through all eight chains,
 four-state outputs, flat timing at SS and FF in both modes, the SLVT share,
 and the comparison with the base) except the hand-off check, whose two
-misses ``doc/integration.rst`` gives.
+misses *Lombok-AQM integration* gives in its section Checking the views.
 

@@ -224,7 +224,7 @@ of full adders and, in the last one, from ``A`` through the carry output
 ``CON`` to the sum output ``SN``. Both the router's timer and the open
 timer follow that output-to-output arc (399.88 and 399.85 ps of arrival);
 with the arc disabled the open timer gives 394.21 ps, which matches the
-model. The model writer leaves the arc out (``tools/README.rst``, section
+model. The model writer leaves the arc out (*Tools*, section
 Timing models). The base model's worst ``req0_valid`` path ends at
 ``u_ingress0.u_skid.in_ready`` and lies within 0.13 ps. The integration
 notes give the margin to allow.
