@@ -83,9 +83,15 @@ figure ``width_um`` at 285.12 um, and sign-off measures the die's width as
 The goal errs whatever the layout. A formula goal of the project's own
 that names ``width_um`` is computed after the locked bound is judged, and
 does not help. The item stands in ``signoff/pending`` with the measured
-width. Without ``--release``, which admits no pending item, the same run
-reads SIGNOFF OPEN. Each run's check lines are in
-``runs/signoff_verdicts.rst``.
+width. ``--release`` admits no pending item. A whole run of the narrower
+top without it, in the same clone and build after the release run
+(``signoff run -j 7 signoff/lombok_aqm_narrow.toml --out
+build/signoff/lombok_aqm_narrow.open``, 14:20 to 15:22 UTC), read::
+
+   OPEN  goals        4 of 5 items passed, 0 s
+   SIGNOFF OPEN lombok_aqm_narrow (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+
+Each run's check lines are in ``runs/signoff_verdicts.rst``.
 
 Figures
 -------
