@@ -27,13 +27,18 @@ $(HANDOFF)/SHA256SUMS: $(BUILD)/lombok_aqm/final.gds $(BUILD)/lombok_aqm/final.d
 # Check the views against the database that sign-off read: the digests of
 # the GDS and DEF it recorded, its own netlist, the DEF's pins, and each
 # port arc of the timing models against the routed design's timing at SS
-# and FF. The open timer times the design, not the router that wrote the
-# models, so that the comparison shares none of their code.
+# and FF. The open timer times the design, not the router that wrote and
+# raised the models, so that the comparison shares none of their code. The
+# arcs are compared at the point where the models were raised and at a
+# second one with twice the slews and load, so that a table moved there
+# alone, or a wrong slope, shows.
 HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/lombok_aqm$(REVISION_SUFFIX)
 HANDOFF_CHECK_WORK = $(BUILD)/checks/handoff
+HANDOFF_SECOND_POINT = 80,80,10
 HANDOFF_TIMER ?= sta -no_splash -threads $(CHECK_THREADS) -exit {script}
 CHECK_HANDOFF = $(PYTHON) scripts/check_handoff.py --config signoff/lombok_aqm$(REVISION_SUFFIX).toml \
-  --build-root $(BASE_BUILD) --timer '$(HANDOFF_TIMER)'
+  --build-root $(BASE_BUILD) --timer '$(HANDOFF_TIMER)' $(MODEL_POINT) --point $(HANDOFF_SECOND_POINT) \
+  --tolerance $(MODEL_RAISE_THRESHOLD)
 
 .PHONY: check-handoff check-handoff-bad
 check-handoff: $(HANDOFF)/SHA256SUMS
@@ -58,3 +63,30 @@ check-handoff-bad: $(HANDOFF)/SHA256SUMS
 	grep -q 'FAIL abstract pin apb_psel has' $(HANDOFF_BAD)/check.log
 	grep -q 'FAIL arc SS setup clk -> req0_valid rise max' $(HANDOFF_BAD)/check.log
 	@echo "check-handoff-bad: the check fails on the moved pin, the changed arc, the changed GDS and the moved component as it should"
+
+# Show that the model arc raise moves the arcs that are more optimistic
+# than the measures, and only those, by the right amount, and that it fails
+# on measures that end early, on a measured arc that the model lacks and on
+# a line it can't read
+MODEL_ARCS_BAD = $(BUILD)/checks/model_arcs
+RAISE_MODEL_ARCS = $(PYTHON) scripts/raise_model_arcs.py --model tests/cases/model_arcs.lib --clock-slew 40 \
+  --data-slew 40 --load 5 --threshold 2
+.PHONY: check-model-arcs-bad
+check-model-arcs-bad:
+	rm -rf $(MODEL_ARCS_BAD) && mkdir -p $(MODEL_ARCS_BAD)
+	$(RAISE_MODEL_ARCS) --arcs tests/cases/model_arcs.arcs --out $(MODEL_ARCS_BAD)/raised.lib > $(MODEL_ARCS_BAD)/raised.log
+	grep -q '2 of 5 measured arcs moved' $(MODEL_ARCS_BAD)/raised.log
+	grep -q '"-34.00,-32.00,-30.00",' $(MODEL_ARCS_BAD)/raised.lib
+	grep -q '"137.00,147.00,157.00",' $(MODEL_ARCS_BAD)/raised.lib
+	grep -q '"-42,-40,-38",' $(MODEL_ARCS_BAD)/raised.lib
+	grep -q '"20,21,22",' $(MODEL_ARCS_BAD)/raised.lib
+	grep -q '"145,155,165",' $(MODEL_ARCS_BAD)/raised.lib
+	grep -v '^# end' tests/cases/model_arcs.arcs > $(MODEL_ARCS_BAD)/early.arcs
+	sed 's/^ARC hold d_in/ARC hold d_other/' tests/cases/model_arcs.arcs > $(MODEL_ARCS_BAD)/unknown.arcs
+	sed 's/^ARC hold d_in clk rise min 21.000/ARC hold d_in clk rise min 2l.000/' tests/cases/model_arcs.arcs > $(MODEL_ARCS_BAD)/unread.arcs
+	$(foreach case,early unknown unread,$(RAISE_MODEL_ARCS) --arcs $(MODEL_ARCS_BAD)/$(case).arcs \
+	  --out $(MODEL_ARCS_BAD)/$(case).lib > $(MODEL_ARCS_BAD)/$(case).log; test $$? -eq 1 && \
+	  grep -q 'raise-model-arcs: FAIL' $(MODEL_ARCS_BAD)/$(case).log && test ! -e $(MODEL_ARCS_BAD)/$(case).lib &&) true
+	@echo "check-model-arcs-bad: the raise moves the two optimistic arcs alone, and fails on the early end, the unknown arc and the unreadable line as it should"
+
+check-cases: check-model-arcs-bad

@@ -357,7 +357,9 @@ def model_arcs(pins):
     return arcs
 
 
-def check_timing(report, args, corner, model_path, netlist, spef, macro_libs, work):
+def check_timing(report, args, corner, model_path, netlist, spef, macro_libs, work, point, tag):
+    clock_slew, data_slew, load = point
+    where = corner if not tag else f"{corner} at {clock_slew:g} ps, {data_slew:g} ps and {load:g} fF"
     if not Path(model_path).is_file():
         report.fail(f"no timing model at {model_path}")
         return
@@ -368,21 +370,21 @@ def check_timing(report, args, corner, model_path, netlist, spef, macro_libs, wo
         return
 
     # Leave the port budgets out, as the model writer does
-    sdc = work / f"model_{corner}.sdc"
+    sdc = work / f"model_{corner}{tag}.sdc"
     kept = [line for line in Path(args.model_sdc).read_text().splitlines()
             if not re.match(r"\s*(set_input_delay|set_output_delay|set_load|set_driving_cell)\b", line)]
     sdc.write_text("\n".join(kept) + "\n")
-    measures = work / f"measures_{corner}.txt"
+    measures = work / f"measures_{corner}{tag}.txt"
     measures.unlink(missing_ok=True)
     environment = dict(os.environ, HANDOFF_CORNER=corner, HANDOFF_TOP=TOP, HANDOFF_MEASURES=str(measures),
                        HANDOFF_MACRO_LIBS=" ".join(str(path) for path in macro_libs),
                        HANDOFF_NETLIST=str(Path(netlist).resolve()), HANDOFF_SPEF=str(Path(spef).resolve()),
-                       HANDOFF_SDC=str(sdc), HANDOFF_DATA_SLEW=str(args.data_slew),
-                       HANDOFF_CLOCK_SLEW=str(args.clock_slew), HANDOFF_LOAD=str(args.load))
-    print(f"check-handoff: timing the routed top at {corner} against {model_path}", flush=True)
-    status, problem = run_timer(args.timer, environment, work / f"timing_{corner}.log")
+                       HANDOFF_SDC=str(sdc), HANDOFF_DATA_SLEW=str(data_slew),
+                       HANDOFF_CLOCK_SLEW=str(clock_slew), HANDOFF_LOAD=str(load))
+    print(f"check-handoff: timing the routed top at {where} against {model_path}", flush=True)
+    status, problem = run_timer(args.timer, environment, work / f"timing_{corner}{tag}.log")
     if status != 0 or problem or not measures.is_file():
-        report.fail(f"{corner}: the timer ended with {status} {problem}; log {work / f'timing_{corner}.log'}")
+        report.fail(f"{where}: the timer ended with {status} {problem}; log {work / f'timing_{corner}{tag}.log'}")
         return
     flat, ends = measured_arcs(measures)
     model = model_arcs(pins)
@@ -394,19 +396,19 @@ def check_timing(report, args, corner, model_path, netlist, spef, macro_libs, wo
     for key in sorted(set(flat) | {key for key in model if key[0] != "other"}):
         kind, pin, related, edge, limit = key
         if key not in model:
-            problems.append(f"{corner} {kind} {related} -> {pin} {edge} {limit}: the routed design has "
+            problems.append(f"{where} {kind} {related} -> {pin} {edge} {limit}: the routed design has "
                             f"{flat[key]:.1f} ps and the model no arc")
             continue
         table, data = model[key]
         if key not in flat:
-            problems.append(f"{corner} {kind} {related} -> {pin} {edge} {limit}: the model has an arc and "
+            problems.append(f"{where} {kind} {related} -> {pin} {edge} {limit}: the model has an arc and "
                             f"the routed design no path")
             continue
         if kind in ("setup", "hold"):
-            value = table.lookup(related_pin_transition=args.clock_slew, constrained_pin_transition=args.data_slew)
+            value = table.lookup(related_pin_transition=clock_slew, constrained_pin_transition=data_slew)
         else:
-            slew = args.clock_slew if kind == "clock_to_output" else args.data_slew
-            value = table.lookup(input_net_transition=slew, total_output_net_capacitance=args.load + data["capacitance"])
+            slew = clock_slew if kind == "clock_to_output" else data_slew
+            value = table.lookup(input_net_transition=slew, total_output_net_capacitance=load + data["capacitance"])
         difference = value - flat[key]
         row = (kind, pin, related, edge, limit, value, flat[key], difference, ends[key])
         if ends[key].startswith("exception:"):
@@ -414,9 +416,9 @@ def check_timing(report, args, corner, model_path, netlist, spef, macro_libs, wo
             continue
         rows.append(row)
         if abs(difference) > args.tolerance:
-            problems.append(f"{corner} {kind} {related} -> {pin} {edge} {limit}: model {value:.2f} ps, "
+            problems.append(f"{where} {kind} {related} -> {pin} {edge} {limit}: model {value:.2f} ps, "
                             f"routed {flat[key]:.2f} ps, {difference:+.2f} ps")
-    with open(work / f"arcs_{corner}.csv", "w", newline="") as handle:
+    with open(work / f"arcs_{corner}{tag}.csv", "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["kind", "pin", "related", "edge", "limit", "model_ps", "routed_ps", "difference_ps", "end"])
         writer.writerows([row[:5] + tuple(f"{value:.3f}" for value in row[5:8]) + row[8:]
@@ -425,21 +427,23 @@ def check_timing(report, args, corner, model_path, netlist, spef, macro_libs, wo
     for problem in problems[:20]:
         report.fail(f"arc {problem}")
     if len(problems) > 20:
-        report.fail(f"{corner}: {len(problems) - 20} more arcs out of tolerance or unmatched")
+        report.fail(f"{where}: {len(problems) - 20} more arcs out of tolerance or unmatched")
     counts = {}
     for row in rows:
         counts[row[0]] = counts.get(row[0], 0) + 1
     worst = max(rows, key=lambda row: abs(row[7])) if rows else None
     summary = ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()))
     if worst:
-        report.passed(f"{corner}: {len(rows)} arcs compared ({summary}), worst {worst[7]:+.2f} ps at "
-                      f"{worst[0]} {worst[2]} -> {worst[1]} {worst[3]}; table in {work / f'arcs_{corner}.csv'}")
+        report.passed(f"{where}: {len(rows)} arcs compared ({summary}), worst {worst[7]:+.2f} ps at "
+                      f"{worst[0]} {worst[2]} -> {worst[1]} {worst[3]}; table in {work / f'arcs_{corner}{tag}.csv'}")
     else:
-        report.fail(f"{corner}: no arc compared")
+        report.fail(f"{where}: no arc compared")
     for row in exceptions:
-        report.skip(f"{corner} {row[0]} {row[2]} -> {row[1]} {row[3]}: its paths end under a max-delay exception "
+        report.skip(f"{where} {row[0]} {row[2]} -> {row[1]} {row[3]}: its paths end under a max-delay exception "
                     f"that ignores clock latency, which the model and the timer resolve apart "
                     f"(model {row[5]:.2f} ps, routed {row[6]:.2f} ps, {row[7]:+.2f} ps)")
+    if tag:
+        return
     others = sorted({(key[3], key[2]) for key in model if key[0] == "other"})
     for kind, related in others:
         report.skip(f"{corner} {kind} arcs of {related if related != '-' else 'the clocks'}, which are "
@@ -448,6 +452,14 @@ def check_timing(report, args, corner, model_path, netlist, spef, macro_libs, wo
                     if not data["arcs"] and not any(key[1] == pin or key[2] == pin for key in flat))
     if silent:
         report.skip(f"{corner} {', '.join(silent)}: no arc in the model and no timed path in the routed design")
+
+
+def operating_point(text):
+    try:
+        clock_slew, data_slew, load = (float(word) for word in text.split(","))
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text!r} is not CLOCK_SLEW,DATA_SLEW,LOAD") from None
+    return clock_slew, data_slew, load
 
 
 def main():
@@ -465,6 +477,8 @@ def main():
     parser.add_argument("--clock-slew", type=float, default=40.0, help="slew at the clock ports, ps")
     parser.add_argument("--data-slew", type=float, default=40.0, help="slew at the data inputs, ps")
     parser.add_argument("--load", type=float, default=5.0, help="load on every output, fF")
+    parser.add_argument("--point", type=operating_point, action="append", default=[],
+                        help="a further operating point CLOCK_SLEW,DATA_SLEW,LOAD (ps, ps, fF) to compare at")
     args = parser.parse_args()
 
     report = Report()
@@ -529,8 +543,11 @@ def main():
             if absent:
                 report.fail(f"{corner}: missing macro views {', '.join(absent)}")
                 continue
-            check_timing(report, args, corner, handoff / view_name(f"{CORNER_LIBS[corner]}.lib"),
-                         signoff / "layout" / "final.v", handoff / view_name("spef"), macro_libs, work)
+            points = [(args.clock_slew, args.data_slew, args.load)] + args.point
+            for number, point in enumerate(points):
+                check_timing(report, args, corner, handoff / view_name(f"{CORNER_LIBS[corner]}.lib"),
+                             signoff / "layout" / "final.v", handoff / view_name("spef"), macro_libs, work,
+                             point, f"_{number + 1}" if number else "")
 
     print(f"check-handoff: {len(report.compared)} compared, {len(report.not_compared)} not compared, "
           f"{len(report.failures)} failed")

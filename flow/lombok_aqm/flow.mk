@@ -121,14 +121,38 @@ $(BUILD)/lombok_aqm/final.gds: $(BUILD)/lombok_aqm/pnr/final.done
 # Hand-off views: the abstract with the M7 reservation open, a timing model
 # for each corner from a session of its own and constraints without the
 # board's driving cells, which would count into every arc, and the netlist,
-# parasitics and constraints of the final database
+# parasitics and constraints of the final database.
+#
+# The model writer leaves out output-to-output arcs inside a cell, such as a
+# full adder's carry to its sum, which the timer follows (Tools, section
+# Timing models). So a second session a corner times every port arc
+# on the routed database, without the port budgets, at the operating point
+# below, and scripts/raise_model_arcs.py moves each arc of the written model
+# that is more optimistic than that by more than MODEL_RAISE_THRESHOLD (ps)
+# to it. The hand-off check reads the models at that point and one more,
+# with that threshold as its tolerance.
+MODEL_CLOCK_SLEW = 40
+MODEL_DATA_SLEW = 40
+MODEL_LOAD = 5
+MODEL_RAISE_THRESHOLD = 2
+MODEL_POINT = --clock-slew $(MODEL_CLOCK_SLEW) --data-slew $(MODEL_DATA_SLEW) --load $(MODEL_LOAD)
 TOP_VIEWS = $(BUILD)/lombok_aqm/views
-$(TOP_VIEWS)/done: $(BUILD)/lombok_aqm/pnr/final.done flow/lombok_aqm/views.tcl
-	mkdir -p $(@D)
+$(TOP_VIEWS)/done: $(BUILD)/lombok_aqm/pnr/final.done flow/lombok_aqm/views.tcl flow/lombok_aqm/model_arcs.tcl \
+  scripts/raise_model_arcs.py
+	rm -rf $(@D)/written
+	mkdir -p $(@D)/written
 	grep -v '^set_driving_cell' $(RESULTS_lombok_aqm)/6_final.sdc > $(@D)/views.sdc
+	grep -Ev '^\s*(set_input_delay|set_output_delay|set_load|set_driving_cell)\b' $(@D)/views.sdc > $(@D)/written/arcs.sdc
 	$(foreach corner,slow fast,$(call pnr_flow,lombok_aqm,run CORNERS=$(corner) \
 	  RUN_SCRIPT=$(CURDIR)/flow/lombok_aqm/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
-	  VIEW_SDC=$(CURDIR)/$(@D)/views.sdc VIEW_DIR=$(CURDIR)/$(@D)) &&) true
+	  VIEW_SDC=$(CURDIR)/$(@D)/views.sdc VIEW_DIR=$(CURDIR)/$(@D) MODEL_DIR=$(CURDIR)/$(@D)/written) && \
+	  $(call pnr_flow,lombok_aqm,run CORNERS=$(corner) \
+	  RUN_SCRIPT=$(CURDIR)/flow/lombok_aqm/model_arcs.tcl RUN_LOG_NAME_STEM=model_arcs_$(corner) \
+	  ARCS_SDC=$(CURDIR)/$(@D)/written/arcs.sdc ARCS_OUT=$(CURDIR)/$(@D)/written/lombok_aqm_$(corner).arcs \
+	  MODEL_CLOCK_SLEW=$(MODEL_CLOCK_SLEW) MODEL_DATA_SLEW=$(MODEL_DATA_SLEW) MODEL_LOAD=$(MODEL_LOAD)) && \
+	  $(PYTHON) scripts/raise_model_arcs.py --model $(@D)/written/lombok_aqm_$(corner).lib \
+	  --arcs $(@D)/written/lombok_aqm_$(corner).arcs --out $(@D)/lombok_aqm_$(corner).lib $(MODEL_POINT) \
+	  --threshold $(MODEL_RAISE_THRESHOLD) | tee $(@D)/written/raise_$(corner).log &&) true
 	cp $(RESULTS_lombok_aqm)/6_final.v $(@D)/lombok_aqm.v
 	cp $(RESULTS_lombok_aqm)/6_final.spef $(@D)/lombok_aqm.spef
 	cp $(RESULTS_lombok_aqm)/6_final.sdc $(@D)/lombok_aqm.sdc

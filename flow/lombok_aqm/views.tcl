@@ -7,11 +7,12 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# Write the timing model of this session's one corner
+# Write the timing model of this session's one corner. The hand-off's
+# model is made from it by raising the arcs that leave out a path.
 set corner [lindex $::env(CORNERS) 0]
 set name $::env(DESIGN_NAME)
-write_timing_model -scene $corner $::env(VIEW_DIR)/${name}_$corner.lib
-puts "top views: $name timing model at the $corner corner"
+write_timing_model -scene $corner $::env(MODEL_DIR)/${name}_$corner.lib
+puts "top views: $name timing model at the $corner corner, as written, in $::env(MODEL_DIR)"
 
 # Write the abstract in the slow corner's session, with every used layer
 # blocked, then open the reserved third of each M7 period again. The
