@@ -27,12 +27,12 @@ the west, north or south edge.
    * - base
      - 324.00 x 206.28 um
      - every partition and top cell west of 282.96 um, the eastern strip
-       holding only the power grid; signed off in release 1.0
+       holding only the power grid; signed off in releases 1.0 and 1.1
    * - narrow
      - 285.12 x 206.28 um
      - the frozen bank layout reused, the top and the decision unit
-       implemented again, every pin in its base position; in release 1.0
-       its decision unit is signed off, and its top passes every sign-off
+       implemented again, every pin in its base position; in releases 1.0 and
+       1.1 its decision unit is signed off, and its top passes every sign-off
        check but the locked width goal, which names a figure that sign-off
        does not measure (the README gives the figure)
 
@@ -71,7 +71,9 @@ For each revision you receive the views below, all from one routed database.
        the reserved M7 tracks left open
    * - Liberty
      - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written
-       in a session with only that corner loaded
+       in a session with only that corner loaded, with any port arc that
+       the writer left more than 2 ps optimistic raised to the routed
+       design's timing (below)
    * - netlist
      - the routed Verilog netlist, with scan chains and clock gates
    * - SPEF
@@ -80,7 +82,19 @@ For each revision you receive the views below, all from one routed database.
      - the block's constraints for the ``func`` and ``shift`` modes
 
 The Liberty models are written without a driving cell on the input ports, so
-that you time the real driver at the chip level. If a revision has not passed
+that you time the real driver at the chip level.
+
+The model writer leaves out a path that runs through a cell from one output
+to another, such as a full adder's carry output into its sum output, which
+a timer follows. After the model is written, the router's timer therefore
+times every port arc on the routed database, without the port budgets, at
+40 ps slew on every input and 5 fF on every output, and each table whose
+figure there is more than 2 ps optimistic is moved by the difference as a
+whole: up for setup, hold and late delays, down for early ones. A comment
+at the head of each model lists the tables moved, with both figures. In
+the release 1.1 build it moved one table, the narrower revision's SS setup
+arc from ``clk`` to a falling ``req0_valid``, by +5.67 ps, and nothing in
+the base revision's models. A moved table keeps the writer's slopes. If a revision has not passed
 sign-off when it is handed over, its views come from its best routed
 database, and the README lists what is still open.
 
@@ -150,39 +164,47 @@ table must equal the DEF's pins row by row.
 Each port arc of the SS and FF timing models is compared with the routed
 design's own timing at the same corner. The design is timed from the
 signed-off netlist, the hand-off parasitics and the constraints that the
-models were written with, at 40 ps slew on every input and 5 fF on every
-output. Setup and hold are compared for each input and clock, and
-clock-to-output and input-to-output delays, early and late, for each output.
-An arc must lie within 2 ps of the routed figure, and an arc found on one
-side only fails. Every arc's two figures are in ``arcs_SS.csv`` and
-``arcs_FF.csv`` in the check's folder.
+models were written with, by the open timer rather than the router that
+wrote and raised the models, at 40 ps slew on every input and 5 fF on every
+output, and again at 80 ps and 10 fF. Setup and hold are compared for each
+input and clock, and clock-to-output and input-to-output delays, early and
+late, for each output. An arc must lie within 2 ps of the routed figure at
+both points, and an arc found on one side only fails. Every arc's two
+figures are in ``arcs_SS.csv`` and ``arcs_FF.csv`` in the check's folder,
+and those at the second point in ``arcs_SS_2.csv`` and ``arcs_FF_2.csv``.
 
 The check prints what it leaves out. The reset pins' setup arcs end under a
 max-delay exception, so their difference is printed but not judged.
 Clock-tree insertion, pulse-width and period arcs, supply pins beyond their
 names, the parasitics' digest and the mode constraints are not compared.
-Only one point of each table is compared, so a wrong slope away from 40 ps
-and 5 fF would pass. ``make check-handoff-bad`` spoils a copy of the views
+Two points of each table are compared, so a wrong slope elsewhere in a
+table, such as at the smallest slews or the largest loads, would pass. ``make check-handoff-bad`` spoils a copy of the views
 and of the routed DEF, and shows that the check fails on each kind of
 fault.
 
-In the release 1.0 run the base revision's views passed every comparison:
-948 arcs at each corner, the worst 1.49 ps from the routed figure at SS
-(``clk`` to ``scan_out[0]``) and 0.53 ps at FF. The narrower revision's
-views passed the digests, netlist, abstract and pin table, and 947 of its
-948 arcs at SS and all 948 at FF. Two items fail:
+In the release 1.1 run the base revision's views passed every comparison:
+948 arcs at each corner and point, the worst 1.49 ps from the routed figure
+at SS (``clk`` to ``scan_out[0]``, at 40 ps and 5 fF) and 0.54 ps at FF. The
+narrower revision's views passed the digests, netlist, abstract and pin
+table, and all 948 arcs at each corner and point (worst 1.07 ps at SS and
+0.71 ps at FF). Its check fails on one item: the top's sign-off run does not
+read PASS, for the width goal above.
 
-* The top's sign-off run does not read PASS, for the width goal above.
-* The SS model's setup arc from ``clk`` to a falling ``req0_valid`` is
-  -138.81 ps against -133.14 ps on the routed design, 5.67 ps optimistic.
-  The worst path runs into ``u_inflight0.count[4]`` through a chain of
-  full adders, and in the last one from ``A`` through the carry output
-  ``CON`` to the sum output ``SN``. The model writer leaves out that
-  output-to-output arc of ``FAx1``: timed with the arc disabled, the routed
-  path arrives 5.64 ps earlier and matches the model. Allow 6 ps more on
-  ``req0_valid`` than the narrower model gives, until the model is written
-  again. The base model's worst ``req0_valid`` path ends elsewhere and is
-  within 0.13 ps.
+The raised table in the narrower SS model is the setup arc from ``clk`` to a
+falling ``req0_valid``: the writer gave -138.81 ps, and the routed design
+-133.14 ps. The worst path runs into ``u_inflight0.count[4]`` through a
+chain of full adders, and in the last one from ``A`` through the carry
+output ``CON`` to the sum output ``SN``, the output-to-output arc of
+``FAx1`` that the writer leaves out: timed with the arc disabled, the routed
+path arrives 5.64 ps earlier and matches the written figure. After the
+raise the open timer reads the same as the model at both points (within
+0.02 ps). Release 1.0's narrower model was written without the raise and is
+5.67 ps optimistic there; take the views of release 1.1. The base model's
+worst ``req0_valid`` path ends elsewhere and is within 0.13 ps as written.
+
+The partitions' own models, which the top's sign-off reads, are written
+without a raise. They are not part of the hand-off; flat timing across the
+levels, which reads every netlist, passes.
 
 Pins
 ----
@@ -341,7 +363,7 @@ workload.
      - 1.26% on VDD, 1.17% on VSS
 
 The measured figures are the ``ir`` checks of each level's whole sign-off
-run in release 1.0, each against its share. The narrower top's drop is
+run in release 1.1 (the same as release 1.0), each against its share. The narrower top's drop is
 taken with its own bump plan above.
 
 Timing at the boundary
@@ -419,7 +441,7 @@ pin with that latency.
 
 ``clk`` and ``pclk`` are asynchronous to each other. The ``clk`` figure is
 sign-off's clock arrival at the top's registers at SS in each top's
-release 1.0 run, with a skew of 48.5 ps in the base and 45.7 ps in the
+release 1.1 run (the same as release 1.0), with a skew of 48.5 ps in the base and 45.7 ps in the
 narrower top.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
@@ -470,7 +492,7 @@ partition chain.
      - 80
 
 The lengths are those that ``make check-scan`` shifted through the final
-netlists of each revision in the release 1.0 run. The narrower top is
+netlists of each revision in the release 1.1 run (the same as release 1.0). The narrower top is
 stitched to the same plan, and its chains shifted with the same lengths and
 the same inversions.
 
@@ -508,5 +530,6 @@ hold figures of the partitions and of flat timing across the levels. The
 macros' power of 3 mW and
 5 mW is the specification's estimate, so the IR figures above are estimates
 too. The throughput and latency figures come from the bench on the RTL. The
-narrower revision's SS model is 5.67 ps optimistic on one arc, as the
-section on checking the views says.
+port arcs of both revisions' models lie within 2 ps of the routed design's
+timing at the two points the hand-off check reads, and only there; their
+slopes elsewhere are the writer's.

@@ -1,7 +1,10 @@
-Release 1.0 sign-off
-====================
+Release sign-off runs
+=====================
 
-Release 1.0 was made from a clean clone of commit ``ca729f4`` with an empty
+Release 1.1
+-----------
+
+Release 1.1 was made from a clean clone of commit ``84146e3`` with an empty
 ``build/`` (a link to an empty folder) and an empty ``HOME``, in one
 session, by one command::
 
@@ -13,7 +16,11 @@ project's own checks on each revision, the revision comparison among them.
 The clone stood beside the locked limits, so every run's ``lock`` check
 judged it. Its log opens with::
 
-   signoff: started 2026-12-21 12:13:57 at commit ca729f4
+   signoff: started 2026-12-21 16:14:57 at commit 84146e3
+
+and ends with::
+
+   signoff: finished 2026-12-21 18:51:15; failed: tops checks
 
 .. list-table::
    :header-rows: 1
@@ -23,31 +30,38 @@ judged it. Its log opens with::
      - to
      - minutes
    * - synthesis and both revisions' layouts, 7 threads a layout
-     - 12:14
-     - 12:23
+     - 16:15
+     - 16:23
      - 9
    * - three partition runs side by side, 5 jobs each
-     - 12:23
-     - 13:05
-     - 42
+     - 16:23
+     - 17:09
+     - 45
    * - both top runs side by side, 7 jobs each
-     - 13:05
-     - 14:05
-     - 60
+     - 17:09
+     - 18:24
+     - 74
    * - the project's checks, base then narrower
-     - 12:01
-     - 14:16
-     - 11
+     - 18:24
+     - 18:51
+     - 28
 
-The whole run took 122 minutes on 15 cores, from 12:13:57 to 14:16:09.
+The whole run took 156 minutes on 15 cores. The only change from release
+1.0 (commit ``ca729f4``) that reaches a build is the top's hand-off timing
+models: they are now raised where the model writer leaves out a path, and
+the hand-off check compares them at a second operating point (*Tools*,
+section Timing models; *Lombok-AQM integration*, section Checking the
+views). The layouts, the sign-off runs and their figures are those of
+release 1.0.
 
 Layouts
--------
+~~~~~~~
 
-Every final DEF equals, below its header, the layout of the runs recorded
-before (``runs/register_block.rst`` for the tops, ``runs/stage_records.rst``
-for the partitions). The SHA-256 digests of the DEFs without their header
-lines, first 16 digits:
+Every final DEF is byte for byte the one of release 1.0's run, and so equal,
+below its header, to the layouts recorded before (``runs/register_block.rst``
+for the tops, ``runs/stage_records.rst`` for the partitions). The SHA-256
+digests of the DEFs below their ``DESIGN`` and ``UNITS`` lines, first 16
+digits:
 
 .. list-table::
    :header-rows: 1
@@ -64,15 +78,15 @@ lines, first 16 digits:
      - ``ff9daa1823937188``
 
 Verdicts
---------
+~~~~~~~~
 
 ::
 
    SIGNOFF PASS aqm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS aqm_decision: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS aqm_decision_narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF PASS lombok_aqm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF FAIL lombok_aqm_narrow (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lombok_aqm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    ERROR goals        4 of 5 items passed, 0 s
            error width_um: this run measured no figure width_um; it has all_levels_cells, ...
 
@@ -84,17 +98,20 @@ The goal errs whatever the layout. A formula goal of the project's own
 that names ``width_um`` is computed after the locked bound is judged, and
 does not help. The item stands in ``signoff/pending`` with the measured
 width. ``--release`` admits no pending item. A whole run of the narrower
-top without it, in the same clone and build after the release run
+top without it, made after release 1.0's run on the same layout
 (``signoff run -j 7 signoff/lombok_aqm_narrow.toml --out
 build/signoff/lombok_aqm_narrow.open``, 14:20 to 15:22 UTC), read::
 
    OPEN  goals        4 of 5 items passed, 0 s
    SIGNOFF OPEN lombok_aqm_narrow (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
 
-Each run's check lines are in ``runs/signoff_verdicts.rst``.
+Each run's check lines are in ``runs/signoff_verdicts.rst``. Every figure
+in each run's ``report.json`` equals release 1.0's but for the bench's
+simulation times (``rtl_simulation_s``), read by a short comparison of the
+two runs' reports.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -105,10 +122,10 @@ Figures
      - ``lombok_aqm`` base
      - ``lombok_aqm`` narrower
    * - run time (min)
-     - 36
-     - 42 and 40
-     - 60
-     - 57
+     - 43
+     - 44 and 45
+     - 74
+     - 71
    * - setup at SS, functional (ps)
      - +56.1
      - +45.9
@@ -165,15 +182,11 @@ into a spine register's scan input. The narrower top's worst setup path
 starts at ``req1_valid``.
 
 The project's checks
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff-checks`` ran every project check on the base revision and
-then on the narrower one, from 14:05 to 14:16 UTC. The make ended with::
-
-   signoff: finished 2026-12-21 14:16:09; failed: tops checks
-
-``tops`` is the narrower top's run above, and ``checks`` is
-``make check-handoff REVISION=narrow``. Every other check passed:
+then on the narrower one. Only ``make check-handoff REVISION=narrow``
+failed, on the narrower top's run above; every other check passed:
 
 .. list-table::
    :header-rows: 1
@@ -202,11 +215,18 @@ then on the narrower one, from 14:05 to 14:16 UTC. The make ended with::
    * - ``check-slvt``
      - PASS: top 2.31%, block 2.08%
      - PASS: top 1.99%, block 2.01%
+   * - model raise (part of ``make handoff``)
+     - no table moved at SS or FF
+     - one table moved at SS: setup from ``clk`` to a falling
+       ``req0_valid``, written -138.81 ps, routed -133.14 ps, +5.67 ps;
+       none at FF
    * - ``check-handoff``
-     - PASS: digests, netlist, abstract, pin table; 948 arcs at SS (worst
-       1.49 ps) and at FF (worst 0.53 ps) within 2 ps
-     - FAIL on two items, below; every other item passed, 947 arcs at SS
-       and 948 at FF within 2 ps
+     - PASS: digests, netlist, abstract, pin table; 948 arcs at each corner
+       and point within 2 ps: SS worst -1.49 ps at 40 ps / 5 fF and +1.50 ps
+       at 80 ps / 10 fF, FF worst +0.53 and +0.54 ps
+     - FAIL on the top's run only; every other item passed, 948 arcs at
+       each corner and point within 2 ps: SS worst +1.01 and +1.07 ps, FF
+       worst +0.56 and +0.71 ps
    * - ``check-handoff-bad``
      - fails on the moved pin, the changed arc, the changed GDS and the
        moved DEF component, as it should
@@ -215,37 +235,53 @@ then on the narrower one, from 14:05 to 14:16 UTC. The make ended with::
      - PASS: every claim held in all 11 top bench runs
      - not run (the same RTL)
    * - ``compare-revisions``
-     - 
+     -
      - PASS: 240 pins, 5 partition placements and the bank cell identical
 
 The narrower hand-off check failed on::
 
    check-handoff: FAIL the sign-off run in build/signoff/lombok_aqm_narrow reads FAIL, not PASS
+
+That is the width goal. The moved table is compared by the open timer at
+both points: -133.14 against -133.14 ps at 40 ps / 5 fF, and -130.26
+against -130.27 ps at 80 ps / 10 fF.
+
+Release 1.0
+-----------
+
+Release 1.0 was made the same way from a clean clone of commit ``ca729f4``,
+from 12:13:57 to 14:16:09 UTC, 122 minutes on 15 cores (layouts 9 minutes,
+partitions 42, tops 60, checks 11). It built the same layouts and gave the
+same five verdicts and figures as release 1.1, with run times of 36, 42,
+40, 60 and 57 minutes. Its project checks passed as above but for
+``make check-handoff REVISION=narrow``, which failed on two items::
+
+   check-handoff: FAIL the sign-off run in build/signoff/lombok_aqm_narrow reads FAIL, not PASS
    check-handoff: FAIL arc SS setup clk -> req0_valid fall max: model -138.81 ps, routed -133.14 ps, -5.67 ps
 
-The first is the width goal. The second is a difference between the
-narrower SS model and the routed design on one arc. The worst path from a
-falling ``req0_valid`` runs into ``u_inflight0.count[4]`` through a chain
-of full adders and, in the last one, from ``A`` through the carry output
-``CON`` to the sum output ``SN``. Both the router's timer and the open
-timer follow that output-to-output arc (399.88 and 399.85 ps of arrival);
-with the arc disabled the open timer gives 394.21 ps, which matches the
-model. The model writer leaves the arc out (*Tools*, section
-Timing models). The base model's worst ``req0_valid`` path ends at
-``u_ingress0.u_skid.in_ready`` and lies within 0.13 ps. The integration
-notes give the margin to allow.
+The second was a difference between the narrower SS model, as the writer
+wrote it, and the routed design on one arc. The worst path from a falling
+``req0_valid`` runs into ``u_inflight0.count[4]`` through a chain of full
+adders and, in the last one, from ``A`` through the carry output ``CON`` to
+the sum output ``SN``. Both the router's timer and the open timer follow
+that output-to-output arc (399.88 and 399.85 ps of arrival); with the arc
+disabled the open timer gives 394.21 ps, which matches the model. The model
+writer leaves the arc out (*Tools*, section Timing models). The base
+model's worst ``req0_valid`` path ends at ``u_ingress0.u_skid.in_ready`` and
+lay within 0.13 ps. Release 1.1 raises the model there. Release 1.0's
+check compared one point of each table, at 40 ps and 5 fF.
 
 Earlier attempts
 ----------------
 
-An attempt in an earlier session ran all five sign-off runs side by side,
+An earlier attempt ran all five sign-off runs side by side,
 and both tops failed. Their power and drop checks read the partitions'
 reports about 45 minutes into the top's run, and the levels check keeps
 what was read then; no partition run had ended at that point, so the base
 top's power came out as its own 4.39 mW. ``make signoff`` now runs the
 three partitions side by side and then both tops.
 
-A first release run in this session, from a clean clone of commit
+A first release 1.0 run, from a clean clone of commit
 ``68e79b6``, built the same layouts (the same DEF digests) and gave the
 same five verdicts and the same figures as the run above. Its project
 checks failed ``make check-handoff`` on both revisions::
@@ -263,3 +299,4 @@ comment lines and the order of group members. ``make check-handoff-bad``
 also moves one component of a copy of the DEF and shows both comparisons
 failing. That is the only change from ``68e79b6`` to ``ca729f4``, and the
 release run was made again from a new clone.
+

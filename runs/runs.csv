@@ -30,8 +30,13 @@ top_record_region_slack,lombok_aqm,sign-off (slack and electrical),58.8,0,8.4,,,
 stage_records_bank,aqm_bank,final,51.3,0,7.5,0,0,,stage_records.rst
 stage_records_decision,aqm_decision,final,44.3,0,9.6,0,0,,stage_records.rst
 ci_time_split_runs,all,CI (make ci),,,,,,,ci_time.rst
-release_bank,aqm_bank,sign-off (whole run with --release),56.1,0,5.9,0,0,2793,release.rst
-release_decision,aqm_decision,sign-off (whole run with --release),45.9,0,8.4,0,0,4457,release.rst
-release_decision_narrow,aqm_decision_narrow,sign-off (whole run with --release),45.9,0,8.4,0,0,4457,release.rst
-release_top,lombok_aqm,sign-off (whole run with --release),58.8,0,8.4,0,0,2865,release.rst
-release_top_narrow,lombok_aqm_narrow,sign-off (whole run with --release),110.6,0,9.2,0,0,2855,release.rst
+release_bank,aqm_bank,sign-off (release 1.0 whole run with --release),56.1,0,5.9,0,0,2793,release.rst
+release_decision,aqm_decision,sign-off (release 1.0 whole run with --release),45.9,0,8.4,0,0,4457,release.rst
+release_decision_narrow,aqm_decision_narrow,sign-off (release 1.0 whole run with --release),45.9,0,8.4,0,0,4457,release.rst
+release_top,lombok_aqm,sign-off (release 1.0 whole run with --release),58.8,0,8.4,0,0,2865,release.rst
+release_top_narrow,lombok_aqm_narrow,sign-off (release 1.0 whole run with --release),110.6,0,9.2,0,0,2855,release.rst
+release11_bank,aqm_bank,sign-off (release 1.1 whole run with --release),56.1,0,5.9,0,0,2793,release.rst
+release11_decision,aqm_decision,sign-off (release 1.1 whole run with --release),45.9,0,8.4,0,0,4457,release.rst
+release11_decision_narrow,aqm_decision_narrow,sign-off (release 1.1 whole run with --release),45.9,0,8.4,0,0,4457,release.rst
+release11_top,lombok_aqm,sign-off (release 1.1 whole run with --release),58.8,0,8.4,0,0,2865,release.rst
+release11_top_narrow,lombok_aqm_narrow,sign-off (release 1.1 whole run with --release),110.6,0,9.2,0,0,2855,release.rst
