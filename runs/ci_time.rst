@@ -114,3 +114,11 @@ A later clean clone at commit ``2483a27``, which adds the claim checkers
 lower priority, with four checks at once, 2 jobs each and 4 for the
 mutants. That clone stood beside the lock list, and each lock check
 passed.
+
+Later run
+---------
+
+At commit ``f26575b``, a fresh clone's ``.ci/run`` with an empty home folder
+and all 15 cores (5 checks at once, 2 jobs each, 13 for the mutants), with
+nothing else running on the machine, passed in 692 s. It includes the model
+arc raise's own case, ``make check-model-arcs-bad``, which ended at 361 s.
