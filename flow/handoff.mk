@@ -45,9 +45,10 @@ check-handoff: $(HANDOFF)/SHA256SUMS
 	$(CHECK_HANDOFF) --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) \
 	  --model-sdc $(BUILD)/lombok_aqm/views/views.sdc --work $(HANDOFF_CHECK_WORK)/$(REVISION)
 
-# Show that the check fails on views with one pin moved, one arc changed
-# and one byte of the GDS changed, and on a build whose routed DEF has one
-# component moved, at SS only
+# Show that the check fails on views with one pin moved, one arc changed,
+# another arc steepened above the first point's slew, which only the
+# second point sees, and one byte of the GDS changed, and on a build whose
+# routed DEF has one component moved, at SS only
 HANDOFF_BAD = $(HANDOFF_CHECK_WORK)/bad
 check-handoff-bad: $(HANDOFF)/SHA256SUMS
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views $(HANDOFF_BAD)/build
@@ -62,7 +63,9 @@ check-handoff-bad: $(HANDOFF)/SHA256SUMS
 	grep -q 'FAIL the DEF kept by the sign-off run differs' $(HANDOFF_BAD)/check.log
 	grep -q 'FAIL abstract pin apb_psel has' $(HANDOFF_BAD)/check.log
 	grep -q 'FAIL arc SS setup clk -> req0_valid rise max' $(HANDOFF_BAD)/check.log
-	@echo "check-handoff-bad: the check fails on the moved pin, the changed arc, the changed GDS and the moved component as it should"
+	grep -q 'FAIL arc SS at 80 ps, 80 ps and 10 fF setup clk -> req1_valid rise max' $(HANDOFF_BAD)/check.log
+	! grep -q 'FAIL arc SS setup clk -> req1_valid rise max' $(HANDOFF_BAD)/check.log
+	@echo "check-handoff-bad: the check fails on the moved pin, the changed arc, the arc steepened beyond the first point (at the second point alone), the changed GDS and the moved component as it should"
 
 # Show that the model arc raise moves the arcs that are more optimistic
 # than the measures, and only those, by the right amount, and that it fails

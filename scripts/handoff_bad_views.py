@@ -11,6 +11,9 @@ TOP = "lombok_aqm"
 MOVED_PIN = "apb_psel"
 CHANGED_PIN = "req0_valid"
 ARC_STEP_PS = 10.0
+SLOPE_PIN = "req1_valid"
+SLOPE_FROM_PS = 40.0
+SLOPE_PS_PER_PS = 0.25
 
 
 def shift_values(match):
@@ -76,6 +79,32 @@ def main():
     text = text[:match.start()] + shift_values(match) + text[match.end():]
     lib.write_text(text)
 
+    # Steepen another setup arc above 40 ps of data slew alone, so that the
+    # table keeps its figure at the check's first point and is 10 ps slower
+    # at 80 ps
+    start = text.index(f'pin("{SLOPE_PIN}")')
+    setup = text.index("timing_type : setup_rising;", start)
+    block = re.compile(r"(rise_constraint\(([^)]*)\) \{\s*values\()([^;]*)")
+    match = block.search(text, setup)
+    if match is None:
+        sys.exit(f"handoff-bad: no setup arc of {SLOPE_PIN} in {lib}")
+    template = re.search(rf"lu_table_template\({re.escape(match.group(2))}\) \{{(.*?)\}}", text, re.S)
+    index_2 = re.search(r'index_2\("([^"]*)"\)', template.group(1)) if template else None
+    if index_2 is None:
+        sys.exit(f"handoff-bad: no second index for the setup arc of {SLOPE_PIN} in {lib}")
+    slews = [float(word) for word in index_2.group(1).split(",")]
+    rows = re.findall(r'"([^"]*)"', match.group(3))
+    steep = []
+    for row in rows:
+        values = [float(word) for word in row.split(",")]
+        if len(values) != len(slews):
+            sys.exit(f"handoff-bad: a row of the setup arc of {SLOPE_PIN} does not fit its template")
+        steep.append(",".join(f"{value + SLOPE_PS_PER_PS * max(0.0, slew - SLOPE_FROM_PS):g}"
+                              for value, slew in zip(values, slews)))
+    text = text[:match.start(3)] + ",\\\n".join(f'"{row}"' for row in steep) + ")" + \
+        text[match.end(3):].lstrip(")")
+    lib.write_text(text)
+
     # Change one byte in the middle of the GDS
     gds = views / f"{TOP}.gds"
     data = bytearray(gds.read_bytes())
@@ -89,7 +118,7 @@ def main():
         lines.append(f"{hashlib.sha256((views / name).read_bytes()).hexdigest()}  {name}")
     (views / "SHA256SUMS").write_text("\n".join(lines) + "\n")
     print(f"handoff-bad: moved {MOVED_PIN}, slowed the setup of {CHANGED_PIN} by {ARC_STEP_PS:g} ps, "
-          f"changed one byte of the GDS in {views}")
+          f"steepened the setup of {SLOPE_PIN} above {SLOPE_FROM_PS:g} ps, changed one byte of the GDS in {views}")
     if args.bad_build:
         print(f"handoff-bad: moved one component of {args.def_path} by one site in {args.bad_build}")
 
