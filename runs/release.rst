@@ -246,6 +246,16 @@ That is the width goal. The moved table is compared by the open timer at
 both points: -133.14 against -133.14 ps at 40 ps / 5 fF, and -130.26
 against -130.27 ps at 80 ps / 10 fF.
 
+After the release run, commit ``fe28d2c`` made the bad-input case steepen one
+more setup arc, from ``clk`` to a rising ``req1_valid``, by 0.25 ps for each
+ps of data slew above 40 ps, which leaves the first point's figure as it
+was. ``make check-handoff-bad`` was run at that commit on the release
+databases, in a build copied from release 1.0's clean build with the views
+and hand-off collected again: it failed that arc at the second point alone
+(model -67.05 ps, routed -76.97 ps) and every other spoiled item as
+before, and so passed. The release run's own ``check-handoff-bad`` had the
+three earlier spoils only.
+
 Release 1.0
 -----------
 
