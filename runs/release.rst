@@ -254,7 +254,7 @@ databases, in a build copied from release 1.0's clean build with the views
 and hand-off collected again: it failed that arc at the second point alone
 (model -67.05 ps, routed -76.97 ps) and every other spoiled item as
 before, and so passed. The release run's own ``check-handoff-bad`` had the
-three earlier spoils only.
+four earlier spoils only: the moved pin, the slowed arc, the changed GDS byte and the moved DEF component.
 
 Release 1.0
 -----------
