@@ -87,7 +87,7 @@ max = 28
 
 # narrower outline, 12% of the base width given up on the east edge
 [[goal]]
-figure = "width_um"
+figure = "die_width_um"
 max = 285.12
 
 [[goal]]
