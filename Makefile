@@ -43,6 +43,9 @@ include $(sort $(wildcard flow/*.mk))
 include $(sort $(wildcard flow/*/flow.mk))
 include scripts/checks.mk
 
+# Changes to the signed-off design, each an ECO on the released databases
+include $(sort $(wildcard eco/*.mk))
+
 # Floorplan from the current netlist
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/pnr/floorplan.inputs: $(NETLIST_$(level))))
 
@@ -112,7 +115,7 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 # ends.
 CI_CHECKS = mutants-lombok_aqm coverage-lombok_aqm function-lombok_aqm function-aqm_bank function-aqm_decision \
   early-aqm_bank equivalence-aqm_bank check-floorplan-aqm_bank early-aqm_decision early-lombok_aqm \
-  check-claims check-floorplan-bad check-cases
+  check-claims check-floorplan-bad check-cases $(ECO_CI_CHECKS)
 
 .PHONY: ci
 ci:
