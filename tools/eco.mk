@@ -29,3 +29,14 @@ pnr_flow_in = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CURDIR)/$(2) \
   OPENROAD_EXE=$(pnr_tool) NUM_CORES=$(PNR_THREADS) \
   $(FLOW_ARGS_$(1)) $(3)
+
+# Prove the ECO's routed netlist of this revision equal to the patched RTL,
+# with the patched synthesis' stages as hints
+.PHONY: equivalence-eco-aqm_decision
+equivalence-eco-aqm_decision: $(BUILD)/eco/aqm_decision/eqcheck/done
+
+$(BUILD)/eco/aqm_decision/eqcheck/done: $(BUILD)/eco/aqm_decision/eco.done tools/eqcheck.py
+	$(PYTHON) tools/eqcheck.py --level aqm_decision --netlist $(BUILD)/eco/aqm_decision/final.v \
+	  --sources $(BASE_BUILD)/eco/src --stages $(ECO_SYNTH)/stages --out $(BUILD)/eco/aqm_decision/eqcheck \
+	  --wall $(EQCHECK_WALL) --threads $(EQCHECK_THREADS)
+	touch $@

@@ -24,9 +24,10 @@ def liberty_files():
     return kit, files
 
 
-def rtl_files():
-    with open("rtl/files.f") as listing:
-        return [line.strip() for line in listing if line.strip() and not line.startswith(("#", "//"))]
+def rtl_files(root):
+    with open(os.path.join(root, "rtl/files.f")) as listing:
+        return [os.path.join(root, line.strip()) if root != "." else line.strip()
+                for line in listing if line.strip() and not line.startswith(("#", "//"))]
 
 
 def without_scan_outputs(source, target, top):
@@ -53,6 +54,7 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(MACROS))
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages", help="synthesis stages of the same RTL, as hints")
+    parser.add_argument("--sources", default=".", help="folder that holds rtl/files.f and the RTL it lists")
     parser.add_argument("--out", required=True)
     parser.add_argument("--wall", type=int, default=900, help="time budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
@@ -67,14 +69,14 @@ def main():
     libraries += [f"{kit}/{macro}.lib" for macro in MACROS[args.level]]
 
     # Write the reference from the RTL, without the scan outputs
-    print(f"eqcheck: reference of {args.level} from rtl/files.f", flush=True)
+    print(f"eqcheck: reference of {args.level} from {os.path.join(args.sources, 'rtl/files.f')}", flush=True)
     command = ["gatesyn", "ref", "--top", args.level, "-o", f"{inputs}/ref.v",
                "--findings", f"{inputs}/findings.txt", "--remove-port", "scan_out", "--threads", str(args.threads)]
     for library in libraries:
         command += ["--lib", library]
     if args.level == "lombok_aqm":
         command += ["--blackbox", "aqm_bank", "--blackbox", "aqm_decision"]
-    subprocess.run(command + rtl_files(), check=True)
+    subprocess.run(command + rtl_files(args.sources), check=True)
 
     # Copy the netlist and the hints below the working folder
     print(f"eqcheck: netlist {args.netlist} without scan outputs", flush=True)
