@@ -78,3 +78,13 @@ $(ECO_DECISION)/eco.done: $(ECO_DECISION)/routed.done flow/write_views.tcl flow/
 	  $(ECO_DECISION)/views/aqm_decision_typical.lib > $@
 
 .PRECIOUS: $(ECO_DECISION)/eco.inputs
+
+# Close-up of the first probability unit's added cells, among the placed
+# cells with wires and fill hidden
+.PHONY: eco-picture
+eco-picture: runs/eco_certain.png
+
+runs/eco_certain.png: $(ECO_DECISION)/eco.done eco/picture.tcl
+	DEF_IN=$(CURDIR)/$(ECO_DECISION)/final.def IMAGE_OUT=$(CURDIR)/$@ \
+	  ECO_CELLS="$$(sed -n 's/^find_patch:   add \(eco_certain_cell_[0-9]*\) .*/\1/p' $(ECO_DECISION)/find_patch.log | head -8)" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit eco/picture.tcl
