@@ -31,9 +31,31 @@ endif
 SIGNOFF_OUT := $(BASE_BUILD)/signoff
 LEVELS := aqm_bank aqm_decision lombok_aqm
 
-# Build folder and sign-off run of a level in this revision
+# Functional ECO on the released databases of both revisions. With
+# ECO=certain the hand-off and the project's checks read this revision's
+# ECO layout and views of the decision unit, the top's GDS with that
+# layout in place and the ECO's own sign-off runs. The bank and the top's
+# placement and routing stay as released.
+ECO ?=
+ifeq ($(ECO),)
+ECO_LEVELS :=
+ECO_PARTITIONS :=
+else ifeq ($(ECO),certain)
+ECO_LEVELS := aqm_decision lombok_aqm
+ECO_PARTITIONS := aqm_decision
+else
+$(error ECO is certain or empty, not $(ECO))
+endif
+ECO_DECISION := $(BUILD)/eco/aqm_decision
+ECO_TOP := $(BUILD)/eco/lombok_aqm
+
+# Build folder and sign-off run of a level in this revision, and the
+# folder and record of the final layout that the checks read
 level_build = $(if $(filter $(1),$(SHARED_LEVELS)),$(BASE_BUILD),$(BUILD))
-signoff_run = $(SIGNOFF_OUT)/$(1)$(if $(filter $(1),$(SHARED_LEVELS)),,$(REVISION_SUFFIX))
+signoff_run = $(SIGNOFF_OUT)/$(1)$(if $(filter $(1),$(SHARED_LEVELS)),,$(REVISION_SUFFIX))$(if $(filter $(1),$(ECO_LEVELS)),_eco)
+layout_dir = $(if $(filter $(1),$(ECO_PARTITIONS)),$(BUILD)/eco/$(1),$(call level_build,$(1))/$(1))
+layout_done = $(if $(filter $(1),$(ECO_PARTITIONS)),$(BUILD)/eco/$(1)/views.done,$(call level_build,$(1))/$(1)/pnr/finish.done)
+TOP_LAYOUT_GDS = $(if $(ECO),$(ECO_TOP),$(BUILD)/lombok_aqm)/final.gds
 SIGNOFF_JOBS ?= 4
 CI_PARALLEL ?= 1
 
