@@ -136,23 +136,34 @@ MODEL_DATA_SLEW = 40
 MODEL_LOAD = 5
 MODEL_RAISE_THRESHOLD = 2
 MODEL_POINT = --clock-slew $(MODEL_CLOCK_SLEW) --data-slew $(MODEL_DATA_SLEW) --load $(MODEL_LOAD)
-TOP_VIEWS = $(BUILD)/lombok_aqm/views
-$(TOP_VIEWS)/done: $(BUILD)/lombok_aqm/pnr/final.done flow/lombok_aqm/views.tcl flow/lombok_aqm/model_arcs.tcl \
-  scripts/raise_model_arcs.py
+
+# Write, time and raise one corner's model in FOLDER, which holds the
+# constraints: $(call top_model,CORNER,FOLDER,LOG_PREFIX,FLOW_ARGS)
+top_model = $(call pnr_flow,lombok_aqm,run CORNERS=$(1) \
+  RUN_SCRIPT=$(CURDIR)/flow/lombok_aqm/views.tcl RUN_LOG_NAME_STEM=$(3)views_$(1) \
+  VIEW_SDC=$(CURDIR)/$(2)/views.sdc VIEW_DIR=$(CURDIR)/$(2) MODEL_DIR=$(CURDIR)/$(2)/written $(4)) && \
+  $(call pnr_flow,lombok_aqm,run CORNERS=$(1) \
+  RUN_SCRIPT=$(CURDIR)/flow/lombok_aqm/model_arcs.tcl RUN_LOG_NAME_STEM=$(3)model_arcs_$(1) \
+  ARCS_SDC=$(CURDIR)/$(2)/written/arcs.sdc ARCS_OUT=$(CURDIR)/$(2)/written/lombok_aqm_$(1).arcs \
+  MODEL_CLOCK_SLEW=$(MODEL_CLOCK_SLEW) MODEL_DATA_SLEW=$(MODEL_DATA_SLEW) MODEL_LOAD=$(MODEL_LOAD) $(4)) && \
+  $(PYTHON) scripts/raise_model_arcs.py --model $(2)/written/lombok_aqm_$(1).lib \
+  --arcs $(2)/written/lombok_aqm_$(1).arcs --out $(2)/lombok_aqm_$(1).lib $(MODEL_POINT) \
+  --threshold $(MODEL_RAISE_THRESHOLD) | tee $(2)/written/raise_$(1).log
+
+# Constraints of the models, without the board's driving cells, and of the
+# arc timing, without the port budgets either
+define top_model_constraints
 	rm -rf $(@D)/written
 	mkdir -p $(@D)/written
 	grep -v '^set_driving_cell' $(RESULTS_lombok_aqm)/6_final.sdc > $(@D)/views.sdc
 	grep -Ev '^\s*(set_input_delay|set_output_delay|set_load|set_driving_cell)\b' $(@D)/views.sdc > $(@D)/written/arcs.sdc
-	$(foreach corner,slow fast,$(call pnr_flow,lombok_aqm,run CORNERS=$(corner) \
-	  RUN_SCRIPT=$(CURDIR)/flow/lombok_aqm/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
-	  VIEW_SDC=$(CURDIR)/$(@D)/views.sdc VIEW_DIR=$(CURDIR)/$(@D) MODEL_DIR=$(CURDIR)/$(@D)/written) && \
-	  $(call pnr_flow,lombok_aqm,run CORNERS=$(corner) \
-	  RUN_SCRIPT=$(CURDIR)/flow/lombok_aqm/model_arcs.tcl RUN_LOG_NAME_STEM=model_arcs_$(corner) \
-	  ARCS_SDC=$(CURDIR)/$(@D)/written/arcs.sdc ARCS_OUT=$(CURDIR)/$(@D)/written/lombok_aqm_$(corner).arcs \
-	  MODEL_CLOCK_SLEW=$(MODEL_CLOCK_SLEW) MODEL_DATA_SLEW=$(MODEL_DATA_SLEW) MODEL_LOAD=$(MODEL_LOAD)) && \
-	  $(PYTHON) scripts/raise_model_arcs.py --model $(@D)/written/lombok_aqm_$(corner).lib \
-	  --arcs $(@D)/written/lombok_aqm_$(corner).arcs --out $(@D)/lombok_aqm_$(corner).lib $(MODEL_POINT) \
-	  --threshold $(MODEL_RAISE_THRESHOLD) | tee $(@D)/written/raise_$(corner).log &&) true
+endef
+
+TOP_VIEWS = $(BUILD)/lombok_aqm/views
+$(TOP_VIEWS)/done: $(BUILD)/lombok_aqm/pnr/final.done flow/lombok_aqm/views.tcl flow/lombok_aqm/model_arcs.tcl \
+  scripts/raise_model_arcs.py
+	$(top_model_constraints)
+	$(foreach corner,slow fast,$(call top_model,$(corner),$(@D),,) &&) true
 	cp $(RESULTS_lombok_aqm)/6_final.v $(@D)/lombok_aqm.v
 	cp $(RESULTS_lombok_aqm)/6_final.spef $(@D)/lombok_aqm.spef
 	cp $(RESULTS_lombok_aqm)/6_final.sdc $(@D)/lombok_aqm.sdc
