@@ -1,12 +1,20 @@
 # ECO top level
 
 # The top keeps its released placement and routing. Its merged GDS takes
-# the decision unit's ECO layout in place of the released one.
+# the decision unit's ECO layout in place of the released one, and its
+# timing models are made again, in the same three steps, with the
+# decision unit's ECO views.
 ECO_TOP_GDS_INPUTS = $(BUILD)/lombok_aqm/final.gds $(ECO_DECISION)/final.gds scripts/replace_cell_gds.py
+ECO_TOP_MODEL_INPUTS = $(BUILD)/lombok_aqm/pnr/final.done $(RESULTS_lombok_aqm)/6_final.spef \
+  $(RESULTS_lombok_aqm)/6_final.sdc $(TOP_BANK_VIEWS)/aqm_bank_slow.lib $(TOP_BANK_VIEWS)/aqm_bank_fast.lib \
+  $(ECO_DECISION)/views/aqm_decision_slow.lib $(ECO_DECISION)/views/aqm_decision_fast.lib \
+  flow/lombok_aqm/views.tcl flow/lombok_aqm/model_arcs.tcl scripts/raise_model_arcs.py
+ECO_TOP_FLOW_ARGS = DECISION_VIEWS=$(abspath $(ECO_DECISION)/views)
 
-.PHONY: eco-top eco-top-gds
-eco-top: eco-top-gds
+.PHONY: eco-top eco-top-gds eco-top-views
+eco-top: eco-top-gds eco-top-views
 eco-top-gds: $(ECO_TOP)/final.gds
+eco-top-views: $(ECO_TOP)/views/done
 
 # Keep digests of the inputs, so that a step reruns on a change of content
 $(ECO_TOP)/gds.inputs: $(BUILD)/lombok_aqm/final.gds $(ECO_DECISION)/views.done FORCE
@@ -14,10 +22,24 @@ $(ECO_TOP)/gds.inputs: $(BUILD)/lombok_aqm/final.gds $(ECO_DECISION)/views.done 
 	@sha256sum $(ECO_TOP_GDS_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-top-gds: inputs changed"; fi
 
+$(ECO_TOP)/views/inputs.sha256: $(BUILD)/lombok_aqm/pnr/final.done $(ECO_DECISION)/views.done FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_TOP_MODEL_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-top-views: inputs changed"; fi
+
 # Replace the decision unit's cell in the released top's GDS
 $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.inputs
 	$(KLAYOUT_PYTHON) scripts/replace_cell_gds.py --top $(BUILD)/lombok_aqm/final.gds --cell aqm_decision \
 	  --cell-gds $(ECO_DECISION)/final.gds --out $@ | tee $(ECO_TOP)/replace.log
+
+# Write, time and raise the models on the released routed top. The
+# sessions write their abstract apart from the models, because the
+# hand-off takes the released one.
+$(ECO_TOP)/views/done: $(ECO_TOP)/views/inputs.sha256
+	$(top_model_constraints)
+	$(foreach corner,slow fast,$(call top_model,$(corner),$(@D),eco_,VIEW_DIR=$(CURDIR)/$(@D)/written \
+	  $(ECO_TOP_FLOW_ARGS)) &&) true
+	sha256sum $(@D)/lombok_aqm_slow.lib $(@D)/lombok_aqm_fast.lib $(@D)/views.sdc $< > $@
 
 # Show that the replacement fails on a layout without the cell, on one
 # whose standard cell would change the bank's, and on a changed outline,

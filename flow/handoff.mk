@@ -1,8 +1,21 @@
 # Hand-off views of the routed top
 
-HANDOFF = $(BASE_BUILD)/handoff/$(REVISION)
+HANDOFF = $(BASE_BUILD)/handoff/$(REVISION)$(if $(ECO),-eco)
 HANDOFF_MODES = func shift
-HANDOFF_VIEWS = $(addprefix $(BUILD)/lombok_aqm/views/lombok_aqm,.lef _slow.lib _fast.lib .v .spef)
+HANDOFF_VIEWS = $(addprefix $(BUILD)/lombok_aqm/views/lombok_aqm,.lef .v .spef) \
+  $(addprefix $(HANDOFF_MODELS)/lombok_aqm,_slow.lib _fast.lib)
+
+# The ECO's hand-off takes the top's timing models made again with the
+# decision unit's ECO views, and its GDS with the ECO layout in place. The
+# abstract, netlist and parasitics are the released top's, whose own
+# layout the ECO leaves as it is.
+ifeq ($(ECO),)
+HANDOFF_MODELS = $(BUILD)/lombok_aqm/views
+HANDOFF_FLOW_ARGS =
+else
+HANDOFF_MODELS = $(ECO_TOP)/views
+HANDOFF_FLOW_ARGS = DECISION_VIEWS=$(abspath $(ECO_DECISION)/views)
+endif
 
 # Merged GDS, abstract, timing models at SS and FF, netlist and parasitics
 # of the final database, each mode's constraints with its port budgets
@@ -11,18 +24,19 @@ HANDOFF_VIEWS = $(addprefix $(BUILD)/lombok_aqm/views/lombok_aqm,.lef _slow.lib 
 .PHONY: handoff
 handoff: $(HANDOFF)/SHA256SUMS
 
-$(HANDOFF)/SHA256SUMS: $(BUILD)/lombok_aqm/final.gds $(BUILD)/lombok_aqm/final.def $(BUILD)/lombok_aqm/views/done \
+$(HANDOFF)/SHA256SUMS: $(TOP_LAYOUT_GDS) $(BUILD)/lombok_aqm/final.def $(BUILD)/lombok_aqm/views/done \
+  $(HANDOFF_MODELS)/done \
   flow/handoff.mk flow/write_mode_sdc.tcl scripts/pin_table.py scripts/def_pins.py $(addprefix constraints/lombok_aqm.,$(addsuffix .sdc,$(HANDOFF_MODES)))
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(BUILD)/lombok_aqm/final.gds $(HANDOFF)/lombok_aqm.gds
+	cp $(TOP_LAYOUT_GDS) $(HANDOFF)/lombok_aqm.gds
 	cp $(HANDOFF_VIEWS) $(HANDOFF)/
 	$(foreach mode,$(HANDOFF_MODES),$(call pnr_flow,lombok_aqm,run RUN_SCRIPT=$(CURDIR)/flow/write_mode_sdc.tcl \
-	  RUN_LOG_NAME_STEM=handoff_$(mode) MODE_SDC=$(CURDIR)/constraints/lombok_aqm.$(mode).sdc \
-	  SDC_OUT=$(CURDIR)/$(HANDOFF)/lombok_aqm.$(mode).sdc) &&) true
+	  RUN_LOG_NAME_STEM=$(if $(ECO),eco_)handoff_$(mode) MODE_SDC=$(CURDIR)/constraints/lombok_aqm.$(mode).sdc \
+	  SDC_OUT=$(CURDIR)/$(HANDOFF)/lombok_aqm.$(mode).sdc $(HANDOFF_FLOW_ARGS)) &&) true
 	$(PYTHON) scripts/pin_table.py --def $(BUILD)/lombok_aqm/final.def --out $(HANDOFF)/lombok_aqm.pins.csv
 	cd $(HANDOFF) && sha256sum lombok_aqm* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
-	@echo "handoff: $(REVISION) revision in $(HANDOFF)" && cat $(HANDOFF)/SHA256SUMS
+	@echo "handoff: $(REVISION) revision$(if $(ECO), with the ECO $(ECO),) in $(HANDOFF)" && cat $(HANDOFF)/SHA256SUMS
 
 # Check the views against the database that sign-off read: the digests of
 # the GDS and DEF it recorded, its own netlist, the DEF's pins, and each
@@ -32,18 +46,19 @@ $(HANDOFF)/SHA256SUMS: $(BUILD)/lombok_aqm/final.gds $(BUILD)/lombok_aqm/final.d
 # arcs are compared at the point where the models were raised and at a
 # second one with twice the slews and load, so that a table moved there
 # alone, or a wrong slope, shows.
-HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/lombok_aqm$(REVISION_SUFFIX)
-HANDOFF_CHECK_WORK = $(BUILD)/checks/handoff
+HANDOFF_SIGNOFF ?= $(call signoff_run,lombok_aqm)
+HANDOFF_CONFIG ?= signoff/$(notdir $(HANDOFF_SIGNOFF)).toml
+HANDOFF_CHECK_WORK = $(CHECKS_DIR)/handoff
 HANDOFF_SECOND_POINT = 80,80,10
 HANDOFF_TIMER ?= sta -no_splash -threads $(CHECK_THREADS) -exit {script}
-CHECK_HANDOFF = $(PYTHON) scripts/check_handoff.py --config signoff/lombok_aqm$(REVISION_SUFFIX).toml \
+CHECK_HANDOFF = $(PYTHON) scripts/check_handoff.py --config $(HANDOFF_CONFIG) \
   --build-root $(BASE_BUILD) --timer '$(HANDOFF_TIMER)' $(MODEL_POINT) --point $(HANDOFF_SECOND_POINT) \
   --tolerance $(MODEL_RAISE_THRESHOLD)
 
 .PHONY: check-handoff check-handoff-bad
 check-handoff: $(HANDOFF)/SHA256SUMS
 	$(CHECK_HANDOFF) --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) \
-	  --model-sdc $(BUILD)/lombok_aqm/views/views.sdc --work $(HANDOFF_CHECK_WORK)/$(REVISION)
+	  --model-sdc $(HANDOFF_MODELS)/views.sdc --work $(HANDOFF_CHECK_WORK)/$(REVISION)
 
 # Show that the check fails on views with one pin moved, one arc changed,
 # another arc steepened above the first point's slew, which only the
@@ -57,7 +72,7 @@ check-handoff-bad: $(HANDOFF)/SHA256SUMS
 	  --build-root $(BASE_BUILD) --def $(patsubst $(BASE_BUILD)/%,%,$(BUILD)/lombok_aqm/final.def) --bad-build $(HANDOFF_BAD)/build
 	$(subst --build-root $(BASE_BUILD),--build-root $(HANDOFF_BAD)/build,$(CHECK_HANDOFF)) \
 	  --handoff $(HANDOFF_BAD)/views --signoff $(HANDOFF_SIGNOFF) --corners SS \
-	  --model-sdc $(BUILD)/lombok_aqm/views/views.sdc --work $(HANDOFF_BAD)/work > $(HANDOFF_BAD)/check.log; test $$? -eq 1
+	  --model-sdc $(HANDOFF_MODELS)/views.sdc --work $(HANDOFF_BAD)/work > $(HANDOFF_BAD)/check.log; test $$? -eq 1
 	grep -q 'FAIL merged GDS' $(HANDOFF_BAD)/check.log
 	grep -q 'FAIL DEF in the build' $(HANDOFF_BAD)/check.log
 	grep -q 'FAIL the DEF kept by the sign-off run differs' $(HANDOFF_BAD)/check.log
