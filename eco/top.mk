@@ -41,6 +41,14 @@ $(ECO_TOP)/views/done: $(ECO_TOP)/views/inputs.sha256
 	  $(ECO_TOP_FLOW_ARGS)) &&) true
 	sha256sum $(@D)/lombok_aqm_slow.lib $(@D)/lombok_aqm_fast.lib $(@D)/views.sdc $< > $@
 
+# The checks read the ECO's layouts, views and patched sources
+ifneq ($(ECO),)
+CHECK_ECO_FILES = $(patsubst b/%,%,$(shell sed -n 's/^+++ \([^[:space:]]*\).*/\1/p' $(ECO_PATCH)))
+CHECK_ECO_RTL = $(addprefix $(ECO_SRC)/,$(filter rtl/%,$(CHECK_ECO_FILES)))
+CHECK_ECO_SOURCES = $(ECO_SRC)
+check-four-state check-four-state-bad check-claims check-claims-bad: $(ECO_SRC)/applied.sha256
+endif
+
 # Show that the replacement fails on a layout without the cell, on one
 # whose standard cell would change the bank's, and on a changed outline,
 # and that it copies a good layout in

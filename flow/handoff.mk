@@ -2,8 +2,8 @@
 
 HANDOFF = $(BASE_BUILD)/handoff/$(REVISION)$(if $(ECO),-eco)
 HANDOFF_MODES = func shift
-HANDOFF_VIEWS = $(addprefix $(BUILD)/lombok_aqm/views/lombok_aqm,.lef .v .spef) \
-  $(addprefix $(HANDOFF_MODELS)/lombok_aqm,_slow.lib _fast.lib)
+HANDOFF_VIEWS = $(BUILD)/lombok_aqm/views/lombok_aqm.lef $(addprefix $(HANDOFF_MODELS)/lombok_aqm,_slow.lib _fast.lib) \
+  $(addprefix $(BUILD)/lombok_aqm/views/lombok_aqm,.v .spef)
 
 # The ECO's hand-off takes the top's timing models made again with the
 # decision unit's ECO views, and its GDS with the ECO layout in place. The

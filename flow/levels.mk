@@ -81,8 +81,8 @@ final-$(1) views-$(1): $(BUILD)/$(1)/pnr/finish.done
 check-floorplan-$(1): $(BUILD)/$(1)/pnr/global_place.done
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/global_place.def \
 	  --config flow/$(1)/config.mk
-check-routed-$(1): $(call level_build,$(1))/$(1)/pnr/finish.done
-	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(call level_build,$(1))/$(1)/final.def \
+check-routed-$(1): $(call layout_done,$(1))
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(call layout_dir,$(1))/final.def \
 	  --config flow/$(1)/config.mk --stage routed --revision $(REVISION)
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/pnr/finish.done

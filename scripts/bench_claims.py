@@ -12,8 +12,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 DESIGN = ROOT / "designs" / "lombok_aqm.json"
-CHECKERS = ROOT / "tb" / "aqm_claims.sv"
-BREAKER = ROOT / "tests" / "claims_bad_tb.sv"
+CHECKERS = Path("tb") / "aqm_claims.sv"
+BREAKER = Path("tests") / "claims_bad_tb.sv"
 CLAIMS = ("head_never_waits", "reset_two_edges", "queue_never_full")
 
 # Each broken claim, the bench run that breaks it, and the checker that must fire
@@ -42,11 +42,11 @@ def clock_gate_model(tag):
     return models[-1]
 
 
-def write_file_list(tag, design, work, extra):
+def write_file_list(tag, design, work, sources, extra):
     files = [clock_gate_model(tag)]
-    files += sorted((ROOT / "macros").glob("*.v"))
-    files += [ROOT / name for name in design["files"] + design["bench"]["files"]]
-    files += [CHECKERS] + extra
+    files += sorted((sources / "macros").glob("*.v"))
+    files += [sources / name for name in design["files"] + design["bench"]["files"]]
+    files += [sources / CHECKERS] + [sources / name for name in extra]
     missing = [str(path) for path in files if not Path(path).is_file()]
     if missing:
         fail(tag, f"missing sources: {' '.join(missing)}")
@@ -55,14 +55,14 @@ def write_file_list(tag, design, work, extra):
     return list_path
 
 
-def simulate(template, list_path, top, plusargs, log_path):
+def simulate(template, list_path, top, plusargs, log_path, sources):
     command = [word.format(files=list_path, top=top) for word in shlex.split(template)] + plusargs
     start = time.monotonic()
     with open(log_path, "w") as log:
         log.write(" ".join(command) + "\n")
         log.flush()
         try:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT).returncode
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=sources).returncode
         except OSError as error:
             return None, [f"the simulator did not start: {error}"], 0.0
     lines = log_path.read_text(errors="replace").splitlines()
@@ -75,14 +75,14 @@ def fired_claims(lines):
 
 def check_runs(tag, args, design, work):
     # Run every bench run of the design, each of which must pass with no claim fired
-    list_path = write_file_list(tag, design, work, [])
+    list_path = write_file_list(tag, design, work, args.sources, [])
     period = f"+period_ns={design['clocks'][0]['period_ns']}"
     failures = 0
     for entry in design["bench"]["plusargs"]:
         plusargs = shlex.split(entry) + [period]
         name = ",".join(word.lstrip("+") for word in shlex.split(entry))
         status, lines, seconds = simulate(args.simulator, list_path, design["bench"]["top"], plusargs,
-                                          work / f"run.{name}.log")
+                                          work / f"run.{name}.log", args.sources)
         fired = fired_claims(lines)
         verdicts = [line for line in lines if line.startswith("BENCH ")]
         if status == 0 and not fired and verdicts and verdicts[-1] == "BENCH PASS":
@@ -98,13 +98,13 @@ def check_runs(tag, args, design, work):
 
 def check_broken(tag, args, design, work):
     # Break each claim in turn, and expect its own checker, and no other, to fail the run
-    list_path = write_file_list(tag, design, work, [BREAKER])
+    list_path = write_file_list(tag, design, work, args.sources, [BREAKER])
     period = f"+period_ns={design['clocks'][0]['period_ns']}"
     failures = 0
     for broken, claim in BROKEN:
         plusargs = list(BROKEN_RUN) + [f"+break={broken}", period]
         status, lines, seconds = simulate(args.simulator, list_path, design["bench"]["top"], plusargs,
-                                          work / f"break.{broken}.log")
+                                          work / f"break.{broken}.log", args.sources)
         fired = fired_claims(lines)
         if status not in (0, None) and fired == [claim]:
             print(f"{tag}: break={broken} fails on {claim} as it should ({seconds:.1f} s)", flush=True)
@@ -123,7 +123,10 @@ def main():
                         help="command line with {files} for the file list and {top} for the bench")
     parser.add_argument("--work", required=True, help="folder for the file list and logs")
     parser.add_argument("--bad", action="store_true", help="break each claim and expect its checker to fire")
+    parser.add_argument("--sources", type=Path, default=ROOT,
+                        help="folder that holds the design's and the bench's files, such as a patched copy")
     args = parser.parse_args()
+    args.sources = args.sources.resolve()
 
     tag = "claims-bad" if args.bad else "claims"
     work = Path(args.work).resolve()

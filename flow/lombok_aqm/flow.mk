@@ -188,9 +188,10 @@ check-top-floorplan: $(BUILD)/lombok_aqm/pnr/global_place.done
 # The same rules on the routed top, then its pin sides and the eastern
 # keep-out over this revision's outline
 .PHONY: check-routed-lombok_aqm check-top-pins-bad
-check-routed-lombok_aqm: $(BUILD)/lombok_aqm/final.def
+CHECK_PARTITION_LEFS = $(TOP_BANK_VIEWS)/aqm_bank.lef $(call layout_dir,aqm_decision)/views/aqm_decision.lef
+check-routed-lombok_aqm: $(BUILD)/lombok_aqm/final.def $(call layout_done,aqm_decision)
 	$(PYTHON) scripts/check_top_floorplan.py --def $(BUILD)/lombok_aqm/final.def \
-	  $(addprefix --lef ,$(TOP_PARTITION_LEFS))
+	  $(addprefix --lef ,$(CHECK_PARTITION_LEFS))
 	$(PYTHON) scripts/check_floorplan.py --level lombok_aqm --def $(BUILD)/lombok_aqm/final.def \
 	  --config flow/lombok_aqm/config.mk --revision $(REVISION) --only pins
 
