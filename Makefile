@@ -74,11 +74,16 @@ $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/pnr/floorplan.inputs: $(NETLI
 .PHONY: help
 help:
 	@echo "make ci          checks of every landing: bench, synthesis, bank placement, equivalence, constraints"
-	@echo "make signoff     rebuild both revisions to GDS, sign off all five runs and run the project's checks"
-	@echo "make signoff-revision  the same for one REVISION, partitions first"
+	@echo "make signoff     rebuild both revisions to GDS, apply the ECO to each, sign off the ECO design's five runs"
+	@echo "                 and run the project's checks on the ECO databases"
+	@echo "make signoff-release12  release 1.2's run: the frozen design's five runs and the project's checks"
+	@echo "make signoff-revision  the frozen design's runs and checks for one REVISION, partitions first"
 	@echo "make synth       synthesize every level (synth-LEVEL for one)"
 	@echo "make place-LEVEL floorplan and place a partition"
 	@echo "make handoff     collect the routed top's hand-off views in build/handoff/REVISION"
+	@echo "make eco-top     the ECO top's GDS and timing models, from the decision unit's ECO (eco-aqm_decision)"
+	@echo "ECO=certain      the hand-off and the project's checks on the ECO databases and runs, the hand-off in"
+	@echo "                 build/handoff/REVISION-eco"
 	@echo "REVISION=narrow  the same targets for the narrower outline, in build/narrow"
 
 # Sign-off checks on the sources alone. Coverage and mutants run at the top,
@@ -148,9 +153,11 @@ ci:
 # Full rebuild and sign-off of both revisions. Every layout is built
 # first, then the five whole runs, partitions before tops, and the
 # project's own checks of what sign-off doesn't measure follow for each
-# revision. The
-# narrower revision signs off its own decision unit and top, checks them
-# with the base's bank, and compares its pins and bank with the base.
+# revision. The narrower revision signs off its own decision unit and top,
+# checks them with the base's bank, and compares its pins and bank with
+# the base. make signoff does this for the ECO design, which is what is
+# handed over, and make signoff-release12 for the frozen design, as
+# release 1.2 was signed off.
 SIGNOFF_SCRIPTS = check-routed-aqm_bank check-routed-aqm_decision check-routed-lombok_aqm
 SIGNOFF_SCRIPTS += check-four-state check-scan check-flat-timing check-slvt check-handoff
 ifeq ($(REVISION),base)
@@ -168,15 +175,35 @@ endif
 # stage records reach the base's synthesis and bank.
 SIGNOFF_PARTITION_RUNS = aqm_bank aqm_decision aqm_decision_narrow
 SIGNOFF_TOP_RUNS = lombok_aqm lombok_aqm_narrow
-SIGNOFF_RUNS = $(SIGNOFF_PARTITION_RUNS) $(SIGNOFF_TOP_RUNS)
 SIGNOFF_PARTITION_JOBS ?= 5
 SIGNOFF_TOP_JOBS ?= 7
 SIGNOFF_PNR_THREADS ?= 7
 
-.PHONY: signoff signoff-layouts signoff-checks
+# The ECO is made on the released databases, so they are rebuilt first,
+# and then the ECO of each revision. The bank's own run stands among the
+# ECO's, because the ECO leaves the bank as it is.
+SIGNOFF_ECO = certain
+SIGNOFF_ECO_PARTITION_RUNS = aqm_bank aqm_decision_eco aqm_decision_narrow_eco
+SIGNOFF_ECO_TOP_RUNS = lombok_aqm_eco lombok_aqm_narrow_eco
+SIGNOFF_RUNS = $(sort $(SIGNOFF_PARTITION_RUNS) $(SIGNOFF_TOP_RUNS) $(SIGNOFF_ECO_PARTITION_RUNS) $(SIGNOFF_ECO_TOP_RUNS))
+
+.PHONY: signoff signoff-release12 signoff-layouts signoff-eco-layouts signoff-checks
 # A run that fails does not stop the later runs and checks, so that one
 # make gives every verdict; make then ends with the failure.
 signoff:
+	@echo "signoff: started $$(date -u '+%F %T') at commit $$(git rev-parse --short HEAD), with the ECO $(SIGNOFF_ECO)"
+	$(MAKE) --no-print-directory signoff-layouts
+	$(MAKE) --no-print-directory signoff-eco-layouts
+	@failed=; \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target SIGNOFF_RUN_JOBS=$(SIGNOFF_PARTITION_JOBS) \
+	  $(addprefix signoff-run-,$(SIGNOFF_ECO_PARTITION_RUNS)) || failed="$$failed partitions"; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target SIGNOFF_RUN_JOBS=$(SIGNOFF_TOP_JOBS) \
+	  $(addprefix signoff-run-,$(SIGNOFF_ECO_TOP_RUNS)) || failed="$$failed tops"; \
+	$(MAKE) --no-print-directory -k ECO=$(SIGNOFF_ECO) signoff-checks || failed="$$failed checks"; \
+	echo "signoff: finished $$(date -u '+%F %T')$${failed:+; failed:$$failed}"; \
+	test -z "$$failed"
+
+signoff-release12:
 	@echo "signoff: started $$(date -u '+%F %T') at commit $$(git rev-parse --short HEAD)"
 	$(MAKE) --no-print-directory signoff-layouts
 	@failed=; \
@@ -198,6 +225,14 @@ signoff-layouts:
 	$(MAKE) --no-print-directory REVISION=base PNR_THREADS=$(SIGNOFF_PNR_THREADS) final-lombok_aqm
 	$(MAKE) --no-print-directory REVISION=narrow PNR_THREADS=$(SIGNOFF_PNR_THREADS) \
 	  final-aqm_decision views-aqm_decision final-lombok_aqm
+
+# The decision unit's ECO one revision after the other, since both share
+# its patched synthesis, then each top's GDS with it in place
+signoff-eco-layouts:
+	$(MAKE) --no-print-directory REVISION=base PNR_THREADS=$(SIGNOFF_PNR_THREADS) eco-aqm_decision
+	$(MAKE) --no-print-directory REVISION=narrow PNR_THREADS=$(SIGNOFF_PNR_THREADS) eco-aqm_decision
+	$(MAKE) --no-print-directory REVISION=base eco-top-gds
+	$(MAKE) --no-print-directory REVISION=narrow eco-top-gds
 
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 $(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
