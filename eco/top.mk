@@ -4,11 +4,12 @@
 # the decision unit's ECO layout in place of the released one, and its
 # timing models are made again, in the same three steps, with the
 # decision unit's ECO views.
-ECO_TOP_GDS_INPUTS = $(BUILD)/lombok_aqm/final.gds $(ECO_DECISION)/final.gds scripts/replace_cell_gds.py
+ECO_TOP_GDS_INPUTS = $(BUILD)/lombok_aqm/final.gds $(ECO_DECISION)/final.gds scripts/replace_cell_gds.py eco/top.mk
 ECO_TOP_MODEL_INPUTS = $(BUILD)/lombok_aqm/pnr/final.done $(RESULTS_lombok_aqm)/6_final.spef \
   $(RESULTS_lombok_aqm)/6_final.sdc $(TOP_BANK_VIEWS)/aqm_bank_slow.lib $(TOP_BANK_VIEWS)/aqm_bank_fast.lib \
   $(ECO_DECISION)/views/aqm_decision_slow.lib $(ECO_DECISION)/views/aqm_decision_fast.lib \
-  flow/lombok_aqm/views.tcl flow/lombok_aqm/model_arcs.tcl scripts/raise_model_arcs.py
+  flow/lombok_aqm/views.tcl flow/lombok_aqm/model_arcs.tcl scripts/raise_model_arcs.py \
+  flow/lombok_aqm/config.mk flow/lombok_aqm/flow.mk eco/top.mk tools/pnr.mk
 ECO_TOP_FLOW_ARGS = DECISION_VIEWS=$(abspath $(ECO_DECISION)/views)
 
 .PHONY: eco-top eco-top-gds eco-top-views

@@ -54,12 +54,9 @@ def same_cell(layout_a, cell_a, layout_b, cell_b):
                                  str(inst.a), str(inst.b)) for inst in cell.each_inst()))
     if instances[0] != instances[1]:
         return False
-    infos = {}
-    for layout in (layout_a, layout_b):
-        for index in layout.layer_indexes():
-            info = layout.get_info(index)
-            infos[(info.layer, info.datatype)] = info
-    for layer, datatype in infos:
+    layers = {(layout.get_info(index).layer, layout.get_info(index).datatype)
+              for layout in (layout_a, layout_b) for index in layout.layer_indexes()}
+    for layer, datatype in sorted(layers):
         regions = []
         texts = []
         for layout, cell in ((layout_a, cell_a), (layout_b, cell_b)):
@@ -95,7 +92,7 @@ def main():
     if old_cell is None:
         fail(f"{args.top} has no cell {args.cell}")
     old_index = old_cell.cell_index()
-    top_cells = [cell for cell in top_layout.top_cells()]
+    top_cells = list(top_layout.top_cells())
     if old_index in [cell.cell_index() for cell in top_cells]:
         fail(f"{args.cell} is a top cell of {args.top}, not a part of it")
     placements = sum(1 for _ in old_cell.each_parent_inst())
@@ -127,9 +124,7 @@ def main():
     for index in new_below:
         name = new_layout.cell(index).name
         existing = top_layout.cell(name)
-        if name in names_alone:
-            continue
-        if existing is None:
+        if name in names_alone or existing is None:
             continue
         if same_cell(top_layout, existing, new_layout, new_layout.cell(index)):
             mapping[index] = existing.cell_index()
@@ -148,9 +143,11 @@ def main():
     for index in new_layout.layer_indexes():
         info = new_layout.get_info(index)
         target = top_layout.find_layer(info.layer, info.datatype)
-        layers[index] = target if target is not None else top_layout.insert_layer(db.LayerInfo(info.layer, info.datatype))
+        if target is None:
+            target = top_layout.insert_layer(db.LayerInfo(info.layer, info.datatype))
+        layers[index] = target
     replaced = []
-    unchanged = []
+    equal = []
     added = []
     for index in new_layout.each_cell_bottom_up():
         if index not in new_below and index != new_cell.cell_index():
@@ -162,7 +159,7 @@ def main():
             target = old_cell
         elif source.name in names_alone:
             target = top_layout.cell(names_alone[source.name])
-            (unchanged if same_cell(top_layout, target, new_layout, source) else replaced).append(source.name)
+            (equal if same_cell(top_layout, target, new_layout, source) else replaced).append(source.name)
         else:
             target = top_layout.create_cell(source.name)
             added.append(source.name)
@@ -205,7 +202,7 @@ def main():
 
     print(f"{TAG}: replaced {args.cell}: {old_shapes[0]} shapes in the cell itself before, {new_shapes[0]} after; "
           f"{len(old_below)} cells below it before, {len(new_below_top)} after", flush=True)
-    print(f"{TAG}: cells below it: {len(shared)} shared with the rest of the top and equal, {len(unchanged)} of its "
+    print(f"{TAG}: cells below it: {len(shared)} shared with the rest of the top and equal, {len(equal)} of its "
           f"own equal, {len(replaced)} replaced, {len(added)} added, {len(removed)} removed; {old_shapes[1]} shapes "
           f"in its own cells before, {new_shapes[1]} after", flush=True)
     for label, names in (("replaced", replaced), ("added", added), ("removed", removed)):
