@@ -21,3 +21,241 @@
 +    probability <= certain ? CERTAIN : sum[PROB_W-1:0];
  
  endmodule
+--- a/model/aqm_model.py
++++ b/model/aqm_model.py
+@@ -10,6 +10,7 @@
+ DELAY_MAX = 4095
+ DELAY_OUT_MAX = 511
+ P_MAX = 1024
++BASE_CERTAIN = 1023
+ SLOPE_SHIFT = 6
+ LFSR_DEFAULT = 0x9E3779B9
+ LFSR_STEPS = 20
+@@ -107,8 +108,9 @@
+     return row
+ 
+ 
+-# Build a row whose probabilities do not depend on the delay. A base stops at
+-# 1023, so 1024 takes a slope and holds only from a delay of 1 up.
++# Build a row whose probabilities do not depend on the delay. A base of 1023
++# gives 1024 at every delay. The slope of 64 is left in so that the row is
++# the one that gave 1024 from a delay of 1 up before release 1.3.
+ def flat_row(drop_p, mark_p):
+     def constant(p):
+         if p >= P_MAX:
+@@ -129,6 +131,8 @@
+     start = chosen >> 20
+     base = (chosen >> 10) & 0x3FF
+     slope = chosen & 0x3FF
++    if base == BASE_CERTAIN:
++        return P_MAX
+     return min(base + ((slope * (delay_value - start)) >> SLOPE_SHIFT), P_MAX)
+ 
+ 
+--- a/tb/aqm_tb_pkg.sv
++++ b/tb/aqm_tb_pkg.sv
+@@ -9,6 +9,9 @@
+   localparam int DELAY_MAX = 4095;
+   localparam int DELAY_OUT_MAX = 511;
+   localparam int P_MAX = 1024;
++  localparam int BASE_CERTAIN = 1023;
++  localparam int LFSR_STEPS = 20;
++  localparam logic [31:0] LFSR_DEFAULT = 32'h9E3779B9;
+ 
+   // verdicts
+   localparam int ACCEPT = 0;
+@@ -109,6 +112,8 @@
+     end
+     if (!found)
+       return 0;
++    if (int'(chosen[19:10]) == BASE_CERTAIN)
++      return P_MAX;
+     start = int'(chosen[31:20]);
+     p = longint'(chosen[19:10]) + ((longint'(chosen[9:0]) * longint'(delay - start)) >>> 6);
+     return (p > P_MAX) ? P_MAX : int'(p);
+@@ -139,4 +144,36 @@
+     end
+   endfunction
+ 
++  // random numbers of one lane
++  function automatic logic [31:0] lfsr_advance(logic [31:0] state);
++    for (int step = 0; step < LFSR_STEPS; step++)
++      state = {state[30:0], state[31] ^ state[21] ^ state[1] ^ state[0]};
++    return state;
++  endfunction
++
++  function automatic logic [31:0] seed_state(logic [31:0] value);
++    return (value == '0) ? LFSR_DEFAULT : value;
++  endfunction
++
++  function automatic logic [19:0] first_rnd(logic [31:0] seed);
++    logic [31:0] state;
++    state = lfsr_advance(seed_state(seed));
++    return state[19:0];
++  endfunction
++
++  // Find a nonzero seed whose next decision draws value in the rnd bits
++  // under mask, or return 0. The candidates follow a linear congruential
++  // sequence from start, because consecutive seeds leave rnd[19:10] with
++  // only a few of its values.
++  function automatic logic [31:0] seed_drawing(logic [31:0] start, logic [19:0] mask, logic [19:0] value);
++    logic [31:0] seed;
++    seed = start;
++    for (int attempt = 0; attempt < 65536; attempt++) begin
++      seed = seed * 32'd1664525 + 32'd1013904223;
++      if (seed != '0 && (first_rnd(seed) & mask) == value)
++        return seed;
++    end
++    return '0;
++  endfunction
++
+ endpackage
+--- a/tb/lombok_aqm_tb.sv
++++ b/tb/lombok_aqm_tb.sv
+@@ -2282,6 +2282,138 @@
+     keep_backlog = 1'b0;
+   endtask
+ 
++  // A base of 1023 is certain
++
++  function automatic logic [127:0] request_slot(input int pipe, input int voq, input int length);
++    logic [127:0] line;
++    line = '0;
++    line[127:124] = 4'(OP_TRAFFIC);
++    line[123 - pipe] = 1'b1;
++    line[106 - 36 * pipe +: 11] = 11'(voq);
++    line[92 - 36 * pipe +: 14] = 14'(length);
++    return line;
++  endfunction
++
++  // Each case is decided twice in every lane, once with a seed that draws
++  // the rnd bits under its mask as 1023 and once with a random seed. Every
++  // request goes to a VOQ of its own that is still empty.
++  task automatic run_certain();
++    string names [5];
++    logic [255:0] cases [5];
++    int floors [5];
++    int lengths [5];
++    logic [19:0] masks [5];
++    logic [31:0] seed;
++    logic [31:0] search;
++    logic [19:0] rnd [4];
++    int voqs [4];
++    int next_local [4];
++    int delay;
++    int first_id;
++    int lane;
++    int p_drop;
++    int p_mark;
++    int expected;
++    int checked;
++    int critical;
++
++    // drop and mark on a whole row of base 1023
++    names[0] = "drop row";
++    cases[0] = flat_row(1024, 0);
++    masks[0] = 20'h003FF;
++    names[1] = "mark row";
++    cases[1] = flat_row(0, 1024);
++    masks[1] = 20'hFFC00;
++
++    // of two segments with one start, the higher one is chosen
++    names[2] = "drop tie to base 1023";
++    cases[2] = {{4{segment(0, 0, 0)}}, segment(4095, 0, 0), segment(4095, 0, 0), segment(0, 1023, 0), segment(0, 1022, 0)};
++    masks[2] = 20'h003FF;
++    names[3] = "drop tie to base 1022";
++    cases[3] = {{4{segment(0, 0, 0)}}, segment(4095, 0, 0), segment(4095, 0, 0), segment(0, 1022, 0), segment(0, 1023, 0)};
++    masks[3] = 20'h003FF;
++    for (int index = 0; index < 4; index++) begin
++      floors[index] = 4194303;
++      lengths[index] = 4095;
++    end
++
++    // at the start of a later segment, 100 bytes at a floor of 1024
++    names[4] = "drop at a later start";
++    cases[4] = {{4{segment(0, 0, 0)}}, segment(3000, 0, 0), segment(200, 0, 0), segment(100, 1023, 0), segment(0, 0, 0)};
++    masks[4] = 20'h003FF;
++    floors[4] = 1024;
++    lengths[4] = 100;
++
++    for (int index = 0; index < 4; index++)
++      next_local[index] = 0;
++    search = 32'd1;
++    checked = 0;
++    critical = 0;
++    slot_mode = 1'b1;
++    write_register(CONTROL, 32'h30);
++    for (int number = 0; number < 5; number++) begin
++      note($sformatf("case %0d: %s", number, names[number]));
++      write_register(RATE_FLOOR, 32'(floors[number]));
++      load_row(0, cases[number]);
++      for (int draw = 0; draw < 2; draw++) begin
++
++        // seed every lane
++        for (lane = 0; lane < 4; lane++) begin
++          if (draw == 0) begin
++            seed = seed_drawing(search, masks[number], masks[number]);
++            if (seed == '0)
++              fail($sformatf("no seed from 0x%08h draws 1023 under mask 0x%05h", search, masks[number]));
++            search = seed;
++          end else
++            seed = $urandom;
++          rnd[lane] = first_rnd(seed);
++          write_register(SEED + 12'(4 * lane), seed);
++        end
++
++        // one request in each lane, lengths 0 and up to the case's
++        first_id = request_count;
++        for (lane = 0; lane < 4; lane++) begin
++          voqs[lane] = (next_local[lane] << 2) | lane;
++          next_local[lane]++;
++          slot_queue.push_back(request_slot(lane & 1, voqs[lane], (draw == 0) ? lengths[number] : ((number == 4) ? 100 : 0)));
++        end
++        wait_idle();
++
++        // check each verdict against the row
++        for (int id = first_id; id < request_count; id++) begin
++          lane = bank_of(rq_voq[id]);
++          if (rq_voq[id] != voqs[lane] || !rq_decided[id])
++            continue;
++          delay = (number == 4) ? 100 : 0;
++          p_drop = probability(cases[number], delay, 0);
++          p_mark = probability(cases[number], delay, 4);
++          if (rnd[lane][9:0] < 10'(p_drop) || p_drop >= P_MAX)
++            expected = DROP;
++          else if (rnd[lane][19:10] < 10'(p_mark) || p_mark >= P_MAX)
++            expected = MARK;
++          else
++            expected = ACCEPT;
++          checked++;
++          if ((p_drop >= P_MAX && rnd[lane][9:0] == 10'h3FF) ||
++              (p_drop < P_MAX && rnd[lane][9:0] >= 10'(p_drop) && p_mark >= P_MAX && rnd[lane][19:10] == 10'h3FF))
++            critical++;
++          if (rq_delay[id] != delay)
++            fail($sformatf("certain lane %0d %s: delay %0d, expected %0d", lane, names[number], rq_delay[id], delay));
++          if (rq_verdict[id] != expected)
++            fail($sformatf("certain lane %0d %s at delay %0d: p_drop %0d, p_mark %0d, rnd[9:0] %0d, rnd[19:10] %0d: verdict %0d, expected %0d",
++                           lane, names[number], delay, p_drop, p_mark, rnd[lane][9:0], rnd[lane][19:10], rq_verdict[id], expected));
++        end
++      end
++    end
++    slot_mode = 1'b0;
++    note($sformatf("%0d decisions checked, %0d of them draw 1023 where p is 1024", checked, critical));
++    if (checked != 40)
++      fail($sformatf("only %0d of 40 decisions were checked", checked));
++
++    // Leave the verdict statistics out, because half the draws were chosen.
++    statistic_decisions = 0;
++  endtask
++
+   // Main
+ 
+   initial begin
+@@ -2395,6 +2527,7 @@
+       "reset": run_reset();
+       "apb": run_apb();
+       "queues": run_queues();
++      "certain": run_certain();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+ 
