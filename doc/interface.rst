@@ -334,12 +334,25 @@ segments 4 to 7, each in the same way. Of the four segments, those with
 one with the highest ``start`` is used, and of several with that start, the one
 with the highest segment number. Its probability is::
 
-   p = min(base + ((slope * (delay - start)) >> 6), 1024)
+   p = 1024                                                 if base = 1023
+   p = min(base + ((slope * (delay - start)) >> 6), 1024)   otherwise
 
-A probability of 1024 drops or marks every packet. Note that ``base`` stops at
-1023, so a segment reaches 1024 only where ``delay > start`` and the slope
-term makes up the difference. A segment with ``start = 0``, ``base = 1023``
-and ``slope = 64`` drops every packet with a delay of 1 or more.
+A probability of 1024 drops or marks every packet. A ``base`` of 1023 stands
+for 1024 at every delay that its segment covers, whatever the slope, so a
+segment with ``start = 0`` and ``base = 1023`` drops (or marks) every packet,
+also at a delay of exactly 0. Only the segment that is chosen counts: a
+segment with base 1023 that loses to another one of the same start leaves
+the other's probability.
+
+This encoding holds from release 1.3 on. Up to release 1.2 a ``base`` of 1023
+meant 1023/1024 like any other value, so a segment reached 1024 only where
+the slope term made up the difference, and one packet in 1,024 passed at
+the segment's start. The row format is the same in both encodings, so a
+profile is written and stored as before, and every other base, the slope
+term and the choice of segment are unchanged. Note that 1023/1024 can no
+longer be set as a base: at its start a segment gives at most 1022/1024 or
+else 1024/1024, and 1023/1024 is reached only where the slope term of a
+lower base adds up to it.
 
 Random numbers
 ^^^^^^^^^^^^^^
