@@ -18,12 +18,12 @@ eco-top-gds: $(ECO_TOP)/final.gds
 eco-top-views: $(ECO_TOP)/views/done
 
 # Keep digests of the inputs, so that a step reruns on a change of content
-$(ECO_TOP)/gds.inputs: $(BUILD)/lombok_aqm/final.gds $(ECO_DECISION)/views.done FORCE
+$(ECO_TOP)/gds.inputs: $(BUILD)/lombok_aqm/final.gds $(ECO_DECISION)/eco.done FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_TOP_GDS_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-top-gds: inputs changed"; fi
 
-$(ECO_TOP)/views/inputs.sha256: $(BUILD)/lombok_aqm/pnr/final.done $(ECO_DECISION)/views.done FORCE
+$(ECO_TOP)/views/inputs.sha256: $(BUILD)/lombok_aqm/pnr/final.done $(ECO_DECISION)/eco.done FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_TOP_MODEL_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-top-views: inputs changed"; fi

@@ -50,16 +50,36 @@ workload = "test=workload"
 [frozen]
 start = "build/narrow/aqm_decision/final.def"
 keep = ["ports", "pins", "outline", "clock_tree", "placement"]
-except = []
-reason = "the ECO adds its certain-probability gates to the released routed database, so the ports, pin shapes, outline, clock tree and the place of every released cell stay as released, while the netlist and its logic take the new gates"
+except = [
+  "_27666_",
+  "_27844_",
+  "_28027_",
+  "_28209_",
+  "_28389_",
+  "_28390_",
+  "_28391_",
+  "_28568_",
+  "_28751_",
+  "_28907_",
+  "_28908_",
+  "_28909_",
+  "remap2266",
+  "remap2267",
+  "remap2268",
+  "remap2269",
+  "remap2270",
+  "remap2271",
+  "remap2272",
+  "remap2273",
+  "remap2274",
+  "remap2275",
+  "remap2276",
+  "remap2277",
+]
+reason = "the ECO removes the three gates of each probability unit that only the replaced saturation net needed (eco/find_patch.py prints them) and adds its certain-probability gates to the released routed database, so the ports, pin shapes, outline, clock tree and the place of every released cell stay as released, while the netlist and its logic take the new gates"
 
-# The ECO's own target is at most 100 cells added or resized. Sign-off
-# counts the two apart, so each bound takes half of it, and together they
-# hold the sum to 100.
+# The ECO's own target: at most 100 cells added or resized
 [[goal]]
-figure = "cells_added"
-max = 50
-
-[[goal]]
-figure = "cells_resized"
-max = 50
+figure = "eco_cells"
+value = "cells_added + cells_resized"
+max = 100
