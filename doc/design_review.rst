@@ -85,10 +85,15 @@ testbench checks is described in the Lombok-AQM interface.
        one packet in 1,024 passed a 100% drop setting.
      - low
      - Probabilities run from 0 to 1024. Because ``base`` has 10 bits, 1024
-       is reached only where the delay exceeds the segment's start. A segment
-       that starts at delay 0 therefore still passes one packet in 1,024 at a
-       delay of exactly 0, which stays open.
-     - ``+test=lfsr``, profiles at p = 0 and p = 1024
+       was reached only where the delay exceeds the segment's start, so a
+       segment that starts at delay 0 still passed one packet in 1,024 at a
+       delay of exactly 0. From release 1.3, an ECO on the frozen design
+       makes a base of 1023 give 1024 at every delay of its segment
+       (*Lombok-AQM interface*, section Profiles).
+     - ``+test=lfsr``, profiles at p = 0 and p = 1024; ``+test=certain`` of
+       the ECO's bench, delay 0 with base 1023 in every lane for drop and
+       mark, which ``make eco-certain-frozen`` shows failing on the frozen
+       RTL
    * - R8
      - Depth wrapped at 2^22. 257 enqueues of 16,383 bytes into a paused VOQ
        left a depth of 16,127, so the engine admitted freely into a full VOQ.

@@ -1,0 +1,94 @@
+ECO: a base of 1023 is certain
+==============================
+
+The ECO gives a probability of 1024 to every delay that a segment with a
+base of 1023 covers, so that a profile row can drop or mark every packet of
+a VOQ at a delay of exactly 0 (*Lombok-AQM design review*, R7). The RTL
+change is one term in the probability unit's last stage, where the
+saturation to 1024 now also takes a base of all ones. It lives in
+``eco/certain.patch`` with the model and bench changes, and ``make`` applies
+it to copies of the frozen sources in ``build/eco/src``.
+
+How the ECO is made
+-------------------
+
+The ECO is a script on the routed decision unit's database, the same for
+both revisions:
+
+#. The patched RTL is synthesized as the released RTL was
+   (``make synth-eco-aqm_decision``).
+#. ``eco/find_patch.py`` simulates both netlists on 8,192 shared patterns of
+   every register and input, in blocks that bias each bus towards ones or
+   zeros, and lists the registers whose next state differs. For each
+   probability unit it then searches the routed fan-in of those registers
+   for one net whose replacement gives all of them their patched next
+   state, derives the function that net must have, finds a net of that
+   function in the patched netlist, and copies the patched cells behind it
+   down to nets whose function the routed netlist already has. Routed cells
+   that then drive nothing are swept. It prints every cell it adds and
+   removes and every load it moves.
+#. ``eco/apply_patch.tcl`` makes those edits on a copy of the routed and
+   filled database, places each new cell on the nearest free or filled sites
+   to its pins, takes out only the fill cells it covers, refills the gaps,
+   and routes the touched nets again with incremental global and detailed
+   routing. No other cell moves.
+#. The finishing steps, extraction and the views of each corner follow as
+   for the released layout (``make eco-aqm_decision``, and with
+   ``REVISION=narrow``).
+
+The search found 88 registers with a new next state, the 11 probability
+bits of each of the eight probability units, and no other register or
+output. In each unit, the routed net that holds "not saturated" took the
+patched netlist's "neither saturated nor certain".
+
+Results
+-------
+
+Both revisions' decision units are the same layout, and the ECO gave the
+same edits and the same result in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base and narrower decision unit
+   * - registers with a new next state
+     - 88 (11 in each of 8 probability units)
+   * - cells added
+     - 64 (8 in each unit: 2 INVx1, FAx1, OR4x1, OR3x1, OR5x1, AND4x1,
+       AND5x1)
+   * - cells resized
+     - 0
+   * - cells removed
+     - 24 (3 in each unit)
+   * - fill cells taken out, fill cells placed in the gaps
+     - 88, 122
+   * - nets routed again
+     - 222 by the script, 253 rerouted by sign-off's count
+   * - distance of the new cells from their pins' centre
+     - 0.64 um median, 1.98 um at most
+   * - router violations after the ECO
+     - 0
+   * - routed netlist against the patched RTL
+     - equivalent (``make equivalence-eco-aqm_decision``)
+
+Timing by the router's extraction, before and after the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before (ps)
+     - after (ps)
+   * - setup at SS
+     - +44.29
+     - +44.32
+   * - hold at SS
+     - +23.66
+     - +23.72
+   * - setup at FF
+     - +378.51
+     - +378.47
+   * - hold at FF
+     - +9.63
+     - +9.63
