@@ -1,6 +1,81 @@
 Release sign-off runs
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 was made from a clean clone of commit ``3951350`` with an empty
+``build/`` (a link to an empty folder) and an empty ``HOME``, in one
+session, by the command that is now ``make signoff-release12``::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+Its only change from release 1.1 is the narrower top's locked limits file,
+taken from the lock, which now bounds the figure that sign-off measures,
+``die_width_um``, at 285.12 um, and the removal of the pending row that the
+old figure name needed. No file that reaches a build changed. The log opens
+with::
+
+   signoff: started 2026-12-21 21:35:40 at commit 3951350
+
+and ends with::
+
+   signoff: finished 2026-12-22 00:09:21
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - from (UTC)
+     - to
+     - minutes
+   * - synthesis and both revisions' layouts, 7 threads a layout
+     - 21:36
+     - 21:46
+     - 10
+   * - three partition runs side by side, 5 jobs each
+     - 21:46
+     - 22:33
+     - 47
+   * - both top runs side by side, 7 jobs each
+     - 22:33
+     - 23:46
+     - 73
+   * - the project's checks, base then narrower
+     - 23:46
+     - 00:09
+     - 23
+
+Every final DEF is byte for byte release 1.1's, and the GDS files differ
+only in their time stamps. All five whole runs read SIGNOFF PASS with the
+release bars::
+
+   SIGNOFF PASS aqm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aqm_decision_narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aqm_decision: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lombok_aqm_narrow: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lombok_aqm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The narrower top's ``goals`` now passes all five items, ``die_width_um``
+among them at 285.12 um. Every figure in each run's ``report.json`` equals
+release 1.1's but for the bench's simulation times (``rtl_simulation_s``),
+read by a short comparison of the two runs' reports, so the figures and
+tables of release 1.1 below hold for release 1.2. Each run's check lines
+are in ``runs/signoff_verdicts.rst``; apart from their seconds and order
+they are release 1.1's, but for the narrower top's ``goals`` and verdict.
+
+The make log lists no failure. ``make signoff-checks`` ran every project
+check on the base revision and then on the narrower one, and every check
+passed on both: floorplan and utilization (53.4% and 51.6%), channels, the
+M7 third, pin sides and the eastern keep-out, scan shift through all eight
+chains, four-state outputs after reset on the RTL, the synthesized and the
+final netlists, flat timing at SS and FF in both modes, the SLVT share, the
+claim checkers, the hand-off check's bad-input case, and ``make
+compare-revisions``. Both hand-off checks passed, the narrower one now with
+its top's run reading PASS: every view belongs to the signed-off database,
+and all 948 arcs at SS and FF at both points lie within 2 ps (worst
+1.50 ps in the base, 1.07 ps in the narrower top).
+
 Release 1.1
 -----------
 

@@ -40,3 +40,8 @@ release11_decision,aqm_decision,sign-off (release 1.1 whole run with --release),
 release11_decision_narrow,aqm_decision_narrow,sign-off (release 1.1 whole run with --release),45.9,0,8.4,0,0,4457,release.rst
 release11_top,lombok_aqm,sign-off (release 1.1 whole run with --release),58.8,0,8.4,0,0,2865,release.rst
 release11_top_narrow,lombok_aqm_narrow,sign-off (release 1.1 whole run with --release),110.6,0,9.2,0,0,2855,release.rst
+release12_bank,aqm_bank,sign-off (release 1.2 whole run with --release),56.1,0,5.9,0,0,2793,release.rst
+release12_decision,aqm_decision,sign-off (release 1.2 whole run with --release),45.9,0,8.4,0,0,4457,release.rst
+release12_decision_narrow,aqm_decision_narrow,sign-off (release 1.2 whole run with --release),45.9,0,8.4,0,0,4457,release.rst
+release12_top,lombok_aqm,sign-off (release 1.2 whole run with --release),58.8,0,8.4,0,0,2865,release.rst
+release12_top_narrow,lombok_aqm_narrow,sign-off (release 1.2 whole run with --release),110.6,0,9.2,0,0,2855,release.rst
