@@ -27,14 +27,12 @@ the west, north or south edge.
    * - base
      - 324.00 x 206.28 um
      - every partition and top cell west of 282.96 um, the eastern strip
-       holding only the power grid; signed off in releases 1.0 and 1.1
+       holding only the power grid; signed off in releases 1.0, 1.1 and 1.2
    * - narrow
      - 285.12 x 206.28 um
      - the frozen bank layout reused, the top and the decision unit
-       implemented again, every pin in its base position; in releases 1.0 and
-       1.1 its decision unit is signed off, and its top passes every sign-off
-       check but the locked width goal, which names a figure that sign-off
-       does not measure (the README gives the figure)
+       implemented again, every pin in its base position; signed off in
+       release 1.2
 
 The outlines come from the synthesized netlists (``flow/geometry.py``), and
 the hand-off LEF gives the same figures. The bank in the narrower revision
@@ -182,13 +180,13 @@ table, such as at the smallest slews or the largest loads, would pass. ``make ch
 and of the routed DEF, and shows that the check fails on each kind of
 fault.
 
-In the release 1.1 run the base revision's views passed every comparison:
-948 arcs at each corner and point, the worst 1.49 ps from the routed figure
-at SS (``clk`` to ``scan_out[0]``, at 40 ps and 5 fF) and 0.54 ps at FF. The
-narrower revision's views passed the digests, netlist, abstract and pin
-table, and all 948 arcs at each corner and point (worst 1.07 ps at SS and
-0.71 ps at FF). Its check fails on one item: the top's sign-off run does not
-read PASS, for the width goal above.
+In the release 1.2 run both revisions' views passed every comparison. The
+base's 948 arcs at each corner and point lie within 1.50 ps of the routed
+figures at SS (the worst ``clk`` to ``scan_out[0]``) and 0.54 ps at FF, the
+narrower's within 1.07 ps at SS and 0.71 ps at FF, and both tops' runs read
+PASS. Release 1.1's run gave the same figures, but its narrower check failed
+on that last item, since the width goal of the narrower top's limits named
+a figure that sign-off does not measure until the limits were corrected.
 
 The raised table in the narrower SS model is the setup arc from ``clk`` to a
 falling ``req0_valid``: the writer gave -138.81 ps, and the routed design
@@ -199,7 +197,7 @@ output ``CON`` to the sum output ``SN``, the output-to-output arc of
 path arrives 5.64 ps earlier and matches the written figure. After the
 raise the open timer reads the same as the model at both points (within
 0.02 ps). Release 1.0's narrower model was written without the raise and is
-5.67 ps optimistic there; take the views of release 1.1. The base model's
+5.67 ps optimistic there; take the views of release 1.1 or later. The base model's
 worst ``req0_valid`` path ends elsewhere and is within 0.13 ps as written.
 
 The partitions' own models, which the top's sign-off reads, are written
