@@ -92,3 +92,63 @@ Timing by the router's extraction, before and after the ECO:
    * - hold at FF
      - +9.63
      - +9.63
+
+Matching functions by simulation is not a proof, and the script relies on
+none: the proof of the result is the equivalence check, and sign-off's
+``equiv`` and ``rtl`` checks of each ECO run.
+
+Sign-off of the decision units
+------------------------------
+
+The ECO's configurations (``signoff/aqm_decision_eco.toml``,
+``signoff/aqm_decision_narrow_eco.toml``) take the released ones' settings
+and locked limits, the patched RTL, bench and model, and a ``[frozen]``
+table whose start is the released DEF. It keeps the ports, pin shapes,
+outline, clock tree and the place of every released cell, and excepts the
+24 gates that the ECO removes. Their own goal is at most 100 cells added or
+resized, as one formula of sign-off's ``cells_added`` and
+``cells_resized``. Both were run whole, with ``--record`` to write their
+rows into ``runs/signoff.csv``, on the ECO databases of commit ``2720c0e``
+in a working build (not a clean clone, and without ``--release``), from
+23:54 to 00:40 UTC::
+
+   PASS  frozen       6 of 6 items passed, 154 s
+   PASS  equiv        6 of 6 items passed, 177 s
+   PASS  rtl          7 of 7 items passed, 1212 s
+   PASS  bench        15 of 15 items passed, 1772 s
+   PASS  gatesim      24 of 24 items passed, 2392 s
+   PASS  mutants      2 of 2 items passed, 2554 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS aqm_decision_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS aqm_decision_narrow_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off counts 64 cells added, 0 resized, 24 removed, 0 moved and 253
+nets rerouted. Its slack, against release 1.2's run of the same unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, functional mode
+     - release 1.2 (ps)
+     - ECO (ps)
+   * - setup at SS
+     - +45.90
+     - +45.93
+   * - setup at FF
+     - +401.49
+     - +401.51
+   * - hold at SS
+     - +22.58
+     - +22.60
+   * - hold at FF
+     - +8.42
+     - +8.43
+
+The shift mode's hold is the same, and its setup stays above 4.7 ns. The
+power on the workload is 34.37 mW, as before.
+
+A first pair of these runs, started at 22:59, failed ``bench`` and
+``coverage`` on ``unknown test certain``: they had read the patched copy of
+the bench before the bench's part of the patch was applied there. Those
+runs were stopped and made again.

@@ -37,6 +37,26 @@ aqm_decision,setup_slack_ns,0.045904
 aqm_decision,synth_cells,17312
 aqm_decision,timed_endpoints,32134
 aqm_decision,wire_length_um,223740
+aqm_decision_eco,bench_decision_rate,2
+aqm_decision_eco,bench_departure_rate,1
+aqm_decision_eco,bench_drop_fraction,0.48
+aqm_decision_eco,bench_same_macro_decision_rate,2
+aqm_decision_eco,bench_same_macro_departure_rate,1
+aqm_decision_eco,bench_same_macro_drop_fraction,0.249
+aqm_decision_eco,bench_uncontended_latency_cycles,22
+aqm_decision_eco,cell_area_um2,4461.04
+aqm_decision_eco,core_area_um2,16738.5
+aqm_decision_eco,die_area_um2,17437.7
+aqm_decision_eco,eco_cells,64
+aqm_decision_eco,excepted_endpoints,0
+aqm_decision_eco,exceptions,2
+aqm_decision_eco,hold_slack_ns,0.008431
+aqm_decision_eco,period_ns,1.176
+aqm_decision_eco,power_mw,34.3709
+aqm_decision_eco,setup_slack_ns,0.04593
+aqm_decision_eco,synth_cells,17383
+aqm_decision_eco,timed_endpoints,32134
+aqm_decision_eco,wire_length_um,224024
 aqm_decision_narrow,bench_decision_rate,2
 aqm_decision_narrow,bench_departure_rate,1
 aqm_decision_narrow,bench_drop_fraction,0.48
@@ -56,6 +76,26 @@ aqm_decision_narrow,setup_slack_ns,0.045904
 aqm_decision_narrow,synth_cells,17312
 aqm_decision_narrow,timed_endpoints,32134
 aqm_decision_narrow,wire_length_um,223740
+aqm_decision_narrow_eco,bench_decision_rate,2
+aqm_decision_narrow_eco,bench_departure_rate,1
+aqm_decision_narrow_eco,bench_drop_fraction,0.48
+aqm_decision_narrow_eco,bench_same_macro_decision_rate,2
+aqm_decision_narrow_eco,bench_same_macro_departure_rate,1
+aqm_decision_narrow_eco,bench_same_macro_drop_fraction,0.249
+aqm_decision_narrow_eco,bench_uncontended_latency_cycles,22
+aqm_decision_narrow_eco,cell_area_um2,4461.04
+aqm_decision_narrow_eco,core_area_um2,16738.5
+aqm_decision_narrow_eco,die_area_um2,17437.7
+aqm_decision_narrow_eco,eco_cells,64
+aqm_decision_narrow_eco,excepted_endpoints,0
+aqm_decision_narrow_eco,exceptions,2
+aqm_decision_narrow_eco,hold_slack_ns,0.008431
+aqm_decision_narrow_eco,period_ns,1.176
+aqm_decision_narrow_eco,power_mw,34.3709
+aqm_decision_narrow_eco,setup_slack_ns,0.04593
+aqm_decision_narrow_eco,synth_cells,17383
+aqm_decision_narrow_eco,timed_endpoints,32134
+aqm_decision_narrow_eco,wire_length_um,224024
 lombok_aqm,bench_decision_rate,2
 lombok_aqm,bench_departure_rate,1
 lombok_aqm,bench_drop_fraction,0.48
