@@ -122,3 +122,16 @@ At commit ``f26575b``, a fresh clone's ``.ci/run`` with an empty home folder
 and all 15 cores (5 checks at once, 2 jobs each, 13 for the mutants), with
 nothing else running on the machine, passed in 692 s. It includes the model
 arc raise's own case, ``make check-model-arcs-bad``, which ended at 361 s.
+
+With the ECO
+------------
+
+The ECO adds to CI the bench of both ECO designs, the top's mutants and
+coverage on the patched RTL, the certain run on the frozen RTL with its
+bad-input case, and the GDS replacement's bad-input case. At commit
+``4cfa926`` a fresh clone's ``.ci/run`` with an empty home folder passed in
+1,237 s, with 5 checks at once, 2 jobs each and 6 jobs for each of the two
+mutant runs. It ran beside two whole sign-off runs of the ECO's decision
+units, so the time is longer than the machine alone would give. The ECO's
+mutants started after the released top's and ended CI, 815 s after their
+own start.
