@@ -123,6 +123,8 @@ def main():
                         help="command line with {files} for the file list and {top} for the bench")
     parser.add_argument("--work", required=True, help="folder for the file list and logs")
     parser.add_argument("--bad", action="store_true", help="break each claim and expect its checker to fire")
+    parser.add_argument("--design", type=Path, default=DESIGN,
+                        help="design file whose sources and bench runs are taken, such as an ECO's")
     parser.add_argument("--sources", type=Path, default=ROOT,
                         help="folder that holds the design's and the bench's files, such as a patched copy")
     args = parser.parse_args()
@@ -131,7 +133,7 @@ def main():
     tag = "claims-bad" if args.bad else "claims"
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    design = json.loads(DESIGN.read_text())
+    design = json.loads(args.design.read_text())
     if args.bad:
         check_broken(tag, args, design, work)
     else:
