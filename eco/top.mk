@@ -46,7 +46,6 @@ $(ECO_TOP)/views/done: $(ECO_TOP)/views/inputs.sha256
 ifneq ($(ECO),)
 CHECK_ECO_FILES = $(patsubst b/%,%,$(shell sed -n 's/^+++ \([^[:space:]]*\).*/\1/p' $(ECO_PATCH)))
 CHECK_ECO_RTL = $(addprefix $(ECO_SRC)/,$(filter rtl/%,$(CHECK_ECO_FILES)))
-CHECK_ECO_SOURCES = $(ECO_SRC)
 check-four-state check-four-state-bad check-claims check-claims-bad: $(ECO_SRC)/applied.sha256
 endif
 
