@@ -108,7 +108,7 @@ outline, clock tree and the place of every released cell, and excepts the
 24 gates that the ECO removes. Their own goal is at most 100 cells added or
 resized, as one formula of sign-off's ``cells_added`` and
 ``cells_resized``. Both were run whole, with ``--record`` to write their
-rows into ``runs/signoff.csv``, on the ECO databases of commit ``2720c0e``
+rows into ``runs/signoff.csv``, on the ECO databases of commit ``10e490c``
 in a working build (not a clean clone, and without ``--release``), from
 23:54 to 00:40 UTC::
 
@@ -152,3 +152,75 @@ A first pair of these runs, started at 22:59, failed ``bench`` and
 ``coverage`` on ``unknown test certain``: they had read the patched copy of
 the bench before the bench's part of the patch was applied there. Those
 runs were stopped and made again.
+
+Sign-off of the tops
+--------------------
+
+The tops' ECO configurations read the released top DEF and the merged GDS
+with the ECO's decision unit in place (``make eco-top-gds``, whose log
+counts the replaced cell's shapes and finds every other cell of the top's
+GDS unchanged). Their ``[frozen]`` table holds the top's ports, netlist and
+clock tree against the released final netlist. Sign-off refuses a DEF as
+both start and final layout, and the top's DEF is the released file
+itself. A copy of that netlist with one clock buffer's drive changed fails
+the table (``netlist`` and ``clock_tree``, one change each).
+
+Both tops were run whole from 00:41 to 01:44 UTC, with ``--record``::
+
+   PASS  frozen       3 of 3 items passed, 74 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail aqm_bank: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL lombok_aqm_eco (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF FAIL lombok_aqm_narrow_eco (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+Every other check passed, slack at the released figures (base setup
++58.8 ps at SS, hold +24.5 ps at SS and +8.4 ps at FF; narrower +110.6,
++40.1 and +9.2 ps), and the decision unit's item of ``levels`` passed on the
+ECO run. The bank's item failed because the working build's bank layout had
+been written again after the bank's own run there: the same DEF, but a GDS
+with new time stamps, which no bank run had judged. The same cause made
+``power`` count the four banks by their Liberty alone (38.76 mW against
+177.45 mW in release 1.2), so the ``power`` and ``ir`` figures of these runs
+are not the design's, and their recorded rows were not kept. A clean build
+writes each GDS once, before the bank's run.
+
+The bank's run was then made again on that GDS (SIGNOFF PASS, 29 checks,
+01:40 to 02:09 UTC), and the checks that give the tops' recorded figures,
+``levels`` among them, were run again with ``--record``:
+
+::
+
+   PASS  power        4 of 4 items passed, 620 s
+   PASS  ir           2 of 2 items passed, 835 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PARTIAL lombok_aqm_eco (not signed off): 12 passed; not applicable: record; not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, drc, lvs, corners, parasitics, clocks, electrical, rebuilt, faults
+   SIGNOFF PARTIAL lombok_aqm_narrow_eco (not signed off): 12 passed; not applicable: record; not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, drc, lvs, corners, parasitics, clocks, electrical, rebuilt, faults
+
+These runs (``--only bench,size,placement,routing,slack,exceptions,
+constrained,sdc,power,ir,levels,goals``, 02:09 to 02:24 UTC) gave 177.45 mW
+and a drop of 1.27% on VDD and 1.17% on VSS in the base top, 177.48 mW and
+1.26% and 1.17% in the narrower one, release 1.2's figures, with each bank
+and the decision unit counted by its own run, and wrote the tops' rows in
+``runs/signoff.csv``. Both items of ``levels`` passed. These partial runs
+are not a whole run, so neither top is signed off by them.
+
+The project's checks
+--------------------
+
+With ``ECO=certain`` the project's checks read the ECO's layouts, views and
+runs. Every check passed on both revisions: the routed floorplan and
+utilization (51.6% in the decision unit), the channels and the M7 third, the
+scan shift through all chains, four-state outputs on the RTL, the
+synthesized and the final netlists, flat timing at SS and FF in both
+modes, the SLVT share, the claim checkers over all 12 bench runs, the
+hand-off check's bad-input case and ``make compare-revisions``. ``make
+check-handoff ECO=certain`` compared every view and all 948 arcs at SS and
+FF at both points within 1.50 ps in the base, and failed one item, since
+the top's whole run does not read PASS. In the narrower revision it
+compared the same and failed the same one item, its arcs within 1.07 ps
+at SS and 0.71 ps at FF.
+
+The ECO's hand-off views (``make handoff ECO=certain``) differ from
+release 1.2's only in the top's GDS and in the area of the top's timing
+models, whose tables are the same.

@@ -45,3 +45,7 @@ release12_decision,aqm_decision,sign-off (release 1.2 whole run with --release),
 release12_decision_narrow,aqm_decision_narrow,sign-off (release 1.2 whole run with --release),45.9,0,8.4,0,0,4457,release.rst
 release12_top,lombok_aqm,sign-off (release 1.2 whole run with --release),58.8,0,8.4,0,0,2865,release.rst
 release12_top_narrow,lombok_aqm_narrow,sign-off (release 1.2 whole run with --release),110.6,0,9.2,0,0,2855,release.rst
+eco_decision,aqm_decision_eco,sign-off (ECO whole run in a working build),45.9,0,8.4,0,0,4461,eco_certain.rst
+eco_decision_narrow,aqm_decision_narrow_eco,sign-off (ECO whole run in a working build),45.9,0,8.4,0,0,4461,eco_certain.rst
+eco_top,lombok_aqm_eco,sign-off (ECO whole run in a working build; levels failed on a stale bank run),58.8,0,8.4,0,0,2865,eco_certain.rst
+eco_top_narrow,lombok_aqm_narrow_eco,sign-off (ECO whole run in a working build; levels failed on a stale bank run),110.6,0,9.2,0,0,2855,eco_certain.rst

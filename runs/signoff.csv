@@ -116,6 +116,26 @@ lombok_aqm,setup_slack_ns,0.058756
 lombok_aqm,synth_cells,10335
 lombok_aqm,timed_endpoints,14521
 lombok_aqm,wire_length_um,193006
+lombok_aqm_eco,bench_decision_rate,2
+lombok_aqm_eco,bench_departure_rate,1
+lombok_aqm_eco,bench_drop_fraction,0.48
+lombok_aqm_eco,bench_same_macro_decision_rate,2
+lombok_aqm_eco,bench_same_macro_departure_rate,1
+lombok_aqm_eco,bench_same_macro_drop_fraction,0.249
+lombok_aqm_eco,bench_uncontended_latency_cycles,22
+lombok_aqm_eco,cell_area_um2,2865.36
+lombok_aqm_eco,core_area_um2,56710.4
+lombok_aqm_eco,die_area_um2,66834.7
+lombok_aqm_eco,excepted_endpoints,380
+lombok_aqm_eco,exceptions,20
+lombok_aqm_eco,hold_slack_ns,0.00842
+lombok_aqm_eco,max_delays_ns,1.176
+lombok_aqm_eco,period_ns,1.176
+lombok_aqm_eco,power_mw,177.452
+lombok_aqm_eco,setup_slack_ns,0.058756
+lombok_aqm_eco,synth_cells,10335
+lombok_aqm_eco,timed_endpoints,14521
+lombok_aqm_eco,wire_length_um,193006
 lombok_aqm_narrow,bench_decision_rate,2
 lombok_aqm_narrow,bench_departure_rate,1
 lombok_aqm_narrow,bench_drop_fraction,0.48
@@ -136,3 +156,23 @@ lombok_aqm_narrow,setup_slack_ns,0.110634
 lombok_aqm_narrow,synth_cells,10335
 lombok_aqm_narrow,timed_endpoints,14521
 lombok_aqm_narrow,wire_length_um,190440
+lombok_aqm_narrow_eco,bench_decision_rate,2
+lombok_aqm_narrow_eco,bench_departure_rate,1
+lombok_aqm_narrow_eco,bench_drop_fraction,0.48
+lombok_aqm_narrow_eco,bench_same_macro_decision_rate,2
+lombok_aqm_narrow_eco,bench_same_macro_departure_rate,1
+lombok_aqm_narrow_eco,bench_same_macro_drop_fraction,0.249
+lombok_aqm_narrow_eco,bench_uncontended_latency_cycles,22
+lombok_aqm_narrow_eco,cell_area_um2,2855.3
+lombok_aqm_narrow_eco,core_area_um2,56710.4
+lombok_aqm_narrow_eco,die_area_um2,58814.6
+lombok_aqm_narrow_eco,excepted_endpoints,380
+lombok_aqm_narrow_eco,exceptions,20
+lombok_aqm_narrow_eco,hold_slack_ns,0.0092
+lombok_aqm_narrow_eco,max_delays_ns,1.176
+lombok_aqm_narrow_eco,period_ns,1.176
+lombok_aqm_narrow_eco,power_mw,177.48
+lombok_aqm_narrow_eco,setup_slack_ns,0.110634
+lombok_aqm_narrow_eco,synth_cells,10335
+lombok_aqm_narrow_eco,timed_endpoints,14521
+lombok_aqm_narrow_eco,wire_length_um,190440
