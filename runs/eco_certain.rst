@@ -70,7 +70,8 @@ same edits and the same result in both.
    * - router violations after the ECO
      - 0
    * - routed netlist against the patched RTL
-     - equivalent (``make equivalence-eco-aqm_decision``)
+     - equivalent (``make equivalence-eco-aqm_decision``, run on the base; the
+       narrower routed netlist is the same file byte for byte)
 
 Timing by the router's extraction, before and after the ECO:
 
