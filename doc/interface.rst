@@ -275,10 +275,16 @@ While ``sweep_enable`` is 1, each bank asks for one sweep every
 ``SWEEP_INTERVAL`` cycles and sweeps its 512 VOQs by local index
 (``voq[10:2]``) in increasing order, wrapping from 511 to 0. A pass over a bank
 is nominally 512 times ``SWEEP_INTERVAL`` cycles, 4,096 cycles at the reset
-value. A sweep can be held back by traffic in its bank, and an interval that
-ends while its sweep still waits adds no second sweep, so a busy pass takes
-longer. The cycle at which a given VOQ is swept is therefore not fixed, and
-the order in which a sweep and an event on the same VOQ are counted is free.
+value. A sweep can be held back by traffic or record accesses in its bank,
+and an interval that ends while its sweep still waits adds no second sweep,
+so a busy pass takes longer. The wait is bounded. A sweep that has waited 8
+cycles goes ahead of its bank's other maintenance work and closes its macro
+to events, so it is taken within 12 cycles of the end of its interval. At a
+``SWEEP_INTERVAL`` of 16 or more, every interval therefore gets its sweep
+whatever the traffic. At 2 or more, a bank with no traffic and no record
+access takes each sweep when it asks for it. Under traffic, the cycle at
+which a given VOQ is swept is not fixed, and the order in which a sweep and
+an event on the same VOQ are counted is free.
 Clearing ``sweep_enable`` stops the sweeps, and setting it again resumes them
 at the next local index.
 
