@@ -110,6 +110,14 @@ reason = "every register is a 32-bit word, so the two byte-select bits of the ad
 [power]
 workload = "test=workload"
 
+# Sweep aging run. The design's bench already lists the twelve runs that
+# sign-off takes, so this run stands as a bench of its own, which mutants
+# and coverage count and a release does not.
+[[extra_bench]]
+top = "lombok_aqm_tb"
+files = ["build/eco/src/tb/aqm_tb_pkg.sv", "build/eco/src/tb/lombok_aqm_tb.sv"]
+plusargs = ["+test=aging"]
+
 # The top's own layout is the released one
 [frozen]
 start = "build/lombok_aqm/pnr/results/asap7/lombok_aqm/base/6_final.v"
