@@ -8,6 +8,7 @@ import shlex
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -73,12 +74,25 @@ def fired_claims(lines):
     return sorted({claim for claim in CLAIMS for line in lines if f"claim {claim} failed" in line})
 
 
+def bench_runs(tag, design, config):
+    # The design's runs, then those of the configuration's extra benches of the same bench
+    runs = list(design["bench"]["plusargs"])
+    if config is None:
+        return runs
+    for extra in tomllib.loads(config.read_text()).get("extra_bench", []):
+        if extra.get("top") != design["bench"]["top"] or extra.get("files") != design["bench"]["files"]:
+            fail(tag, f"{config} has an extra bench that is not the design's bench: {extra.get('top')}")
+        runs += extra.get("plusargs", [])
+    return runs
+
+
 def check_runs(tag, args, design, work):
     # Run every bench run of the design, each of which must pass with no claim fired
     list_path = write_file_list(tag, design, work, args.sources, [])
     period = f"+period_ns={design['clocks'][0]['period_ns']}"
+    runs = bench_runs(tag, design, args.config)
     failures = 0
-    for entry in design["bench"]["plusargs"]:
+    for entry in runs:
         plusargs = shlex.split(entry) + [period]
         name = ",".join(word.lstrip("+") for word in shlex.split(entry))
         status, lines, seconds = simulate(args.simulator, list_path, design["bench"]["top"], plusargs,
@@ -92,8 +106,8 @@ def check_runs(tag, args, design, work):
         reason = f"claims fired: {' '.join(fired)}" if fired else f"exit {status}, {verdicts[-1] if verdicts else 'no verdict'}"
         print(f"{tag}: {name} FAIL {reason} (log {work / f'run.{name}.log'})", flush=True)
     if failures:
-        fail(tag, f"{failures} of {len(design['bench']['plusargs'])} runs failed")
-    print(f"{tag}: PASS every claim held in all {len(design['bench']['plusargs'])} runs", flush=True)
+        fail(tag, f"{failures} of {len(runs)} runs failed")
+    print(f"{tag}: PASS every claim held in all {len(runs)} runs", flush=True)
 
 
 def check_broken(tag, args, design, work):
@@ -125,6 +139,8 @@ def main():
     parser.add_argument("--bad", action="store_true", help="break each claim and expect its checker to fire")
     parser.add_argument("--design", type=Path, default=DESIGN,
                         help="design file whose sources and bench runs are taken, such as an ECO's")
+    parser.add_argument("--config", type=Path,
+                        help="sign-off configuration whose extra bench runs are taken too")
     parser.add_argument("--sources", type=Path, default=ROOT,
                         help="folder that holds the design's and the bench's files, such as a patched copy")
     args = parser.parse_args()

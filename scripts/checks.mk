@@ -101,7 +101,7 @@ check-scan-bad:
 	@echo "check-scan-bad: the check fails on the chain with a flop out of shift as it should"
 
 # Run every run of the top bench with its claim checkers bound
-BENCH_CLAIMS = $(PYTHON) scripts/bench_claims.py --simulator '$(CHECK_SIMULATOR)' $(if $(ECO),--design designs/lombok_aqm_eco.json)
+BENCH_CLAIMS = $(PYTHON) scripts/bench_claims.py --simulator '$(CHECK_SIMULATOR)' $(if $(ECO),--design designs/lombok_aqm_eco.json --config signoff/lombok_aqm_eco.toml)
 
 .PHONY: check-claims check-claims-bad
 check-claims:
