@@ -169,7 +169,9 @@ testbench checks is described in the Lombok-AQM interface.
        written. A correction, management access or sweep that has waited 8
        cycles goes first in the maintenance lane, and its macro is closed to
        the event lane.
-     - ``+test=congest``, then a record read that returns depth 0
+     - ``+test=congest``, then a record read that returns depth 0, and the
+       ECO bench's ``+test=aging``, which counts the VOQs swept under such
+       traffic
    * - R17
      - The rate had no fraction bits. With two 64-byte departures per pass and
        ``ewma_shift`` of 3 a rate starting at zero stayed at zero, and at
