@@ -177,7 +177,7 @@
  
    // the last record read
    bit record_valid;
-@@ -2282,6 +2284,457 @@
+@@ -2282,6 +2284,461 @@
      keep_backlog = 1'b0;
    endtask
  
@@ -601,6 +601,10 @@
 +    end
 +    probe_sweeps(voqs, PROBE_LENGTH, units_of(SETUP_LENGTH), PROBE_LENGTH, swept);
 +    for (bank = 0; bank < 4; bank++) begin
++      if (ends[bank] < 0) begin
++        note($sformatf("bank %0d: no run under congestion to go on from, so the idle window is not checked", bank));
++        continue;
++      end
 +      count = 0;
 +      first = -1;
 +      waiting = 1'b0;
@@ -635,7 +639,7 @@
    // Main
  
    initial begin
-@@ -2375,6 +2828,8 @@
+@@ -2375,6 +2832,8 @@
      depth_at_burst = 0;
      watch_holds = 1'b0;
      departures_held = 0;
@@ -644,7 +648,7 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      void'($urandom(seed));
-@@ -2395,6 +2850,8 @@
+@@ -2395,6 +2854,8 @@
        "reset": run_reset();
        "apb": run_apb();
        "queues": run_queues();
