@@ -133,9 +133,10 @@ mutants survive as in the release runs: 7, 10, 11 and 14 of the 30, and 97
 and 104 of the 20 in control logic. None lies in the decision unit's
 probability stage, and the ECO changes none of their logic, so the reasons
 of the release hold (*Top: constraints, hold ECO and whole sign-off runs*,
-section Claims behind the surviving mutants), which gives none for 104. The
-certain run is the run that catches six mutants of the draw, two of them
-on the lane 2 LFSR's clock enable. The two branches left uncovered are
+section Claims behind the surviving mutants), which gives none for 104.
+The sweep aging run, added later, catches 104 (*ECO bench: the sweep aging
+run*). The certain run is the run that catches six mutants of the draw, two
+of them on the lane 2 LFSR's clock enable. The two branches left uncovered are
 those of the release, the APB bridge's idle ``else`` and the reset
 synchronizer's ``test_mode`` arm.
 
