@@ -27,12 +27,13 @@ the west, north or south edge.
    * - base
      - 324.00 x 206.28 um
      - every partition and top cell west of 282.96 um, the eastern strip
-       holding only the power grid; signed off in releases 1.0, 1.1 and 1.2
+       holding only the power grid; signed off in releases 1.0 to 1.2, and
+       with the certain-drop ECO in release 1.3
    * - narrow
      - 285.12 x 206.28 um
      - the frozen bank layout reused, the top and the decision unit
        implemented again, every pin in its base position; signed off in
-       release 1.2
+       release 1.2, and with the certain-drop ECO in release 1.3
 
 The outlines come from the synthesized netlists (``flow/geometry.py``), and
 the hand-off LEF gives the same figures. The bank in the narrower revision

@@ -225,3 +225,31 @@ at SS and 0.71 ps at FF.
 The ECO's hand-off views (``make handoff ECO=certain``) differ from
 release 1.2's only in the top's GDS and in the area of the top's timing
 models, whose tables are the same.
+
+Release run
+-----------
+
+Release 1.3 carries the ECO. Its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of commit ``78e334b`` with an
+empty ``build/`` and ``HOME``, made the ECO again on the rebuilt databases
+of both revisions, from 03:03 to 03:05 UTC (``runs/release.rst``). The
+ECO's final DEF of the decision unit equals the working build's byte for
+byte, in both revisions, and the figures of the ECO are those above. All
+four ECO configurations read SIGNOFF PASS with the release bars (the
+``frozen``, ``goals`` and ``levels`` lines below are the base runs')::
+
+   PASS  frozen       6 of 6 items passed, 120 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS aqm_decision_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS aqm_decision_narrow_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       3 of 3 items passed, 46 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PASS lombok_aqm_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS lombok_aqm_narrow_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The tops' ``levels`` check found the bank's and the decision unit's
+passing runs on the GDS that each top merges, and their power and drop
+are release 1.2's (177.45 and 177.48 mW, 1.27% and 1.26% on the worse
+rail). Every project check passed on both revisions' ECO databases, and
+``make check-handoff ECO=certain`` passed in both, its arcs within 1.50 ps
+in the base and 1.07 ps in the narrower top.

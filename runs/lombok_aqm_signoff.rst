@@ -225,8 +225,8 @@ Whole runs
 
 With the layout above, the top's whole run read SIGNOFF PASS, with the
 levels check finding both partitions' passing runs on the GDS that it
-merges. ``runs/signoff_verdicts.rst`` holds the check lines of all three
-runs.
+merges. The history of ``runs/signoff_verdicts.rst`` holds the check lines
+of all three runs.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,127 @@
 Release sign-off runs
 =====================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the certain-drop ECO in the decision unit
+of both revisions (``runs/eco_certain.rst``). It was made from a clean clone
+of commit ``78e334b`` with an empty ``build/`` (a link to an empty folder)
+and an empty ``HOME``, in one session, by::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+The command rebuilt every released layout, applied the ECO to both
+revisions' decision units, replaced the decision unit in both tops' merged
+GDS, and then ran the bank's run and the ECO's four configurations with the
+release bars, and the project's checks on the ECO databases of both
+revisions. The log opens with::
+
+   signoff: started 2026-12-22 02:54:24 at commit 78e334b, with the ECO certain
+
+and ends with::
+
+   signoff: finished 2026-12-22 05:16:40
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - from (UTC)
+     - to
+     - minutes
+   * - synthesis and both revisions' released layouts, 7 threads a layout
+     - 02:54
+     - 03:03
+     - 9
+   * - the ECO of both decision units and the tops' GDS
+     - 03:03
+     - 03:05
+     - 2
+   * - three partition runs side by side, 5 jobs each
+     - 03:05
+     - 03:45
+     - 40
+   * - both top runs side by side, 7 jobs each
+     - 03:45
+     - 04:49
+     - 64
+   * - the project's checks, base then narrower
+     - 04:49
+     - 05:17
+     - 28
+
+The rebuilt final DEFs of every released level equal release 1.2's byte for
+byte, and the ECO's final DEF of the decision unit is the same file in both
+revisions and equals the one of the working build in which the ECO was
+first made. All five whole runs read SIGNOFF PASS with the release bars::
+
+   SIGNOFF PASS aqm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aqm_decision_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS aqm_decision_narrow_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS lombok_aqm_narrow_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS lombok_aqm_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each ECO run passes ``frozen`` against the released database, and the
+tops' ``levels`` check found the bank's and the decision unit's passing
+runs on the GDS that each top merges. Each run's check lines are in
+``runs/signoff_verdicts.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup (ps)
+     - hold (ps)
+     - drop
+     - power (mW)
+     - ECO figures
+   * - ``aqm_bank``
+     - +56.1
+     - +5.9
+     - 0.35%
+     - 34.67
+     -
+   * - ``aqm_decision_eco``, ``aqm_decision_narrow_eco``
+     - +45.9
+     - +8.4
+     - 0.26%
+     - 34.37
+     - 64 cells added, 0 resized, 253 nets rerouted
+   * - ``lombok_aqm_eco``
+     - +58.8
+     - +8.4
+     - 1.27%
+     - 177.45
+     - 0 cells added, removed or resized
+   * - ``lombok_aqm_narrow_eco``
+     - +110.6
+     - +9.2
+     - 1.26%
+     - 177.48
+     - 0 cells added, removed or resized
+
+Setup and hold are the worst of both corners and both modes, and the drop
+is the worse rail's, from each run's ``report.json``. The tops' figures
+equal release 1.2's but for power, 0.6 uW higher in the decision unit's
+share.
+
+The make log lists no failure. ``make signoff-checks ECO=certain`` ran every
+project check on the base revision's ECO databases and then on the
+narrower one's, and every check passed on both: floorplan and utilization
+(53.4% and 51.6%), channels, the M7 third, pin sides and the eastern
+keep-out, scan shift through all eight chains of the top and the
+partitions' chains, four-state outputs after reset on the patched RTL, the
+synthesized netlists with the patched decision unit and the final
+netlists, flat timing at SS and FF in both modes (setup +45.90 ps, hold
++22.68 ps at SS and +7.84 ps at FF in the functional mode, in both
+revisions), the SLVT share, the claim checkers over the twelve bench runs,
+the hand-off check's bad-input case and ``make compare-revisions``. ``make
+handoff ECO=certain`` built both revisions' views, and both hand-off checks
+passed with their top's ECO run reading PASS: every view belongs to the
+signed-off database, and all 948 arcs at SS and FF at both points lie
+within 2 ps (worst 1.50 ps in the base, 1.07 ps in the narrower top).
+
 Release 1.2
 -----------
 
@@ -61,7 +182,7 @@ among them at 285.12 um. Every figure in each run's ``report.json`` equals
 release 1.1's but for the bench's simulation times (``rtl_simulation_s``),
 read by a short comparison of the two runs' reports, so the figures and
 tables of release 1.1 below hold for release 1.2. Each run's check lines
-are in ``runs/signoff_verdicts.rst``; apart from their seconds and order
+are in ``runs/signoff_verdicts_release12.rst``; apart from their seconds and order
 they are release 1.1's, but for the narrower top's ``goals`` and verdict.
 
 The make log lists no failure. ``make signoff-checks`` ran every project
@@ -180,7 +301,8 @@ build/signoff/lombok_aqm_narrow.open``, 14:20 to 15:22 UTC), read::
    OPEN  goals        4 of 5 items passed, 0 s
    SIGNOFF OPEN lombok_aqm_narrow (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
 
-Each run's check lines are in ``runs/signoff_verdicts.rst``. Every figure
+Each run's check lines were in ``runs/signoff_verdicts.rst`` at commit
+``84146e3``. Every figure
 in each run's ``report.json`` equals release 1.0's but for the bench's
 simulation times (``rtl_simulation_s``), read by a short comparison of the
 two runs' reports.

@@ -49,3 +49,8 @@ eco_decision,aqm_decision_eco,sign-off (ECO whole run in a working build),45.9,0
 eco_decision_narrow,aqm_decision_narrow_eco,sign-off (ECO whole run in a working build),45.9,0,8.4,0,0,4461,eco_certain.rst
 eco_top,lombok_aqm_eco,sign-off (ECO whole run in a working build; levels failed on a stale bank run),58.8,0,8.4,0,0,2865,eco_certain.rst
 eco_top_narrow,lombok_aqm_narrow_eco,sign-off (ECO whole run in a working build; levels failed on a stale bank run),110.6,0,9.2,0,0,2855,eco_certain.rst
+release13_bank,aqm_bank,sign-off (release 1.3 whole run with --release),56.1,0,5.9,0,0,2793,release.rst
+release13_decision_eco,aqm_decision_eco,sign-off (release 1.3 whole run with --release),45.9,0,8.4,0,0,4461,release.rst
+release13_decision_narrow_eco,aqm_decision_narrow_eco,sign-off (release 1.3 whole run with --release),45.9,0,8.4,0,0,4461,release.rst
+release13_top_eco,lombok_aqm_eco,sign-off (release 1.3 whole run with --release),58.8,0,8.4,0,0,2865,release.rst
+release13_top_narrow_eco,lombok_aqm_narrow_eco,sign-off (release 1.3 whole run with --release),110.6,0,9.2,0,0,2855,release.rst
