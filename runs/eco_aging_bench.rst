@@ -140,11 +140,44 @@ take it, but the bench check does not, and a run with ``--release`` counts
 the design's own bench alone, so at a release 104 still counts as a
 survivor. ``make check-claims ECO=certain`` runs it with the other twelve.
 
+Sign-off's count
+----------------
+
+``make mutants-lombok_aqm_eco MUTANTS_JOBS=4`` was run at commit
+``1335fbd`` in a working build, from 04:56 to 05:17 UTC (1,260 s, beside
+the project's checks of a release run). Sign-off now counts 104 as caught
+by the aging run::
+
+   104,control,caught,lombok_aqm_tb.test=aging,"...rtl/aqm_bank_issue.sv:133: the value after 'head_cor = 1'b1;' stuck at 0 in 'head_sweep = 1'b1;', in the logic of u_bank3.u_issue.head_sweep"
+   PASS  mutants      2 of 2 items passed, 1260 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - design's bench alone
+     - with the aging run
+   * - all
+     - 26 of 30 (86.7%)
+     - 26 of 30 (86.7%)
+   * - control
+     - 18 of 20 (90%)
+     - 19 of 20 (95%)
+
+The same four of the 30 and control survivor 97 survive, with the reasons
+that the top's run record gives.
+
+At the same commit, ``make -j2 coverage-lombok_aqm_eco
+function-lombok_aqm_eco SIGNOFF_JOBS=4`` passed (05:26 to 05:41 UTC).
+Coverage with the aging run is unchanged, 100% of lines (845 of 845) and
+99.4% of branches (325 of 327), with the same two branches left, and the
+function run's bench check passed its 16 items on the design's twelve
+runs, which the aging run does not join.
+
 Not run
 -------
 
-- Sign-off itself: ``make mutants-lombok_aqm_eco``,
-  ``make coverage-lombok_aqm_eco`` and ``make function-lombok_aqm_eco`` were
-  not run, so sign-off's own count of 104 as caught is still to be seen.
 - Seeds other than 1 in the simulator, and other than 1 to 3 in Verilator.
 - Gate-level simulation of the run.
