@@ -135,3 +135,23 @@ mutant runs. It ran beside two whole sign-off runs of the ECO's decision
 units, so the time is longer than the machine alone would give. The ECO's
 mutants started after the released top's and ended CI, 815 s after their
 own start.
+
+With the sweep aging run
+------------------------
+
+The aging run stands as an extra bench of the ECO top, which sign-off's
+coverage and mutant checks build and run apart from the design's bench. At
+commit ``2a6a608`` a fresh clone's ``.ci/run`` with an empty home folder,
+held to 8 cores with ``taskset`` and nothing else running, passed in
+1,458 s, with 5 checks at once, 2 jobs each and 6 jobs for each mutant
+run::
+
+    892 PASS  mutants      2 of 2 items passed, 888 s
+   1265 PASS  mutants      2 of 2 items passed, 868 s
+   1458 PASS  coverage     3 of 3 items passed, 918 s
+   1458 ci: passed
+
+The released top's mutants ended at 892 s and the ECO top's at 1,265 s. The
+ECO top's coverage, 389 s before the aging run, took 918 s and ended CI.
+This is past the 20 minutes that the project aims at, and well under the
+limit of CI.
