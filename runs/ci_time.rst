@@ -146,12 +146,15 @@ held to 8 cores with ``taskset`` and nothing else running, passed in
 1,458 s, with 5 checks at once, 2 jobs each and 6 jobs for each mutant
 run::
 
+    392 PASS  coverage     3 of 3 items passed, 389 s
     892 PASS  mutants      2 of 2 items passed, 888 s
    1265 PASS  mutants      2 of 2 items passed, 868 s
    1458 PASS  coverage     3 of 3 items passed, 918 s
    1458 ci: passed
 
-The released top's mutants ended at 892 s and the ECO top's at 1,265 s. The
-ECO top's coverage, 389 s before the aging run, took 918 s and ended CI.
+The released top's coverage ended at 392 s and its mutants at 892 s, the
+ECO top's mutants at 1,265 s. The ECO top's coverage, 388 s before the
+aging run in a working build (``runs/eco_certain_bench.rst``), took 918 s
+with the aging run's bench built apart, and ended CI.
 This is past the 20 minutes that the project aims at, and well under the
 limit of CI.
