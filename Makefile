@@ -159,10 +159,10 @@ ci:
 # handed over, and make signoff-release12 for the frozen design, as
 # release 1.2 was signed off.
 SIGNOFF_SCRIPTS = check-routed-aqm_bank check-routed-aqm_decision check-routed-lombok_aqm
-SIGNOFF_SCRIPTS += check-four-state check-scan check-flat-timing check-slvt check-handoff
+SIGNOFF_SCRIPTS += check-four-state check-scan check-flat-timing check-slvt check-handoff check-partition-views
 ifeq ($(REVISION),base)
 SIGNOFF_PARTITIONS = aqm_bank aqm_decision
-SIGNOFF_SCRIPTS += check-handoff-bad check-claims
+SIGNOFF_SCRIPTS += check-handoff-bad check-partition-views-bad check-claims
 else
 SIGNOFF_PARTITIONS = aqm_decision
 SIGNOFF_SCRIPTS += compare-revisions
