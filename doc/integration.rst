@@ -201,9 +201,63 @@ raise the open timer reads the same as the model at both points (within
 5.67 ps optimistic there; take the views of release 1.1 or later. The base model's
 worst ``req0_valid`` path ends elsewhere and is within 0.13 ps as written.
 
-The partitions' own models, which the top's sign-off reads, are written
-without a raise. They are not part of the hand-off; flat timing across the
-levels, which reads every netlist, passes.
+Checking the partitions' views
+------------------------------
+
+The top's layout and sign-off time the bank and the decision unit by the
+partitions' own SS and FF models (``aqm_bank_slow.lib``,
+``aqm_bank_fast.lib`` and the decision unit's pair). They are not part of
+the hand-off and are written without a raise. ``make
+check-partition-views`` compares them with the routed partitions by the
+same code, at the same two points and within the same 2 ps as ``make
+check-handoff``. It reads the base's bank and the decision unit of the
+revision you choose, and with ``ECO=certain`` the ECO's decision unit. The
+target reads the build as it stands and rebuilds nothing, so it fails if a
+layout, its views or its sign-off run is missing.
+
+Each partition's views must belong to the database they were written from.
+The stamp written with them (``pnr/finish.done``, or ``eco.done`` for the
+ECO) must list the abstract and both models with the digests of the files
+in the views folder, and the DEF and GDS with those of the build's files.
+The DEF must have the digest that the partition's sign-off run recorded,
+and sign-off's export of it must equal it but for comment lines and the
+order of group members. The views' netlist must equal the one that sign-off
+wrote, and the views' SPEF must be the one that the models were written
+with. The arcs are then timed from sign-off's netlist, that SPEF and
+``views.sdc`` less its port budgets, and each arc's figures are in
+``arcs_SS.csv`` and the like under ``partition_views/LEVEL`` in the check's
+folder. Neither partition has a path from an input to an output, so the
+arcs are setup, hold and clock-to-output.
+
+The check prints what it leaves out: the clock-tree path, pulse-width and
+period arcs, the typical model (checked by digest where the stamp lists
+it), the abstract beyond its digest, and a build GDS that was streamed
+again after the sign-off run, which is then tied to the run by its DEF
+alone. ``make check-partition-views-bad`` gives a copy of the decision
+unit's FF model the SS clock-to-output, which would hide hold misses at the
+top, and slows one SS setup arc by 10 ps, and passes only if the check
+fails on both and on the copies against the stamp.
+
+At commit ``4d67f0d`` both revisions passed with and without the ECO. The
+bank's 1,200 arcs and the decision unit's 1,904 at each corner and point
+lie within 0.87 ps of the routed figures, and none is more than 0.40 ps
+optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - worst at SS
+     - worst at FF
+   * - bank
+     - +0.79 ps, ``clk`` to ``mg_rdata[42]``
+     - +0.26 ps, ``clk`` to ``mg_rdata[55]``
+   * - decision unit, either revision
+     - +0.87 ps, ``clk`` to ``ret_data[27]``
+     - +0.54 ps, ``clk`` to ``cor3_valid`` (ECO +0.53 ps)
+
+The figures are at 40 ps and 5 fF; the second point's are smaller. A
+positive figure is a model later than the routed design.
 
 Pins
 ----
