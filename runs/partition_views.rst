@@ -162,8 +162,20 @@ All 880 FF clock-to-output arcs of the spoiled model failed, the early ones
 Not run
 -------
 
-Release 1.3's release run did not include this check. ``make
-check-handoff`` was not run again after its comparison moved into the
-shared module, because its target would first collect the hand-off views
-again in this build. The script itself passed with ``--no-timing`` on the
-base views, and its arc comparison is the one that passed here.
+Release 1.3's release run did not include this check.
+
+``make check-handoff`` was not run through make after its comparison moved
+into the shared module, because its target would first collect the
+hand-off views again in this build. ``scripts/check_handoff.py`` was run
+by hand on ``build/handoff/base-eco`` with the target's options instead. Its
+four arc tables are byte for byte those of release 1.3's check. It failed
+on one item, which is not the views'::
+
+   check-handoff: FAIL the sign-off run in build/signoff/lombok_aqm_eco reads FAIL, not PASS
+
+Both ECO tops' run records in this build read FAIL on their levels check,
+for the bank alone ("no run of its own has judged this GDS"), although the
+release record gives SIGNOFF PASS. Both records are older than the bank's
+own run record (02:02 against 01:39 and 01:43 on the build's clock), so
+the tops' runs must be made again after the bank's before the hand-off
+check can pass in this build.
