@@ -176,6 +176,7 @@ on one item, which is not the views'::
 Both ECO tops' run records in this build read FAIL on their levels check,
 for the bank alone ("no run of its own has judged this GDS"), although the
 release record gives SIGNOFF PASS. Both records are older than the bank's
-own run record (02:02 against 01:39 and 01:43 on the build's clock), so
-the tops' runs must be made again after the bank's before the hand-off
-check can pass in this build.
+own run record (02:02 against 01:39 and 01:43 on the build's clock). The
+hand-off check fails on that item in this build until the tops' records
+read PASS again. Why the records differ from the release record was not
+looked into.
