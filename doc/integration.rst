@@ -238,7 +238,8 @@ unit's FF model the SS clock-to-output, which would hide hold misses at the
 top, and slows one SS setup arc by 10 ps, and passes only if the check
 fails on both and on the copies against the stamp.
 
-At commit ``4d67f0d`` both revisions passed with and without the ECO. The
+On release 1.3's build, both revisions passed with the ECO, and a working
+build gave the same figures for both revisions with and without it. The
 bank's 1,200 arcs and the decision unit's 1,904 at each corner and point
 lie within 0.87 ps of the routed figures, and none is more than 0.40 ps
 optimistic.

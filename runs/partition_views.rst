@@ -7,9 +7,13 @@ a session from each routed database, its SPEF and ``views.sdc``. Until now
 nothing compared those models with the routed partitions.
 ``make check-partition-views`` does this with the hand-off check's own
 comparison (*Lombok-AQM integration*, section Checking the partitions'
-views). It was run at commit ``4d67f0d`` on the build of release 1.3, for
-both revisions with and without ``ECO=certain``, with one timer thread for
-each of the four runs side by side. Each run took about 15 minutes.
+views). It was run at commit ``9740bb0`` on the build of release 1.3's
+release run, for both revisions with ``ECO=certain``, which are the views
+that release's tops read, together with ``make
+check-partition-views-bad``. It was first run at commit ``4d67f0d`` on a
+working build, for both revisions with and without ``ECO=certain``, with
+one timer thread for each of the four runs side by side. Each run took
+about 7 to 15 minutes.
 
 What was compared
 -----------------
@@ -44,7 +48,8 @@ Every configuration reads the base's bank and its run ``aqm_bank``.
 Results
 -------
 
-All four runs passed. No arc of either partition lies more than 0.87 ps
+Every run passed, on the release build and on the working build, with the
+same figures. No arc of either partition lies more than 0.87 ps
 from the routed figure, and none is more than 0.40 ps optimistic. The bank
 gave the same figures in all four runs. The narrower decision unit gave the
 base's, since its DEF, netlist, SPEF and models are the base's byte for
@@ -113,20 +118,14 @@ the base decision unit's log::
    check-partition-views: ok FF at 80 ps, 80 ps and 10 fF: 1904 arcs compared (880 clock_to_output, 512 hold, 512 setup), worst +0.48 ps at clock_to_output clk -> prf_rdata[27] rise
    check-partition-views: PASS aqm_decision: every compared view belongs to the routed database
 
-Every view's digest matched its stamp and every DEF matched its sign-off
-run. The released decision units' GDS files did not: the build's
-``build/aqm_decision/final.gds`` (``cf131c36d455``) and
-``build/narrow/aqm_decision/final.gds`` (``4af719ec7ec4``) are not the files
-that their sign-off runs read (``f4a5f1a127da``, ``4f8085a9e57a``)::
+On the release build, every view's digest matched its stamp, and every
+DEF and GDS matched the partition's sign-off run. On the working build the
+released decision units' GDS files did not match their runs, which were
+older than the layouts that build last streamed, while the DEFs did. The
+check then ties the views to the run by the DEF and prints the GDS as left
+out, as check-handoff does for the top's GDS::
 
    check-partition-views: not compared: build/aqm_decision/final.gds cf131c36d455 has changed since the sign-off run, which read f4a5f1a127da; the views are tied to the run by the DEF alone
-
-Those two runs are older than the layouts that release 1.3's run rebuilt.
-The DEFs are the ones the runs read, so the check ties the views to the runs
-by the DEF and prints the GDS as left out, as check-handoff does for the
-top's GDS. A layout streamed again carries new time stamps, but the GDS that
-the runs read is not kept, so that the difference could not be confirmed
-to be only those. The bank's and the ECO's GDS files match their runs.
 
 Left out
 --------
@@ -138,7 +137,8 @@ The check prints each of these in every run:
   (the ECO's decision units)
 - the abstract beyond its digest
 - the models' SPEF against sign-off's own extraction
-- a GDS streamed again since the sign-off run (the two above)
+- a GDS streamed again since the sign-off run (the working build's two
+  above)
 
 No arc ended under a max-delay exception in either partition, so none was
 printed and left unjudged.
@@ -146,7 +146,8 @@ printed and left unjudged.
 Bad inputs
 ----------
 
-``make check-partition-views-bad`` passed in all four configurations. The
+``make check-partition-views-bad`` passed on the release build and in all
+four configurations of the working build. The
 copy of the decision unit's views has the SS setup arc of a rising
 ``res0_valid`` 10 ps slower and the FF model with the SS clock-to-output
 tables. The check failed on both and on the spoiled copies against the
@@ -164,19 +165,15 @@ Not run
 
 Release 1.3's release run did not include this check.
 
-``make check-handoff`` was not run through make after its comparison moved
-into the shared module, because its target would first collect the
-hand-off views again in this build. ``scripts/check_handoff.py`` was run
-by hand on ``build/handoff/base-eco`` with the target's options instead. Its
-four arc tables are byte for byte those of release 1.3's check. It failed
-on one item, which is not the views'::
+``make check-handoff`` was not run again through make after its comparison
+moved into the shared module, because its target would first collect the
+hand-off views again. ``scripts/check_handoff.py`` was run by hand on the
+working build's ``build/handoff/base-eco`` with the target's options
+instead. Its four arc tables are byte for byte those of release 1.3's
+check. It failed on one item, which is not the views'::
 
    check-handoff: FAIL the sign-off run in build/signoff/lombok_aqm_eco reads FAIL, not PASS
 
-Both ECO tops' run records in this build read FAIL on their levels check,
-for the bank alone ("no run of its own has judged this GDS"), although the
-release record gives SIGNOFF PASS. Both records are older than the bank's
-own run record (02:02 against 01:39 and 01:43 on the build's clock). The
-hand-off check fails on that item in this build until the tops' records
-read PASS again. Why the records differ from the release record was not
-looked into.
+That working build's whole ECO top runs failed ``levels`` on a bank GDS
+streamed again after the bank's run (*ECO: a base of 1023 is certain*,
+section Sign-off of the tops). Release 1.3's runs read PASS.
