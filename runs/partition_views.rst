@@ -84,7 +84,7 @@ figure alike, and the worst differences moved by 0.01 ps at most.
      - FF
      - 80 ps, 10 fF
      - 1,200
-     - +0.23 ps, ``clk`` to ``evc_req0`` rise, late
+     - +0.23 ps, ``clk`` to ``mg_rdata[15]`` rise, late (``evc_req0`` on the working build)
    * - decision unit
      - SS
      - 40 ps, 5 fF
