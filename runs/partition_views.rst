@@ -165,12 +165,17 @@ Not run
 
 Release 1.3's release run did not include this check.
 
-``make check-handoff`` was not run again through make after its comparison
-moved into the shared module, because its target would first collect the
-hand-off views again. ``scripts/check_handoff.py`` was run by hand on the
-working build's ``build/handoff/base-eco`` with the target's options
-instead. Its four arc tables are byte for byte those of release 1.3's
-check. It failed on one item, which is not the views'::
+After its comparison moved into the shared module, ``make check-handoff
+ECO=certain`` and ``make check-handoff-bad ECO=certain`` were run again
+through make at commit ``288c04b`` on release 1.3's build, for both
+revisions. Both passed with release 1.3's figures (worst 1.50 ps in the
+base, 1.07 ps in the narrower top), and the bad case failed the check on
+each of its faults.
+
+Before that, ``scripts/check_handoff.py`` had been run by hand on the
+working build's ``build/handoff/base-eco``. Its four arc tables were byte
+for byte those of release 1.3's check, and it failed on one item, which is
+not the views'::
 
    check-handoff: FAIL the sign-off run in build/signoff/lombok_aqm_eco reads FAIL, not PASS
 
