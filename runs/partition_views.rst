@@ -165,6 +165,9 @@ Not run
 
 Release 1.3's release run did not include this check.
 
+The hand-off check after the move
+---------------------------------
+
 After its comparison moved into the shared module, ``make check-handoff
 ECO=certain`` and ``make check-handoff-bad ECO=certain`` were run again
 through make at commit ``288c04b`` on release 1.3's build, for both
