@@ -10,6 +10,7 @@ RATE_MAX = (1 << 22) - 1
 DELAY_MAX = 4095
 DELAY_OUT_MAX = 511
 P_MAX = 1024
+BASE_CERTAIN = 1023
 SLOPE_SHIFT = 6
 LFSR_DEFAULT = 0x9E3779B9
 LFSR_STEPS = 20
@@ -107,8 +108,9 @@ def row_of(segments):
     return row
 
 
-# Build a row whose probabilities do not depend on the delay. A base stops at
-# 1023, so 1024 takes a slope and holds only from a delay of 1 up.
+# Build a row whose probabilities do not depend on the delay. A base of 1023
+# gives 1024 at every delay. The slope of 64 is left in so that the row is
+# the one that gave 1024 from a delay of 1 up before release 1.3.
 def flat_row(drop_p, mark_p):
     def constant(p):
         if p >= P_MAX:
@@ -129,6 +131,8 @@ def probability(row, delay_value, first):
     start = chosen >> 20
     base = (chosen >> 10) & 0x3FF
     slope = chosen & 0x3FF
+    if base == BASE_CERTAIN:
+        return P_MAX
     return min(base + ((slope * (delay_value - start)) >> SLOPE_SHIFT), P_MAX)
 
 

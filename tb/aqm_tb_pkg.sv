@@ -9,6 +9,9 @@ package aqm_tb_pkg;
   localparam int DELAY_MAX = 4095;
   localparam int DELAY_OUT_MAX = 511;
   localparam int P_MAX = 1024;
+  localparam int BASE_CERTAIN = 1023;
+  localparam int LFSR_STEPS = 20;
+  localparam logic [31:0] LFSR_DEFAULT = 32'h9E3779B9;
 
   // verdicts
   localparam int ACCEPT = 0;
@@ -109,6 +112,8 @@ package aqm_tb_pkg;
     end
     if (!found)
       return 0;
+    if (int'(chosen[19:10]) == BASE_CERTAIN)
+      return P_MAX;
     start = int'(chosen[31:20]);
     p = longint'(chosen[19:10]) + ((longint'(chosen[9:0]) * longint'(delay - start)) >>> 6);
     return (p > P_MAX) ? P_MAX : int'(p);
@@ -137,6 +142,85 @@ package aqm_tb_pkg;
         if (p > p_high) p_high = p;
       end
     end
+  endfunction
+
+  // random numbers of one lane
+  function automatic logic [31:0] lfsr_advance(logic [31:0] state);
+    for (int step = 0; step < LFSR_STEPS; step++)
+      state = {state[30:0], state[31] ^ state[21] ^ state[1] ^ state[0]};
+    return state;
+  endfunction
+
+  function automatic logic [31:0] seed_state(logic [31:0] value);
+    return (value == '0) ? LFSR_DEFAULT : value;
+  endfunction
+
+  function automatic logic [19:0] first_rnd(logic [31:0] seed);
+    logic [31:0] state;
+    state = lfsr_advance(seed_state(seed));
+    return state[19:0];
+  endfunction
+
+  // Solve for a nonzero seed whose next decision draws value in the rnd
+  // bits under mask. The 20 steps are linear in the seed, so each rnd bit
+  // is the parity of the seed bits in its row.
+  function automatic logic [31:0] seed_for(logic [19:0] mask, logic [19:0] value);
+    logic [31:0] rows [20];
+    logic [19:0] wanted;
+    logic [19:0] pivot_of_row;
+    int pivot_bit [20];
+    logic [31:0] column;
+    logic [31:0] free_bits;
+    logic [31:0] seed;
+
+    // one row of seed bits for each rnd bit
+    for (int bit_index = 0; bit_index < 20; bit_index++)
+      rows[bit_index] = '0;
+    for (int seed_bit = 0; seed_bit < 32; seed_bit++) begin
+      column = lfsr_advance(32'd1 << seed_bit);
+      for (int bit_index = 0; bit_index < 20; bit_index++)
+        rows[bit_index][seed_bit] = column[bit_index];
+    end
+    wanted = value;
+
+    // eliminate, one pivot seed bit for each rnd bit under the mask
+    pivot_of_row = '0;
+    free_bits = '1;
+    for (int bit_index = 0; bit_index < 20; bit_index++) begin
+      pivot_bit[bit_index] = -1;
+      if (!mask[bit_index])
+        continue;
+      for (int other = 0; other < bit_index; other++)
+        if (pivot_of_row[other] && rows[bit_index][pivot_bit[other]]) begin
+          rows[bit_index] = rows[bit_index] ^ rows[other];
+          wanted[bit_index] = wanted[bit_index] ^ wanted[other];
+        end
+      if (rows[bit_index] == '0) begin
+        if (wanted[bit_index])
+          return '0;
+        continue;
+      end
+      for (int seed_bit = 31; seed_bit >= 0; seed_bit--)
+        if (pivot_bit[bit_index] < 0 && rows[bit_index][seed_bit])
+          pivot_bit[bit_index] = seed_bit;
+      for (int other = 0; other < bit_index; other++)
+        if (pivot_of_row[other] && rows[other][pivot_bit[bit_index]]) begin
+          rows[other] = rows[other] ^ rows[bit_index];
+          wanted[other] = wanted[other] ^ wanted[bit_index];
+        end
+      pivot_of_row[bit_index] = 1'b1;
+      free_bits[pivot_bit[bit_index]] = 1'b0;
+    end
+
+    // set every free bit, then each pivot bit to meet its row
+    seed = free_bits;
+    for (int bit_index = 0; bit_index < 20; bit_index++)
+      if (pivot_of_row[bit_index]) begin
+        seed[pivot_bit[bit_index]] = 1'b0;
+        if (^(rows[bit_index] & seed) != wanted[bit_index])
+          seed[pivot_bit[bit_index]] = 1'b1;
+      end
+    return seed;
   endfunction
 
 endpackage
