@@ -43,7 +43,7 @@ FLOORPLAN_INPUTS_$(1) = \
 
 GLOBAL_PLACE_INPUTS_$(1) = \
   $(BUILD)/$(1)/pnr/floorplan.done $$(STAGE_SETTINGS_$(1)) $(BUILD)/$(1)/pnr/floorplan.mk \
-  flow/scan_stitch.tcl flow/scan_chains.tcl flow/global_place_check.tcl
+  flow/scan_stitch.tcl flow/scan_chains.tcl flow/global_place_check.tcl flow/spare_cells.tcl
 
 PLACE_INPUTS_$(1) = \
   $(BUILD)/$(1)/pnr/global_place.done $$(STAGE_SETTINGS_$(1)) $(BUILD)/$(1)/pnr/floorplan.mk \

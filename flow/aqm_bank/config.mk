@@ -2,6 +2,7 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/partition.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/spares.mk
 
 export DESIGN_NAME = aqm_bank
 export DESIGN_NICKNAME = aqm_bank
@@ -39,3 +40,7 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 2
 export POST_DETAIL_PLACE_TCL = $(FLOW_SOURCE_DIR)/place_report.tcl
+
+# Spare cells, placed after global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE_DIR)/spare_cells.tcl
+export SPARE_CELLS = $(SPARE_CELLS_PARTITION)

@@ -1,6 +1,7 @@
 # Top level
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/spares.mk
 
 export DESIGN_NAME = lombok_aqm
 export DESIGN_NICKNAME = lombok_aqm
@@ -70,6 +71,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export PRE_RESIZE_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/scan_enable_free.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SOURCE_DIR)/place_report.tcl
+
+# Spare cells, placed after global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE_DIR)/spare_cells.tcl
+export SPARE_CELLS = $(SPARE_CELLS_TOP)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/scan_enable_free.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE_DIR)/lombok_aqm/scan_enable_held.tcl
 

@@ -26,10 +26,10 @@ RESULTS_lombok_aqm = $(BUILD)/lombok_aqm/pnr/results/asap7/lombok_aqm/base
 FLOORPLAN_INPUTS_lombok_aqm = \
   $(NETLIST_lombok_aqm) $(SDC_lombok_aqm) constraints/common.sdc /opt/signoff/sdc.tcl \
   $(TOP_GEOMETRY) $(TOP_PARTITION_LEFS) \
-  flow/lombok_aqm/config.mk $(wildcard flow/lombok_aqm/*.tcl) flow/common/asap7.mk \
+  flow/lombok_aqm/config.mk $(wildcard flow/lombok_aqm/*.tcl) flow/common/asap7.mk flow/common/spares.mk \
   flow/pin_groups.tcl flow/lombok_aqm/flow.mk flow/levels.mk tools/pnr.mk
 GLOBAL_PLACE_INPUTS_lombok_aqm = \
-  $(BUILD)/lombok_aqm/pnr/floorplan.done flow/global_place_check.tcl
+  $(BUILD)/lombok_aqm/pnr/floorplan.done flow/global_place_check.tcl flow/spare_cells.tcl
 
 .PHONY: floorplan-lombok_aqm global-place-lombok_aqm place-lombok_aqm global-route-lombok_aqm route-lombok_aqm \
   eco-lombok_aqm \
