@@ -115,3 +115,52 @@ check-claims-bad:
 .PHONY: check-cases
 check-cases: check-four-state-bad check-slvt-bad check-flat-timing-bad check-scan-standin check-scan-bad \
   check-claims-bad
+
+# Spare cell groups on each level's final layout, against the mix and reach
+# that the layout flow places them by. The top's netlist is the one that its
+# final database wrote beside the DEF.
+include flow/common/spares.mk
+
+SPARES_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+SPARES_KIT_LEFS = $(foreach vt,R L SL,$(SPARES_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(SPARES_LEF_DIR)/fakeregfile_128x64.lef $(SPARES_LEF_DIR)/fakeram7_64x256.lef
+SPARES_PARTITION_LEFS = $(foreach level,aqm_bank aqm_decision,$(call layout_dir,$(level))/views/$(level).lef)
+spares_final_netlist = $(if $(filter lombok_aqm,$(1)),$(RESULTS_lombok_aqm)/6_final.v,$(call layout_dir,$(1))/final.v)
+CHECK_SPARES = $(PYTHON) scripts/check_spares.py --partition-cells "$(SPARE_CELLS_PARTITION)" \
+  --top-cells "$(SPARE_CELLS_TOP)" --tie-cell $(SPARE_TIE_CELL) --reach-um $(SPARE_REACH_UM)
+
+.PHONY: check-spares check-spares-placed-aqm_bank check-spares-bad
+check-spares:
+	$(CHECK_SPARES) $(addprefix --lef ,$(SPARES_KIT_LEFS) $(SPARES_PARTITION_LEFS)) \
+	  $(foreach level,$(CHECK_LEVELS),--def $(level)=$(call check_final_def,$(level)) \
+	  --netlist $(level)=$(call spares_final_netlist,$(level)))
+
+# The bank as CI places it, with the spares just added
+SPARES_PLACED_BANK = $(call level_build,aqm_bank)/aqm_bank/global_place
+check-spares-placed-aqm_bank: $(SPARES_PLACED_BANK).def
+	$(CHECK_SPARES) $(addprefix --lef ,$(SPARES_KIT_LEFS)) \
+	  --def aqm_bank=$(SPARES_PLACED_BANK).def --netlist aqm_bank=$(SPARES_PLACED_BANK).v
+
+# Show that the check fails on each fault made in a copy of the placed bank,
+# with the message that the fault should give
+SPARES_BAD = $(BASE_BUILD)/spares_bad
+SPARES_BAD_CASES = group_removed output_loaded input_untied member_removed no_groups clock_off_tree \
+  netlist_differs truncated_def missing_netlist
+check-spares-bad: $(SPARES_PLACED_BANK).def
+	rm -rf $(SPARES_BAD)
+	$(PYTHON) scripts/spares_bad_cases.py --level aqm_bank --def $(SPARES_PLACED_BANK).def \
+	  --netlist $(SPARES_PLACED_BANK).v $(addprefix --lef ,$(SPARES_KIT_LEFS)) --cells "$(SPARE_CELLS_PARTITION)" \
+	  --tie-cell $(SPARE_TIE_CELL) --reach-um $(SPARE_REACH_UM) --out $(SPARES_BAD)
+	@failed=; \
+	for case in $(SPARES_BAD_CASES); do \
+	  $(CHECK_SPARES) $(addprefix --lef ,$(SPARES_KIT_LEFS)) --def aqm_bank=$(SPARES_BAD)/$$case.def \
+	    --netlist aqm_bank=$(SPARES_BAD)/$$case.v > $(SPARES_BAD)/$$case.log; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -qF -f $(SPARES_BAD)/$$case.expected $(SPARES_BAD)/$$case.log; then \
+	    echo "check-spares-bad: $$case fails with: $$(cat $(SPARES_BAD)/$$case.expected)"; \
+	  else \
+	    echo "check-spares-bad: FAIL $$case exited $$status without: $$(cat $(SPARES_BAD)/$$case.expected)"; \
+	    failed="$$failed $$case"; \
+	  fi; \
+	done; \
+	test -z "$$failed" || { echo "check-spares-bad: FAIL the check passed or gave another message on$$failed"; exit 1; }
+	@echo "check-spares-bad: the check fails on all $(words $(SPARES_BAD_CASES)) bad cases as it should"
