@@ -68,7 +68,8 @@
       "+test=congest",
       "+test=reset",
       "+test=apb",
-      "+test=queues"
+      "+test=queues",
+      "+test=certain"
     ],
     "instance": "dut.u_bank0"
   },

@@ -80,7 +80,8 @@
       "+test=congest",
       "+test=reset",
       "+test=apb",
-      "+test=queues"
+      "+test=queues",
+      "+test=certain"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1888,7 +1888,8 @@ module lombok_aqm_tb;
     stop_traffic();
   endtask
 
-  // Both pipes on one VOQ whose every packet is dropped.
+  // Both pipes on one VOQ whose every packet is dropped, then the pace of
+  // sweeps under such traffic.
   task automatic run_congest();
     longint depth;
     longint acc;
@@ -1903,6 +1904,7 @@ module lombok_aqm_tb;
     int hots [4];
     int neighbours [4];
     bit swept [4];
+    int apart [$];
 
     hot = voq_in(2, 1, 50);
     neighbour = voq_in(2, 1, 51);
@@ -1995,6 +1997,14 @@ module lombok_aqm_tb;
     write_register(CONTROL, 32'h30);
     for (int bank = 0; bank < 4; bank++)
       read_record(hots[bank], depth, acc, rate, profile);
+
+    // Count the sweeps under congestion and with no traffic
+    apart = {hot, neighbour};
+    for (int bank = 0; bank < 4; bank++) begin
+      apart.push_back(hots[bank]);
+      apart.push_back(neighbours[bank]);
+    end
+    check_sweep_pace(apart);
   endtask
 
   // Fill one bank's departure queue and hold it full
@@ -2538,7 +2548,9 @@ module lombok_aqm_tb;
   // 8 cycles goes ahead of its bank's other work, so at an interval of 16
   // none is skipped under any traffic, and a bank without traffic takes
   // every sweep at once. Each window is checked by the VOQs that it swept.
-  task automatic run_aging();
+  // The VOQs in apart keep what the run did to them before, so they are
+  // neither set up nor probed, and a bank's count may fall short by as many.
+  task automatic check_sweep_pace(input int apart [$]);
     localparam int BUSY_INTERVAL = 16;
     localparam int BUSY_WINDOW = 768;
     localparam int IDLE_INTERVAL = 8;
@@ -2551,6 +2563,7 @@ module lombok_aqm_tb;
     int drains [4];
     bit probed [2048];
     bit swept [2048];
+    int left_out [4];
     int voqs [$];
     int ends [4];
     int voq;
@@ -2582,17 +2595,26 @@ module lombok_aqm_tb;
       probed[hots[bank]] = 1'b0;
       probed[drains[bank]] = 1'b0;
     end
+    foreach (apart[index])
+      probed[apart[index]] = 1'b0;
+    for (bank = 0; bank < 4; bank++)
+      left_out[bank] = 0;
+    voqs = {};
+    for (int local_index = 0; local_index < 512; local_index++)
+      for (bank = 0; bank < 4; bank++)
+        if (probed[(local_index << 2) | bank])
+          voqs.push_back((local_index << 2) | bank);
+        else
+          left_out[bank]++;
 
     // Give every other VOQ an accumulator with sweeps off
-    note("sweeps off, one 1,500-byte departure to each of 2,040 VOQs, the drains filled");
+    note($sformatf("sweeps off, one 1,500-byte departure to each of %0d VOQs, the drains filled", voqs.size()));
     write_register(CONTROL, 32'h30);
     slot_mode = 1'b1;
     for (bank = 0; bank < 4; bank++)
       slot_queue.push_back(request_slot(bank & 1, drains[bank], DRAIN_LENGTH));
-    for (int local_index = 0; local_index < 512; local_index++)
-      for (bank = 0; bank < 4; bank++)
-        if (probed[(local_index << 2) | bank])
-          slot_queue.push_back(departure_slot((local_index << 2) | bank, SETUP_LENGTH));
+    foreach (voqs[index])
+      slot_queue.push_back(departure_slot(voqs[index], SETUP_LENGTH));
     write_register(SWEEP_INTERVAL, 32'(BUSY_INTERVAL));
     write_register(RATE_FLOOR, 32'd1);
     load_row(10, flat_row(1024, 0));
@@ -2652,12 +2674,7 @@ module lombok_aqm_tb;
       end
 
     // Probe every VOQ
-    note("one 64-byte enqueue into each of the 2,040 VOQs");
-    voqs = {};
-    for (int local_index = 0; local_index < 512; local_index++)
-      for (bank = 0; bank < 4; bank++)
-        if (probed[(local_index << 2) | bank])
-          voqs.push_back((local_index << 2) | bank);
+    note($sformatf("one 64-byte enqueue into each of the %0d VOQs", voqs.size()));
     probe_sweeps(voqs, 0, units_of(SETUP_LENGTH), PROBE_LENGTH, swept);
 
     // Check one run of swept VOQs in each bank
@@ -2669,7 +2686,7 @@ module lombok_aqm_tb;
                      first, last, sweeps_low, sweeps_high));
       if (runs > 1)
         fail($sformatf("aging bank %0d: the swept VOQs form %0d runs, not one", bank, runs));
-      if (count < sweeps_low - 2 || count > sweeps_high)
+      if (count < sweeps_low - left_out[bank] || count > sweeps_high)
         fail($sformatf("aging bank %0d: %0d VOQs swept under congestion, expected %0d..%0d", bank, count, sweeps_low,
                        sweeps_high));
     end
@@ -2726,7 +2743,7 @@ module lombok_aqm_tb;
       end
       note($sformatf("bank %0d: %0d VOQs swept idle from local index %0d, expected %0d..%0d", bank, count, first,
                      sweeps_low, sweeps_high));
-      if (count < sweeps_low - 2 || count > sweeps_high)
+      if (count < sweeps_low - left_out[bank] || count > sweeps_high)
         fail($sformatf("aging bank %0d: %0d VOQs swept idle, expected %0d..%0d", bank, count, sweeps_low, sweeps_high));
     end
 
@@ -2855,7 +2872,6 @@ module lombok_aqm_tb;
       "apb": run_apb();
       "queues": run_queues();
       "certain": run_certain();
-      "aging": run_aging();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
