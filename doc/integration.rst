@@ -47,7 +47,10 @@ and both merged layouts hold the same bank.
    :alt: narrower revision, four banks over the decision unit, the top's logic in the west strip and channels
 
 ``runs/lombok_aqm.png`` shows the base revision at the same scale, with its
-empty east strip.
+empty east strip. Both are drawn without the power grid, with the banks and
+the decision unit in light blue, their SRAM macros in red and the top's
+logic by function, and ``make picture`` redraws both from the routed
+layouts.
 
 Views
 -----
@@ -93,9 +96,11 @@ whole: up for setup, hold and late delays, down for early ones. A comment
 at the head of each model lists the tables moved, with both figures. In
 the release 1.1 build it moved one table, the narrower revision's SS setup
 arc from ``clk`` to a falling ``req0_valid``, by +5.67 ps, and nothing in
-the base revision's models. A moved table keeps the writer's slopes. If a revision has not passed
-sign-off when it is handed over, its views come from its best routed
-database, and the README lists what is still open.
+the base revision's models. A moved table keeps the writer's slopes.
+``make check-model-arcs-bad``, part of CI, shows the raise on a small case
+and its failure on bad measures. If a revision has not passed sign-off when
+it is handed over, its views come from its best routed database, and the
+README lists what is still open.
 
 Hand-off files
 --------------
@@ -238,11 +243,11 @@ unit's FF model the SS clock-to-output, which would hide hold misses at the
 top, and slows one SS setup arc by 10 ps, and passes only if the check
 fails on both and on the copies against the stamp.
 
-On release 1.3's build, both revisions passed with the ECO, and a working
-build gave the same figures for both revisions with and without it. The
-bank's 1,200 arcs and the decision unit's 1,904 at each corner and point
-lie within 0.87 ps of the routed figures, and none is more than 0.40 ps
-optimistic.
+Run at commit ``9740bb0`` on release 1.3's build, with ``ECO=certain``,
+both revisions passed, and a working build gave the same figures for both
+revisions with and without the ECO. The bank's 1,200 arcs and the decision
+unit's 1,904 at each corner and point lie within 0.87 ps of the routed
+figures, and none is more than 0.40 ps optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +263,10 @@ optimistic.
      - +0.54 ps, ``clk`` to ``cor3_valid`` (ECO +0.53 ps)
 
 The figures are at 40 ps and 5 fF; the second point's are smaller. A
-positive figure is a model later than the routed design.
+positive figure is a model later than the routed design. Against the
+router's own timer, probes found a few setup arcs of these models up to
+2.35 ps optimistic, a difference between the two timers (*Tools*, section
+Timing models). Flat timing across the levels passes.
 
 Pins
 ----
@@ -587,3 +595,230 @@ too. The throughput and latency figures come from the bench on the RTL. The
 port arcs of both revisions' models lie within 2 ps of the routed design's
 timing at the two points the hand-off check reads, and only there; their
 slopes elsewhere are the writer's.
+
+Releases
+--------
+
+Every release is one commit, rebuilt and signed off from a clean clone by a
+single make command (``runs/release.rst``). Take the views of release 1.1
+or later, because release 1.0's narrower SS model is 5.67 ps optimistic on
+one arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 50 28
+
+   * - release
+     - commit
+     - change
+     - signed off
+   * - 1.0
+     - ``ca729f4``
+     - first release of both revisions
+     - the base, while the narrower top failed one item of its goals, a
+       width figure that sign-off does not measure
+   * - 1.1
+     - ``84146e3``
+     - the top's timing models raised where the writer leaves out a path,
+       and compared at a second point; layouts and sign-off figures of
+       release 1.0
+     - the base, as in release 1.0
+   * - 1.2
+     - ``3951350``
+     - only the narrower top's locked limits, which bound the die width
+       that sign-off measures, ``die_width_um``, at 285.12 um
+     - both revisions, five runs (``runs/signoff_verdicts_release12.rst``)
+   * - 1.3
+     - ``78e334b``
+     - release 1.2 with the certain-drop ECO in the decision unit of both
+       revisions (``runs/eco_certain.rst``)
+     - both revisions, five runs (``runs/signoff_verdicts.rst``)
+
+In release 1.3 the RTL is the one frozen at commit ``3532689``, and the
+ECO's changes to it stand in ``eco/certain.patch``, which make applies to
+copies of the sources. Its release run signed off these five runs with
+``--release``, none with an open item:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - run
+     - verdict
+     - open items
+   * - ``aqm_bank``, both revisions
+     - SIGNOFF PASS
+     - none
+   * - ``aqm_decision_eco``, ``aqm_decision_narrow_eco``
+     - SIGNOFF PASS
+     - none
+   * - ``lombok_aqm_eco``, ``lombok_aqm_narrow_eco``
+     - SIGNOFF PASS
+     - none
+
+The commits after release 1.3 change no input of its layouts until release
+2.0's work begins. They add the sweep aging run to the ECO's bench, as an
+extra bench of the ECO tops' configurations (``runs/eco_aging_bench.rst``),
+and the partitions' view check, ``make check-partition-views``
+(``runs/partition_views.rst``). Both were run on their own, not in a new
+release run, and release 1.3's ``make signoff`` did not yet include the
+view check.
+
+Release 2.0 is in progress on main and is not yet signed off. It places
+spare cells at every level, and its RTL takes the certain-base change that
+release 1.3 made as an ECO (commit ``93ab706``), so main no longer holds
+the ECO's targets. Its figures are not known yet.
+
+Open items of release 1.3
+-------------------------
+
+* Four of the top's 30 mutants survive (86.7%, above the bar), and two of
+  the 20 in control logic (90%). The top's run record
+  (``runs/lombok_aqm_signoff.rst``) gives the reason for the four and for
+  control survivor 97. The claims behind three of them are assertions that
+  ``make check-claims`` holds on every top bench run, outside sign-off's own
+  count. Control survivor 104, with which bank 3 takes a sweep only once it
+  has waited 8 cycles, is caught by the sweep aging run. ``make
+  mutants-lombok_aqm_eco`` at commit ``1335fbd`` read 19 of the 20 (95%)
+  with the run as an extra bench. A run with ``--release`` counts the
+  design's own twelve bench runs alone, where 104 still survives.
+* The ECO's script finds its patch by simulating the routed and the patched
+  netlists on shared patterns, not by proof. The equivalence check and
+  sign-off's ``equiv`` and ``rtl`` checks prove the result.
+* The top's models are raised to the router's timing of the routed
+  database where they were more than 2 ps optimistic, which moved one arc
+  of the narrower top at SS by +5.67 ps (section Checking the views). A
+  raised table keeps the writer's slopes, and the hand-off check compares
+  two points of each table, not the whole table. The partitions' models,
+  which the top's sign-off reads, are not raised, and their own check is
+  described in section Checking the partitions' views.
+* Every timing figure on a path through an SRAM macro and every drop is an
+  estimate (section Estimates).
+* Sign-off's DRC deck runs on a sample of each die's windows (122 of 609 in
+  the narrower top, for example). The rest were not run.
+
+Rebuilding a release
+--------------------
+
+You rebuild a release from a clean clone of its commit, with an empty
+``build/``, which can be a link to an empty folder on a larger disk. Every
+release run was made that way, with an empty ``HOME`` and in one session,
+on 15 cores::
+
+   git clone <repository> lombok-1.3
+   cd lombok-1.3
+   git checkout --detach 78e334b
+   make signoff SIGNOFF_FLAGS=--release
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 50 28
+
+   * - release
+     - commit
+     - command in the clone
+     - release run
+   * - 1.0
+     - ``ca729f4``
+     - ``make signoff SIGNOFF_FLAGS=--release``
+     - 122 minutes
+   * - 1.1
+     - ``84146e3``
+     - ``make signoff SIGNOFF_FLAGS=--release``
+     - 156 minutes
+   * - 1.2
+     - ``3951350``
+     - ``make signoff SIGNOFF_FLAGS=--release``
+     - 154 minutes
+   * - 1.3
+     - ``78e334b``
+     - ``make signoff SIGNOFF_FLAGS=--release``
+     - 142 minutes
+
+Release 1.0's own README gives ``make signoff`` alone. Its Makefile passes
+``SIGNOFF_FLAGS`` to every sign-off run, and its release run added
+``--release`` as the later ones did, so that the release bars apply.
+
+The command synthesizes every level, builds both revisions' layouts, runs
+the partitions' whole sign-off runs side by side and then both tops',
+whose power, drop and levels checks read the partitions' runs, and ends
+with the project's own checks of each revision. Each check fails when one
+of its inputs is missing. A failing run or check does not stop the later
+ones, and make ends with the failure. With ``REVISION=narrow`` the checks
+read the narrower decision unit and top, the base's bank and the shared
+synthesized netlists, and ``make compare-revisions`` runs after them.
+
+At release 1.3's commit the command also applies the ECO to both
+revisions' decision units and replaces the decision unit in both tops'
+merged GDS, and its five runs and the project's checks read the ECO
+databases. That commit keeps the ECO's targets, which main no longer has:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - target at ``78e334b``
+     - result
+   * - ``make signoff-release12 SIGNOFF_FLAGS=--release``
+     - release 1.2 again, the frozen design's five runs and the same checks
+   * - ``make eco-aqm_decision``
+     - the decision unit's ECO layout and views in ``build/eco/aqm_decision``
+   * - ``make eco-top-gds``, ``make eco-top-views``
+     - the top's merged GDS and its timing models with the ECO's decision
+       unit, in ``build/eco/lombok_aqm``
+   * - ``make handoff ECO=certain``
+     - release 1.3's views in ``build/handoff/REVISION-eco``
+   * - ``make check-handoff ECO=certain``
+     - those views against the top's ECO run
+   * - ``make handoff``, ``make check-handoff``
+     - release 1.2's views in ``build/handoff/REVISION``, against its run
+
+With ``REVISION=narrow`` the ECO's files are in ``build/narrow/eco``.
+``ECO=certain`` points the hand-off and the project's checks at the ECO's
+layouts, views and runs, and the record of the ECO
+(``runs/eco_certain.rst``) lists what each target reads.
+
+On main, ``make signoff SIGNOFF_FLAGS=--release`` runs the five runs
+``aqm_bank``, ``aqm_decision``, ``aqm_decision_narrow``, ``lombok_aqm`` and
+``lombok_aqm_narrow``, and the project's checks, ``make check-spares`` and
+``make check-partition-views`` among them. ``make ci`` is the check of every
+landing. It also runs every top bench run with the claim checkers of
+``tb/aqm_claims.sv`` bound into the RTL (``make check-claims``), which
+sign-off's own bench runs leave out because they may not reach inside the
+design.
+
+Repository
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - folder
+     - contents
+   * - ``rtl/``, ``macros/``
+     - SystemVerilog RTL, one module per file (``rtl/files.f``), and models of
+       the two SRAM macros
+   * - ``model/``, ``tb/``, ``tests/``
+     - Python reference model, self-checking testbench, directed cases and
+       the project's own check benches
+   * - ``constraints/``
+     - SDC of each level for the functional and shift modes
+   * - ``flow/``
+     - floorplan generator, layout settings and stage scripts of each level
+   * - ``tools/``
+     - everything that names an implementation tool: synthesis script, make
+       includes, versions
+   * - ``signoff/``
+     - sign-off configuration of each level, the locked limits, and the
+       open items when there are any
+   * - ``scripts/``
+     - the project's own checks: floorplan, channels and M7 reservation, scan
+       shift, four-state outputs, flat timing, SLVT share, spare cells,
+       hand-off and partition views, and the timing model raise
+   * - ``doc/``, ``runs/``
+     - documents, run records and pictures
+   * - ``eco/`` at ``78e334b``
+     - the certain-drop ECO: its patch, the script that finds the changed
+       cones and the one that makes the edits on the routed database, and
+       their make rules

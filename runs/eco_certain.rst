@@ -146,8 +146,17 @@ nets rerouted. Its slack, against release 1.2's run of the same unit:
      - +8.42
      - +8.43
 
-The shift mode's hold is the same, and its setup stays above 4.7 ns. The
-power on the workload is 34.37 mW, as before.
+Setup at FF is the register paths' item. The worst output path at FF has
++393.75 ps after the ECO. The shift mode's hold is the same, and its setup
+stays above 4.7 ns. The power on the workload is 34.37 mW, as before. The
+same slacks hold in release 1.3's ``aqm_decision_eco`` run, which
+``aqm_decision_narrow_eco`` equals. The design review closes R7 with the
+bench run ``+test=certain``, which fails on the frozen RTL and passes on
+the patched one (``runs/eco_certain_bench.rst``).
+
+.. image:: eco_certain.png
+   :width: 320
+   :alt: the eight added cells of one probability unit, highlighted among the placed cells of its lane
 
 A first pair of these runs, started at 22:59, failed ``bench`` and
 ``coverage`` on ``unknown test certain``: they had read the patched copy of
@@ -253,3 +262,47 @@ are release 1.2's (177.45 and 177.48 mW, 1.27% and 1.26% on the worse
 rail). Every project check passed on both revisions' ECO databases, and
 ``make check-handoff ECO=certain`` passed in both, its arcs within 1.50 ps
 in the base and 1.07 ps in the narrower top.
+
+Targets at release 1.3
+----------------------
+
+Release 1.3's commit (``78e334b``) holds the ECO's make rules. They write
+to ``build/eco``, or ``build/narrow/eco`` with ``REVISION=narrow``, and
+main no longer has them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - result
+   * - ``make eco-aqm_decision``
+     - the decision unit's ECO layout and its views, with the file names of
+       the released ones, in ``aqm_decision/``
+   * - ``make eco-top-gds``
+     - the top's merged GDS with the decision unit's ECO layout in place of
+       the released one, ``lombok_aqm/final.gds``
+   * - ``make eco-top-views``
+     - the top's timing models, written, timed and raised again with the
+       decision unit's ECO views, in ``lombok_aqm/views/``
+   * - ``make eco-top``
+     - both of the above, from the decision unit's ECO
+
+The bank and the top's placement and routing are not changed, so the top's
+DEF, abstract, netlist and parasitics stay the released ones. The GDS step
+copies the new cell and every cell below it into the top's GDS, and fails
+when the cell is missing, when its outline differs from the released one or
+when one of its cells has the name of another cell of the top but other
+content. Its log, ``lombok_aqm/replace.log``, counts the cells and shapes
+that it replaced. ``make check-replace-cell-bad``, part of CI at that
+commit, shows it fail on each of these.
+
+``ECO=certain`` points the hand-off and the project's checks at the ECO.
+``make handoff ECO=certain`` collects ``build/handoff/REVISION-eco``, and
+``make check-handoff ECO=certain`` compares it with the top's ECO run. The
+checks then read the decision unit's ECO layout, views and patched
+synthesis, the patched sources in the simulations, and the sign-off runs
+``aqm_decision_eco``, ``aqm_decision_narrow_eco``, ``lombok_aqm_eco`` and
+``lombok_aqm_narrow_eco`` with the bank's ``aqm_bank``, and write to
+``build/eco/checks``. Without ``ECO=certain`` the same targets give release
+1.2's views in ``build/handoff/REVISION``, checked against its run.

@@ -23,6 +23,8 @@ and ends with::
 
    signoff: finished 2026-12-22 05:16:40
 
+The whole run took 142 minutes on 15 cores.
+
 .. list-table::
    :header-rows: 1
 
@@ -122,6 +124,18 @@ passed with their top's ECO run reading PASS: every view belongs to the
 signed-off database, and all 948 arcs at SS and FF at both points lie
 within 2 ps (worst 1.50 ps in the base, 1.07 ps in the narrower top).
 
+Commits after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commits that follow release 1.3, up to the start of release 2.0's work,
+change no input of a layout. They add the sweep aging run to the ECO's
+bench, as an extra bench of the ECO tops' configurations
+(``runs/eco_aging_bench.rst``), and the partitions' view check, ``make
+check-partition-views``, to the project's checks
+(``runs/partition_views.rst``). Each was run on its own on release 1.3's
+build, not in a new release run, so release 1.3's own ``make signoff`` does
+not include the view check.
+
 Release 1.2
 -----------
 
@@ -142,6 +156,8 @@ with::
 and ends with::
 
    signoff: finished 2026-12-22 00:09:21
+
+The whole run took 154 minutes on 15 cores.
 
 .. list-table::
    :header-rows: 1
