@@ -7,7 +7,9 @@ began, its plan was checked against the specification by working concrete
 cases through it: traffic patterns, limits, resets and mode changes, and the
 timing, area and power budgets. A second reading of the revised plan found
 four more cases (R16 to R19). Every finding below was shown with a failing
-case, and the plan was changed before the RTL was written.
+case, and the plan was changed before the RTL was written. The fix of R7 was
+completed after RTL freeze, first as an ECO in release 1.3 and then in the
+RTL itself at commit ``93ab706``.
 
 The cover column names the testbench run (``+test=NAME``) or the sign-off
 check that shows the fix holding. The register and port behaviour that the
@@ -87,13 +89,13 @@ testbench checks is described in the Lombok-AQM interface.
      - Probabilities run from 0 to 1024. Because ``base`` has 10 bits, 1024
        was reached only where the delay exceeds the segment's start, so a
        segment that starts at delay 0 still passed one packet in 1,024 at a
-       delay of exactly 0. From release 1.3, an ECO on the frozen design
-       makes a base of 1023 give 1024 at every delay of its segment
-       (*Lombok-AQM interface*, section Profiles).
-     - ``+test=lfsr``, profiles at p = 0 and p = 1024; ``+test=certain`` of
-       the ECO's bench, delay 0 with base 1023 in every lane for drop and
-       mark, which ``make eco-certain-frozen`` shows failing on the frozen
-       RTL
+       delay of exactly 0. A base of 1023 now gives 1024 at every delay of
+       its segment (*Lombok-AQM interface*, section Profiles). Release 1.3
+       made this change as an ECO on the frozen design, and from release
+       2.0 it is in the RTL, at commit ``93ab706``.
+     - ``+test=lfsr``, profiles at p = 0 and p = 1024; ``+test=certain``,
+       delay 0 with base 1023 in every lane for drop and mark, which
+       ``make bench-certain-release12`` shows failing on release 1.2's RTL
    * - R8
      - Depth wrapped at 2^22. 257 enqueues of 16,383 bytes into a paused VOQ
        left a depth of 16,127, so the engine admitted freely into a full VOQ.
@@ -170,8 +172,8 @@ testbench checks is described in the Lombok-AQM interface.
        cycles goes first in the maintenance lane, and its macro is closed to
        the event lane.
      - ``+test=congest``, then a record read that returns depth 0, and the
-       ECO bench's ``+test=aging``, which counts the VOQs swept under such
-       traffic
+       VOQs swept under such traffic and then with no traffic, counted in
+       the same run
    * - R17
      - The rate had no fraction bits. With two 64-byte departures per pass and
        ``ewma_shift`` of 3 a rate starting at zero stayed at zero, and at
