@@ -347,6 +347,108 @@ that shares one load enable sits behind one gate, which covers the event and
 correction queue entries, the return queue entries, the staging row and the
 management and record registers.
 
+Spare cells
+-----------
+
+Every level carries spare cells, so that a functional fix found after the
+masks are cut can be made by changing metal and vias alone. The spares sit
+in groups, each a complete set of the level's spare types with one tie cell,
+spread over every row where the level places logic.
+
+Mix
+^^^
+
+The mix follows the logic that a fix would most likely touch. Inverters and
+a buffer fix polarity and drive, ``NAND2`` and ``NOR2`` build any small
+function, and the ``AOI21``, ``OAI21``, ``AOI22`` and ``OAI22`` gates take
+the AND-OR terms that make up most of every netlist (``AO32``, ``OA332`` and
+``AO221`` in synthesis). The ``XOR2`` serves the LFSR taps, comparators and
+the adders' carry terms. A fix that must add a register stage takes a spare
+``SDFHx1``, the design's own flip-flop. Drive strengths are the ones that
+synthesis uses for these functions (x1, and x2 for the buffer and the XOR),
+and every spare is RVT, the flavour that repair leaves on most cells. An
+LVT spare flop would be swapped to RVT by the repair behind the clock tree,
+which may not leave it untouched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - level
+     - one group
+     - width on two rows
+   * - ``aqm_bank``, ``aqm_decision``
+     - 2 ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,
+       ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, 2 ``SDFHx1``
+     - 3.83 um
+   * - ``lombok_aqm``
+     - ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,
+       ``OAI21x1``, ``XOR2x2``, ``SDFHx1``
+     - 2.38 um
+
+The partitions carry a second inverter and flip-flop and the wider
+AND-OR gates, because their fixes fall mostly in pipelines and datapaths.
+The top's logic lies thin over the west strip and both channels, so its
+groups are smaller and more of them are needed for the same reach.
+
+Placement
+^^^^^^^^^
+
+The flow places the groups right after global placement
+(``flow/spare_cells.tcl``), so that the later stages legalize them, build
+the clock tree over them and route around them like any other cell. A
+logic cell that a fix changes must reach a complete group within 20 um
+(``SPARE_REACH_UM``), measured from the cell to the farthest member of the
+group. With a group of half width ``w`` and an allowance ``a`` of 3 um for
+the cells that legalization, the tree and repair later move or add, every
+point of a row must lie within::
+
+   r = 20 - w - a
+
+of a group's centre. A hexagonal grid covers the plane at that distance
+with the fewest points, at a pitch of ``sqrt(3) * r`` along a line and
+``1.5 * r`` between lines, every other line offset by half a pitch. This
+gives 15.1 um in the partitions and 15.8 um at the top, about one group to
+every 600 um2 of rows.
+
+The script finds the rows, the macros with their halos and the placement
+regions by query. Each grid point moves to the nearest pair of rows that
+holds a whole group clear of macros. A point is kept only if it reaches a
+logic cell or a row sample, taken every 2 um along every fourth row, so
+that rows which are empty at global placement but may take a repair buffer
+later are covered too. Any sample or cell that no kept point reaches gets
+a group of its own, and groups whose every cell another group reaches are
+then dropped. A group that stands in a placement region joins the region's
+group, since legalization moves every other cell out of it. At the top,
+this puts one group into the register block's record region.
+
+Connections
+^^^^^^^^^^^
+
+Each group has one ``TIELOx1`` whose output net ties every input of the
+group's spares, so that a spare input is freed by cutting its wire and
+reconnected in metal, and no input is tied to a rail. Spare outputs are
+left unconnected. The combinational spares, the tie cells and the tie nets
+are marked do-not-touch, so repair neither removes, resizes nor buffers
+them. The spare flip-flops are not marked, because the clock tree builder
+refuses a sink that it may not touch, and repair leaves a flip-flop with no
+load in place.
+
+A spare flip-flop's clock pin joins the level's functional clock ``clk``
+before the tree is built, so the tree treats it as one more sink and gives
+it a leaf. A fix that uses it changes only its data input and output, never
+a clock net. Its scan input and scan enable are tied like its data input,
+and it is left off the scan chains. The chains are stitched and balanced
+before the spares exist, and a spare on a chain would put its output on the
+scan path, so that a fix using it would have to break the chain and change
+the test program. A spare flip-flop therefore shifts nothing, and a fix that
+adds a register gives up scan on it.
+
+``make check-spares`` checks each level's final DEF and netlist: the
+inventory by type, every group complete, the largest distance from a logic
+cell to a complete group, every input tied and every output unloaded, and
+the spare flip-flops on the clock tree and off the chains.
+
 Sizes and margins
 -----------------
 

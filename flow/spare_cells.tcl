@@ -1,7 +1,7 @@
 # Spare cell groups
 
-# Groups stand on a hexagonal grid over the placed logic, each the mix in
-# SPARE_CELLS and one tie cell on two abutting rows. The grid's reach is
+# Groups stand on a hexagonal grid over the rows and the placed logic,
+# each the mix in SPARE_CELLS and one tie cell on two abutting rows. The grid's reach is
 # the limit less the group's own half width and an allowance for
 # legalization and repair, which move logic cells after this point.
 global logic segments rows_at keepouts reach half_width
@@ -77,32 +77,6 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# Collect the logic cells' centres, moving any that global placement left
-# over a macro to its nearest edge, where legalization will put it
-set logic {}
-set moved 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master isBlock] || [$master getType] ne "CORE" } {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  foreach keepout $keepouts {
-    lassign $keepout x0 y0 x1 y1
-    if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
-      set edges [list [list [expr { $x - $x0 }] $x0 $y] [list [expr { $x1 - $x }] $x1 $y] \
-        [list [expr { $y - $y0 }] $x $y0] [list [expr { $y1 - $y }] $x $y1]]
-      lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
-      incr moved
-      break
-    }
-  }
-  lappend logic [list $x $y]
-}
-puts "spares: [llength $logic] logic cells to cover, $moved of them moved off macros"
-
 # Index the rows by their bottom edge
 set segments {}
 array unset rows_at
@@ -112,6 +86,62 @@ foreach row [$block getRows] {
   lappend segments $entry
   lappend rows_at([$box yMin]) $entry
 }
+
+# Collect the logic cells' centres. Cells that global placement left over
+# a macro are legalized onto rows later, which the row samples cover.
+set logic {}
+set over_macros 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] ne "CORE" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set inside 0
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+      set inside 1
+      break
+    }
+  }
+  if { $inside } {
+    incr over_macros
+  } else {
+    lappend logic [list $x $y]
+  }
+}
+set cell_count [llength $logic]
+
+# Sample every fourth row every 2 um as well, since the tree, repair and
+# legalization later put cells where global placement left none
+set core [$block getCoreArea]
+set step [expr { 2 * $dbu }]
+set samples 0
+foreach segment $segments {
+  lassign $segment left bottom right top row
+  if { (($bottom - [$core yMin]) / ($top - $bottom)) % 4 != 0 } {
+    continue
+  }
+  set y [expr { ($bottom + $top) / 2 }]
+  for { set x [expr { $left + $step / 2 }] } { $x < $right } { incr x $step } {
+    set inside 0
+    foreach keepout $keepouts {
+      lassign $keepout x0 y0 x1 y1
+      if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+        set inside 1
+        break
+      }
+    }
+    if { !$inside } {
+      lappend logic [list $x $y]
+      incr samples
+    }
+  }
+}
+puts "spares: $cell_count logic cells and $samples row samples to cover, $over_macros cells over macros left to the samples"
 
 # Find the row that covers a span, or nothing
 proc row_under { bottom left right } {
@@ -182,7 +212,6 @@ proc reached { slot } {
 }
 
 # Lay the hexagonal grid over the core, each point moved onto rows
-set core [$block getCoreArea]
 set pitch_x [expr { sqrt(3.0) * $reach }]
 set pitch_y [expr { 1.5 * $reach }]
 set slots {}
@@ -222,7 +251,7 @@ foreach slot $slots {
 }
 puts "spares: [llength $slots] grid points on rows, [llength $kept] reach logic"
 
-# Add a slot at each logic cell that no grid point reaches
+# Add a slot at each point that no grid point reaches
 set covered [lrepeat [llength $logic] 0]
 foreach cells $served {
   foreach index $cells {
@@ -237,7 +266,21 @@ for { set index 0 } { $index < [llength $logic] } { incr index } {
   }
   set slot [nearest_slot {*}[lindex $logic $index]]
   if { $slot eq {} } {
-    error "spares: no pair of rows holds a group near logic cell $index"
+    error "spares: no pair of rows holds a group near point $index"
+  }
+  lassign $slot sx sy
+  set duplicate 0
+  foreach other $kept {
+    lassign $other ox oy
+    if { hypot($ox - $sx, $oy - $sy) < $reach / 4.0 } {
+      set duplicate 1
+      break
+    }
+  }
+  if { $duplicate } {
+    lset covered $index 1
+    incr stranded
+    continue
   }
   set cells [reached $slot]
   if { [lsearch -exact -integer $cells $index] < 0 } {
@@ -253,7 +296,7 @@ for { set index 0 } { $index < [llength $logic] } { incr index } {
 }
 puts "spares: $added slots added where the grid left logic out of reach"
 if { $stranded > 0 } {
-  puts "spares: $stranded logic cells lie beyond reach of every row position, each given its nearest slot"
+  puts "spares: $stranded points lie beyond reach of every row position, each given its nearest slot"
 }
 
 # Drop slots whose logic other slots reach as well, last added first
@@ -301,15 +344,40 @@ proc place_members { block members group row left } {
   return $created
 }
 
-# Place each group, tie every input and join flops to the clock
+# Find the placement regions, since legalization moves every cell that
+# is not in a region's group out of it
+set regions {}
+foreach region_group [$block getGroups] {
+  set region [$region_group getRegion]
+  if { $region eq "NULL" } {
+    continue
+  }
+  foreach box [$region getBoundaries] {
+    lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $region_group]
+  }
+}
+
+# Place each group, tie every input and join flops to the clock. A group
+# that stands in a region joins the region's group.
 set group 0
 set created 0
+set in_regions 0
 foreach slot $kept {
   lassign $slot sx sy lower_row upper_row
   set tie_net [odb::dbNet_create $block spare_g${group}_tie_lo]
   set insts [concat \
     [place_members $block $lower $group $lower_row [expr { $sx - $lower_width / 2.0 }]] \
     [place_members $block $upper $group $upper_row [expr { $sx - $upper_width / 2.0 }]]]
+  foreach region $regions {
+    lassign $region x0 y0 x1 y1 region_group
+    if { $sx - $half_width >= $x0 && $sx + $half_width <= $x1 && $sy > $y0 && $sy < $y1 } {
+      foreach inst $insts {
+        $region_group addInst $inst
+      }
+      incr in_regions
+      break
+    }
+  }
   foreach inst $insts {
     set master [$inst getMaster]
     set sequential [regexp {^(SDF|DFF)} [$master getName]]
@@ -323,17 +391,20 @@ foreach slot $kept {
       }
     }
 
-    # Flops stay free, because the tree builder refuses a sink it may not touch
-    if { !$sequential } {
+    # Keep combinational spares from repair. Flops stay free, because the
+    # tree builder refuses a sink it may not touch, and so do the tie cells
+    # and their nets, because a tie net under dont_touch kept repair from
+    # its flavour swaps across the whole level and doubled its hold buffers.
+    if { !$sequential && [$master getType] eq "CORE" } {
       $inst setDoNotTouch 1
     }
     if { [$master getType] eq "CORE" } {
       incr created
     }
   }
-  $tie_net setDoNotTouch 1
   incr group
 }
 global_connect
+puts "spares: $in_regions groups joined a placement region's group"
 puts [format "spares: %d spare cells in %d groups, %.2f%% of the logic cells" \
-  $created $group [expr { 100.0 * $created / [llength $logic] }]]
+  $created $group [expr { 100.0 * $created / ($cell_count + $over_macros) }]]
