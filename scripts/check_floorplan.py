@@ -51,6 +51,8 @@ LEVELS = {
     },
 }
 
+SPARE_NAME = re.compile(r"^spare_g\d+_")
+
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 KEEP_OUT = 0.12
 TOLERANCE = 0.5
@@ -447,7 +449,10 @@ def check_chains(design, rules, config):
                     found.extend(scan_loads(output, seen))
         return found
 
-    flops = {n for n, c in components.items() if re.match(r"^SDF[HL]x", c["master"])}
+    # Spare flops stay off the chains, so that a fix that uses one leaves them as they are
+    scan_masters = {n for n, c in components.items() if re.match(r"^SDF[HL]x", c["master"])}
+    spares = {n for n in scan_masters if SPARE_NAME.match(n)}
+    flops = scan_masters - spares
     plain = sorted(n for n, c in components.items() if re.match(r"^DFF[HL]Q", c["master"]))
     report("no flop without scan", not plain, f"{len(plain)} plain flops {plain[:5]}")
 
@@ -486,6 +491,9 @@ def check_chains(design, rules, config):
     report("scan chains", not problems and expected > 0,
            f"{expected} chains of {lengths} flops" + (f"; {problems}" if problems else ""))
     report("every scan flop on a chain", not missing, f"{len(flops)} scan flops, {len(missing)} off chain {missing[:5]}")
+    spares_on_chain = sorted(spares & on_chain)
+    report("spare flops off the chains", not spares_on_chain,
+           f"{len(spares)} spare flops, {len(spares_on_chain)} on a chain {spares_on_chain[:5]}")
 
 
 def main():

@@ -12,6 +12,7 @@ TOP = "lombok_aqm"
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1", "reg"}
+SPARE_NAME = re.compile(r"^spare_g\d+_")
 STEP_LIMIT = 1000000
 FOLLOW_DEPTH = 64
 
@@ -424,8 +425,11 @@ class Chains:
 
 
 def scan_flops(module, modules):
-    return sum(1 for master, _ in module.instances.values() if master not in modules and
-               base_name(master).startswith("SDF"))
+    """Scan flops of a module, and its spare flops, which stay off the chains"""
+    names = {name for name, (master, _) in module.instances.items() if master not in modules and
+             base_name(master).startswith("SDF")}
+    spares = {name for name in names if SPARE_NAME.match(name)}
+    return names - spares, spares
 
 
 def main():
@@ -479,10 +483,13 @@ def main():
             for (owner, _), result in walker.cache.items():
                 if owner == name:
                     covered |= {member for member in result["members"] if module.instances[member][0] not in modules}
-            total = scan_flops(module, modules)
-            print(f"{tag}: {name}: {len(covered)} of {total} scan flops on its chains", flush=True)
-            if len(covered) != total:
-                problems.append(f"{name}: {total - len(covered)} of {total} scan flops on no chain")
+            flops, spares = scan_flops(module, modules)
+            print(f"{tag}: {name}: {len(covered & flops)} of {len(flops)} scan flops on its chains, "
+                  f"{len(covered & spares)} of {len(spares)} spare flops", flush=True)
+            if not flops <= covered:
+                problems.append(f"{name}: {len(flops - covered)} of {len(flops)} scan flops on no chain")
+            if covered & spares:
+                problems.append(f"{name}: spare flops on a chain: {' '.join(sorted(covered & spares)[:5])}")
         for chain, result in traced.items():
             if len(result["clocks"]) != 1:
                 problems.append(f"chain {chain} mixes clocks {' '.join(sorted(result['clocks']))}")
