@@ -31,31 +31,13 @@ endif
 SIGNOFF_OUT := $(BASE_BUILD)/signoff
 LEVELS := aqm_bank aqm_decision lombok_aqm
 
-# Functional ECO on the released databases of both revisions. With
-# ECO=certain the hand-off and the project's checks read this revision's
-# ECO layout and views of the decision unit, the top's GDS with that
-# layout in place and the ECO's own sign-off runs. The bank and the top's
-# placement and routing stay as released.
-ECO ?=
-ifeq ($(ECO),)
-ECO_LEVELS :=
-ECO_PARTITIONS :=
-else ifeq ($(ECO),certain)
-ECO_LEVELS := aqm_decision lombok_aqm
-ECO_PARTITIONS := aqm_decision
-else
-$(error ECO is certain or empty, not $(ECO))
-endif
-ECO_DECISION := $(BUILD)/eco/aqm_decision
-ECO_TOP := $(BUILD)/eco/lombok_aqm
-
 # Build folder and sign-off run of a level in this revision, and the
 # folder and record of the final layout that the checks read
 level_build = $(if $(filter $(1),$(SHARED_LEVELS)),$(BASE_BUILD),$(BUILD))
-signoff_run = $(SIGNOFF_OUT)/$(1)$(if $(filter $(1),$(SHARED_LEVELS)),,$(REVISION_SUFFIX))$(if $(filter $(1),$(ECO_LEVELS)),_eco)
-layout_dir = $(if $(filter $(1),$(ECO_PARTITIONS)),$(BUILD)/eco/$(1),$(call level_build,$(1))/$(1))
-layout_done = $(if $(filter $(1),$(ECO_PARTITIONS)),$(BUILD)/eco/$(1)/eco.done,$(call level_build,$(1))/$(1)/pnr/finish.done)
-TOP_LAYOUT_GDS = $(if $(ECO),$(ECO_TOP),$(BUILD)/lombok_aqm)/final.gds
+signoff_run = $(SIGNOFF_OUT)/$(1)$(if $(filter $(1),$(SHARED_LEVELS)),,$(REVISION_SUFFIX))
+layout_dir = $(call level_build,$(1))/$(1)
+layout_done = $(call level_build,$(1))/$(1)/pnr/finish.done
+TOP_LAYOUT_GDS = $(BUILD)/lombok_aqm/final.gds
 SIGNOFF_JOBS ?= 4
 CI_PARALLEL ?= 1
 
@@ -64,9 +46,7 @@ include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard flow/*.mk))
 include $(sort $(wildcard flow/*/flow.mk))
 include scripts/checks.mk
-
-# Changes to the signed-off design, each an ECO on the released databases
-include $(sort $(wildcard eco/*.mk))
+include $(sort $(wildcard tests/*.mk))
 
 # Floorplan from the current netlist
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/pnr/floorplan.inputs: $(NETLIST_$(level))))
@@ -74,16 +54,11 @@ $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/pnr/floorplan.inputs: $(NETLI
 .PHONY: help
 help:
 	@echo "make ci          checks of every landing: bench, synthesis, bank placement, equivalence, constraints"
-	@echo "make signoff     rebuild both revisions to GDS, apply the ECO to each, sign off the ECO design's five runs"
-	@echo "                 and run the project's checks on the ECO databases"
-	@echo "make signoff-release12  release 1.2's run: the frozen design's five runs and the project's checks"
-	@echo "make signoff-revision  the frozen design's runs and checks for one REVISION, partitions first"
+	@echo "make signoff     rebuild both revisions to GDS, sign off the five runs and run the project's checks"
+	@echo "make signoff-revision  the runs and checks for one REVISION, partitions first"
 	@echo "make synth       synthesize every level (synth-LEVEL for one)"
 	@echo "make place-LEVEL floorplan and place a partition"
 	@echo "make handoff     collect the routed top's hand-off views in build/handoff/REVISION"
-	@echo "make eco-top     the ECO top's GDS and timing models, from the decision unit's ECO (eco-aqm_decision)"
-	@echo "ECO=certain      the hand-off and the project's checks on the ECO databases and runs, the hand-off in"
-	@echo "                 build/handoff/REVISION-eco"
 	@echo "REVISION=narrow  the same targets for the narrower outline, in build/narrow"
 
 # Sign-off checks on the sources alone. Coverage and mutants run at the top,
@@ -135,14 +110,15 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
 # Every landing: the bench, coverage and mutants on the RTL, synthesis, the
-# bank through global placement with its equivalence proof, each level's
+# bank through global placement with its equivalence proof and spares, each level's
 # constraints, the floorplan and scan targets, the bench with its claim
 # checkers, and the project's own checks on their bad inputs. CI_PARALLEL
 # runs that many of them at once, longest first, and each reports when it
 # ends.
 CI_CHECKS = mutants-lombok_aqm coverage-lombok_aqm function-lombok_aqm function-aqm_bank function-aqm_decision \
-  early-aqm_bank equivalence-aqm_bank check-floorplan-aqm_bank early-aqm_decision early-lombok_aqm \
-  check-claims check-floorplan-bad check-cases $(ECO_CI_CHECKS)
+  early-aqm_bank equivalence-aqm_bank check-floorplan-aqm_bank check-spares-placed-aqm_bank early-aqm_decision \
+  early-lombok_aqm check-claims check-floorplan-bad check-spares-bad bench-certain-release12 \
+  bench-certain-release12-bad check-cases
 
 .PHONY: ci
 ci:
@@ -155,14 +131,12 @@ ci:
 # project's own checks of what sign-off doesn't measure follow for each
 # revision. The narrower revision signs off its own decision unit and top,
 # checks them with the base's bank, and compares its pins and bank with
-# the base. make signoff does this for the ECO design, which is what is
-# handed over, and make signoff-release12 for the frozen design, as
-# release 1.2 was signed off.
+# the base.
 SIGNOFF_SCRIPTS = check-routed-aqm_bank check-routed-aqm_decision check-routed-lombok_aqm
-SIGNOFF_SCRIPTS += check-four-state check-scan check-flat-timing check-slvt check-handoff check-partition-views
+SIGNOFF_SCRIPTS += check-four-state check-scan check-flat-timing check-slvt check-spares check-handoff check-partition-views
 ifeq ($(REVISION),base)
 SIGNOFF_PARTITIONS = aqm_bank aqm_decision
-SIGNOFF_SCRIPTS += check-handoff-bad check-partition-views-bad check-claims
+SIGNOFF_SCRIPTS += check-handoff-bad check-partition-views-bad check-spares-bad check-claims
 else
 SIGNOFF_PARTITIONS = aqm_decision
 SIGNOFF_SCRIPTS += compare-revisions
@@ -178,32 +152,12 @@ SIGNOFF_TOP_RUNS = lombok_aqm lombok_aqm_narrow
 SIGNOFF_PARTITION_JOBS ?= 5
 SIGNOFF_TOP_JOBS ?= 7
 SIGNOFF_PNR_THREADS ?= 7
+SIGNOFF_RUNS = $(SIGNOFF_PARTITION_RUNS) $(SIGNOFF_TOP_RUNS)
 
-# The ECO is made on the released databases, so they are rebuilt first,
-# and then the ECO of each revision. The bank's own run stands among the
-# ECO's, because the ECO leaves the bank as it is.
-SIGNOFF_ECO = certain
-SIGNOFF_ECO_PARTITION_RUNS = aqm_bank aqm_decision_eco aqm_decision_narrow_eco
-SIGNOFF_ECO_TOP_RUNS = lombok_aqm_eco lombok_aqm_narrow_eco
-SIGNOFF_RUNS = $(sort $(SIGNOFF_PARTITION_RUNS) $(SIGNOFF_TOP_RUNS) $(SIGNOFF_ECO_PARTITION_RUNS) $(SIGNOFF_ECO_TOP_RUNS))
-
-.PHONY: signoff signoff-release12 signoff-layouts signoff-eco-layouts signoff-checks
+.PHONY: signoff signoff-layouts signoff-checks
 # A run that fails does not stop the later runs and checks, so that one
 # make gives every verdict; make then ends with the failure.
 signoff:
-	@echo "signoff: started $$(date -u '+%F %T') at commit $$(git rev-parse --short HEAD), with the ECO $(SIGNOFF_ECO)"
-	$(MAKE) --no-print-directory signoff-layouts
-	$(MAKE) --no-print-directory signoff-eco-layouts
-	@failed=; \
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target SIGNOFF_RUN_JOBS=$(SIGNOFF_PARTITION_JOBS) \
-	  $(addprefix signoff-run-,$(SIGNOFF_ECO_PARTITION_RUNS)) || failed="$$failed partitions"; \
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=target SIGNOFF_RUN_JOBS=$(SIGNOFF_TOP_JOBS) \
-	  $(addprefix signoff-run-,$(SIGNOFF_ECO_TOP_RUNS)) || failed="$$failed tops"; \
-	$(MAKE) --no-print-directory -k ECO=$(SIGNOFF_ECO) signoff-checks || failed="$$failed checks"; \
-	echo "signoff: finished $$(date -u '+%F %T')$${failed:+; failed:$$failed}"; \
-	test -z "$$failed"
-
-signoff-release12:
 	@echo "signoff: started $$(date -u '+%F %T') at commit $$(git rev-parse --short HEAD)"
 	$(MAKE) --no-print-directory signoff-layouts
 	@failed=; \
@@ -225,14 +179,6 @@ signoff-layouts:
 	$(MAKE) --no-print-directory REVISION=base PNR_THREADS=$(SIGNOFF_PNR_THREADS) final-lombok_aqm
 	$(MAKE) --no-print-directory REVISION=narrow PNR_THREADS=$(SIGNOFF_PNR_THREADS) \
 	  final-aqm_decision views-aqm_decision final-lombok_aqm
-
-# The decision unit's ECO one revision after the other, since both share
-# its patched synthesis, then each top's GDS with it in place
-signoff-eco-layouts:
-	$(MAKE) --no-print-directory REVISION=base PNR_THREADS=$(SIGNOFF_PNR_THREADS) eco-aqm_decision
-	$(MAKE) --no-print-directory REVISION=narrow PNR_THREADS=$(SIGNOFF_PNR_THREADS) eco-aqm_decision
-	$(MAKE) --no-print-directory REVISION=base eco-top-gds
-	$(MAKE) --no-print-directory REVISION=narrow eco-top-gds
 
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 $(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:

@@ -1,21 +1,11 @@
 # Hand-off views of the routed top
 
-HANDOFF = $(BASE_BUILD)/handoff/$(REVISION)$(if $(ECO),-eco)
+HANDOFF = $(BASE_BUILD)/handoff/$(REVISION)
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = $(BUILD)/lombok_aqm/views/lombok_aqm.lef $(addprefix $(HANDOFF_MODELS)/lombok_aqm,_slow.lib _fast.lib) \
   $(addprefix $(BUILD)/lombok_aqm/views/lombok_aqm,.v .spef)
 
-# The ECO's hand-off takes the top's timing models made again with the
-# decision unit's ECO views, and its GDS with the ECO layout in place. The
-# abstract, netlist and parasitics are the released top's, whose own
-# layout the ECO leaves as it is.
-ifeq ($(ECO),)
 HANDOFF_MODELS = $(BUILD)/lombok_aqm/views
-HANDOFF_FLOW_ARGS =
-else
-HANDOFF_MODELS = $(ECO_TOP)/views
-HANDOFF_FLOW_ARGS = DECISION_VIEWS=$(abspath $(ECO_DECISION)/views)
-endif
 
 # Merged GDS, abstract, timing models at SS and FF, netlist and parasitics
 # of the final database, each mode's constraints with its port budgets
@@ -32,11 +22,11 @@ $(HANDOFF)/SHA256SUMS: $(TOP_LAYOUT_GDS) $(BUILD)/lombok_aqm/final.def $(BUILD)/
 	cp $(TOP_LAYOUT_GDS) $(HANDOFF)/lombok_aqm.gds
 	cp $(HANDOFF_VIEWS) $(HANDOFF)/
 	$(foreach mode,$(HANDOFF_MODES),$(call pnr_flow,lombok_aqm,run RUN_SCRIPT=$(CURDIR)/flow/write_mode_sdc.tcl \
-	  RUN_LOG_NAME_STEM=$(if $(ECO),eco_)handoff_$(mode) MODE_SDC=$(CURDIR)/constraints/lombok_aqm.$(mode).sdc \
-	  SDC_OUT=$(CURDIR)/$(HANDOFF)/lombok_aqm.$(mode).sdc $(HANDOFF_FLOW_ARGS)) &&) true
+	  RUN_LOG_NAME_STEM=handoff_$(mode) MODE_SDC=$(CURDIR)/constraints/lombok_aqm.$(mode).sdc \
+	  SDC_OUT=$(CURDIR)/$(HANDOFF)/lombok_aqm.$(mode).sdc) &&) true
 	$(PYTHON) scripts/pin_table.py --def $(BUILD)/lombok_aqm/final.def --out $(HANDOFF)/lombok_aqm.pins.csv
 	cd $(HANDOFF) && sha256sum lombok_aqm* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
-	@echo "handoff: $(REVISION) revision$(if $(ECO), with the ECO $(ECO),) in $(HANDOFF)" && cat $(HANDOFF)/SHA256SUMS
+	@echo "handoff: $(REVISION) revision in $(HANDOFF)" && cat $(HANDOFF)/SHA256SUMS
 
 # Check the views against the database that sign-off read: the digests of
 # the GDS and DEF it recorded, its own netlist, the DEF's pins, and each

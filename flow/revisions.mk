@@ -3,14 +3,12 @@
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 REVISION_TOP_base = $(BASE_BUILD)/lombok_aqm
 REVISION_TOP_narrow = $(BASE_BUILD)/narrow/lombok_aqm
-REVISION_GDS_base = $(BASE_BUILD)/$(if $(ECO),eco/)lombok_aqm/final.gds
-REVISION_GDS_narrow = $(BASE_BUILD)/narrow/$(if $(ECO),eco/)lombok_aqm/final.gds
+REVISION_GDS_base = $(BASE_BUILD)/lombok_aqm/final.gds
+REVISION_GDS_narrow = $(BASE_BUILD)/narrow/lombok_aqm/final.gds
 TOP_MERGE_LOG = pnr/logs/asap7/lombok_aqm/base/6_1_merge.log
 
 # Pins, partition placements and the bank's layout of both routed tops.
-# It reads what each revision has built and builds neither. With the ECO
-# it reads the tops' GDS with the decision unit's ECO layout in place, and
-# the released merges' logs still name the bank GDS that those hold.
+# It reads what each revision has built and builds neither.
 .PHONY: compare-revisions compare-revisions-bad
 compare-revisions:
 	$(KLAYOUT_PYTHON) scripts/compare_revisions.py \

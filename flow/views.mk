@@ -39,7 +39,7 @@ check_partition_views_args = --level $(1) --views $(call layout_dir,$(1))/views 
 
 .PHONY: check-partition-views check-partition-views-bad $(addprefix check-partition-views-,$(PARTITION_VIEW_LEVELS))
 check-partition-views: $(addprefix check-partition-views-,$(PARTITION_VIEW_LEVELS))
-	@echo "check-partition-views: $(PARTITION_VIEW_LEVELS) passed$(if $(ECO), with the ECO $(ECO))"
+	@echo "check-partition-views: $(PARTITION_VIEW_LEVELS) passed"
 
 $(addprefix check-partition-views-,$(PARTITION_VIEW_LEVELS)): check-partition-views-%:
 	@mkdir -p $(PARTITION_VIEWS_WORK)/$*

@@ -4,22 +4,19 @@ include tools/checks.mk
 
 BUILD ?= build
 PYTHON ?= python3
-CHECKS_DIR = $(BUILD)/$(if $(ECO),eco/)checks
+CHECKS_DIR = $(BUILD)/checks
 CHECK_LEVELS = aqm_bank aqm_decision lombok_aqm
 
 # Netlists of each level by stage. Both revisions share synthesis, and each
 # takes its final netlists and parasitics from its own sign-off runs, the
 # narrower one the bank's from the base's. A missing file fails the check.
-# The ECO's checks take the decision unit's patched synthesis, its ECO
-# layout and the ECO's sign-off runs.
-check_synth_netlist = $(BASE_BUILD)/$(if $(filter $(1),$(ECO_PARTITIONS)),eco/)$(1)/synth/$(1).v
+check_synth_netlist = $(BASE_BUILD)/$(1)/synth/$(1).v
 check_final_netlist = $(call signoff_run,$(1))/layout/final.v
 check_final_parasitics = $(call signoff_run,$(1))/parasitics/{corner}.spef
 check_final_def = $(call layout_dir,$(1))/final.def
 check_netlist_args = $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(call check_$(1)_netlist,$(level)))
 
-# The ECO's simulations take its patched sources in place of the frozen ones
-FOUR_STATE = $(PYTHON) scripts/four_state.py --simulator '$(CHECK_SIMULATOR)' $(addprefix --design ,$(CHECK_ECO_RTL))
+FOUR_STATE = $(PYTHON) scripts/four_state.py --simulator '$(CHECK_SIMULATOR)'
 
 .PHONY: check-four-state check-four-state-bad
 check-four-state:
@@ -101,7 +98,7 @@ check-scan-bad:
 	@echo "check-scan-bad: the check fails on the chain with a flop out of shift as it should"
 
 # Run every run of the top bench with its claim checkers bound
-BENCH_CLAIMS = $(PYTHON) scripts/bench_claims.py --simulator '$(CHECK_SIMULATOR)' $(if $(ECO),--design designs/lombok_aqm_eco.json --config signoff/lombok_aqm_eco.toml)
+BENCH_CLAIMS = $(PYTHON) scripts/bench_claims.py --simulator '$(CHECK_SIMULATOR)'
 
 .PHONY: check-claims check-claims-bad
 check-claims:

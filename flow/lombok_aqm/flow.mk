@@ -189,7 +189,7 @@ check-top-floorplan: $(BUILD)/lombok_aqm/pnr/global_place.done
 # keep-out over this revision's outline
 .PHONY: check-routed-lombok_aqm check-top-pins-bad
 CHECK_PARTITION_LEFS = $(TOP_BANK_VIEWS)/aqm_bank.lef $(call layout_dir,aqm_decision)/views/aqm_decision.lef
-check-routed-lombok_aqm: $(BUILD)/lombok_aqm/final.def $(if $(ECO),$(call layout_done,aqm_decision))
+check-routed-lombok_aqm: $(BUILD)/lombok_aqm/final.def
 	$(PYTHON) scripts/check_top_floorplan.py --def $(BUILD)/lombok_aqm/final.def \
 	  $(addprefix --lef ,$(CHECK_PARTITION_LEFS))
 	$(PYTHON) scripts/check_floorplan.py --level lombok_aqm --def $(BUILD)/lombok_aqm/final.def \
