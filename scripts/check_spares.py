@@ -387,6 +387,8 @@ class Level:
                 self.blocks += 1
             elif member:
                 self.groups[int(member.group(1))][member.group(2)] = name
+            elif name.startswith("spare_") and master.subclass in TIE_SUBCLASSES:
+                self.ties += 1
             elif name.startswith("spare_"):
                 self.miss(f"{name} is named as a spare but fits no group")
             elif master.subclass in PHYSICAL_SUBCLASSES or not master.signal_pins():
@@ -510,8 +512,21 @@ class Level:
             raise CheckError(f"{self.def_path}: {connection[1]} is no pin of {connection[0]}")
         return pins[connection[1]][0] in ("OUTPUT", "INOUT")
 
+    def own_tie(self, net):
+        """A net that one tie cell drives for spare inputs alone, as the flow's tie repair gives a free spare flop"""
+        spares = set(self.spares)
+        drivers = []
+        for connection in self.layout.nets.get(net, []):
+            if self.is_driver(connection):
+                drivers.append(connection)
+            elif connection[0] not in spares:
+                return False
+        return (len(drivers) == 1 and drivers[0][0] != "PIN" and
+                self.master(drivers[0][0]).subclass in TIE_SUBCLASSES)
+
     def check_ties(self):
         tied = 0
+        own = 0
         for group, members in sorted(self.groups.items()):
             tie_net = f"spare_g{group}_tie_lo"
             allowed = set()
@@ -526,10 +541,13 @@ class Level:
                     net = self.layout.net_of.get((name, pin))
                     if net is None:
                         self.miss(f"{name}/{pin} is unconnected, not on {tie_net}")
-                    elif net != tie_net:
-                        self.miss(f"{name}/{pin} is on net {net}, not {tie_net}")
-                    else:
+                    elif net == tie_net:
                         tied += 1
+                    elif self.own_tie(net):
+                        tied += 1
+                        own += 1
+                    else:
+                        self.miss(f"{name}/{pin} is on net {net}, not {tie_net}")
 
             # The group's own tie cell drives the net, and only its spares load it
             tie = members.get("tie")
@@ -550,7 +568,7 @@ class Level:
                 else:
                     self.miss(f"{tie_net} also reaches {self.pin_text(connection)}")
         self.facts["tied"] = tied
-        print(f"spares: {self.name}: {tied} spare inputs looked at for their group's tie net", flush=True)
+        print(f"spares: {self.name}: {tied} spare inputs tied, {own} of them by a tie cell of their own", flush=True)
 
     def check_outputs(self):
         outputs = 0

@@ -141,8 +141,8 @@ check-spares-placed-aqm_bank: $(SPARES_PLACED_BANK).def
 # Show that the check fails on each fault made in a copy of the placed bank,
 # with the message that the fault should give
 SPARES_BAD = $(BASE_BUILD)/spares_bad
-SPARES_BAD_CASES = group_removed output_loaded input_untied member_removed no_groups clock_off_tree \
-  netlist_differs truncated_def missing_netlist
+SPARES_BAD_CASES = group_removed output_loaded input_untied tie_shared member_removed no_groups \
+  clock_off_tree netlist_differs truncated_def missing_netlist
 check-spares-bad: $(SPARES_PLACED_BANK).def
 	rm -rf $(SPARES_BAD)
 	$(PYTHON) scripts/spares_bad_cases.py --level aqm_bank --def $(SPARES_PLACED_BANK).def \

@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from check_spares import CLOCK_BUFFER, CLOCK_GATE, CheckError, Level, read_lef
+from check_spares import CLOCK_BUFFER, CLOCK_GATE, TIE_SUBCLASSES, CheckError, Level, read_lef
 
 
 def loose(name):
@@ -242,6 +242,21 @@ def main():
         netlist = connect(good_netlist, spare, pin, written_net(good_netlist, driver, driver_pin))
         keep("input_untied", move_pin(good_def, spare, pin, net), netlist,
              f"{spare}/{pin} is on net {net}, not {tie_net}")
+
+        # Move a spare flop's input onto a tie net that the design's own cells share
+        flop = next(name for key, name in sorted(members.items())
+                    if key != "tie" and level.master(name).clock_pins())
+        pin = next(p for p in level.master(flop).inputs() if p not in level.master(flop).clock_pins())
+        shared = sorted(net for net, connections in level.layout.nets.items()
+                        if any(owner != "PIN" and not owner.startswith("spare_")
+                               and level.master(owner).subclass in TIE_SUBCLASSES for owner, _ in connections)
+                        and any(owner != "PIN" and not owner.startswith("spare_") and level.is_input((owner, pin_name))
+                                for owner, pin_name in connections))
+        if not shared:
+            raise CheckError("no tie net of the design's own cells to share")
+        netlist = connect(good_netlist, flop, pin, shared[0])
+        keep("tie_shared", move_pin(good_def, flop, pin, shared[0]), netlist,
+             f"{flop}/{pin} is on net {shared[0]}, not {tie_net}")
 
         # Take one member out of the group
         spare = members["3"]
