@@ -428,11 +428,15 @@ Connections
 Each group has one ``TIELOx1`` whose output net ties every input of the
 group's spares, so that a spare input is freed by cutting its wire and
 reconnected in metal, and no input is tied to a rail. Spare outputs are
-left unconnected. The combinational spares, the tie cells and the tie nets
-are marked do-not-touch, so repair neither removes, resizes nor buffers
-them. The spare flip-flops are not marked, because the clock tree builder
-refuses a sink that it may not touch, and repair leaves a flip-flop with no
-load in place.
+left unconnected. The combinational spares are marked do-not-touch, so
+repair neither removes nor resizes them. The spare flip-flops are not
+marked, because the clock tree builder refuses a sink that it may not
+touch, and repair leaves a flip-flop with no load in place. Its tie repair
+gives each of their data, scan and enable inputs a tie cell of its own,
+next to the pin, which serves a metal fix as well. The tie cells and their
+nets stay unmarked too: a tie net under do-not-touch kept the repair behind
+the clock tree from its flavour swaps across the whole decision unit and
+doubled its hold buffers (the spare cells record in ``runs/``).
 
 A spare flip-flop's clock pin joins the level's functional clock ``clk``
 before the tree is built, so the tree treats it as one more sink and gives
