@@ -158,3 +158,23 @@ aging run in a working build (``runs/eco_certain_bench.rst``), took 918 s
 with the aging run's bench built apart, and ended CI.
 This is past the 20 minutes that the project aims at, and well under the
 limit of CI.
+
+Release 2.0
+-----------
+
+With the ECO gone from main, CI checks the design's own bench, whose
+twelfth run is the certain run and whose congestion run holds the sweep
+aging checks, and adds the spare checks on the bank's global placement and
+the certain run on release 1.2's probability stage. At commit ``6eeccc8`` a
+fresh clone's ``.ci/run`` with an empty home folder, held to 8 cores with
+``taskset``, passed in 586 s, with 5 checks at once, 2 jobs each and 6
+jobs for the mutants::
+
+    249 PASS  bench        16 of 16 items passed, 247 s
+    299 PASS  coverage     3 of 3 items passed, 297 s
+    586 PASS  mutants      2 of 2 items passed, 584 s
+    586 ci: passed
+
+Two whole sign-off runs of the partitions ran on the other cores
+meanwhile, so the machine alone would be a little faster. The top's
+mutants end CI, well within the project's 20 minutes.
