@@ -105,8 +105,14 @@ proc attach_macro_clocks { } {
     }
 
     # Place the new buffer outside the macro's halo, level with its pins;
-    # the legalizer that follows repair moves it to a free site
-    set master [$best getMaster]
+    # the legalizer that follows repair moves it to a free site. It is the
+    # tree's smallest buffer, sized for the macro's own clock pins: a copy
+    # of a mid-tree leaf's BUFx8 drew enough current at the row end beside
+    # the macro to break the bank's share of the drop.
+    set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+    if { $master eq "NULL" } {
+      error "macro clocks: no master $::env(MACRO_CLOCK_BUFFER)"
+    }
     set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
     set net [odb::dbNet_create $block "clknet_macro_$index"]
     $net setSigType CLOCK

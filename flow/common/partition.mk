@@ -16,6 +16,7 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 # Repair behind the tree, with the port budgets taken from it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SOURCE_DIR)/clock_tree_post.tcl
+export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 
 # Timing repair at both corners. Hold inside a partition reads 4 to 6 ps
 # worse in flat timing than alone, so each partition keeps 10 ps in hand.
