@@ -30,8 +30,8 @@ SPARE_PICTURE_LEFS_aqm_bank = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x6
 SPARE_PICTURE_LEFS_aqm_decision = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 SPARE_PICTURE_LEFS_lombok_aqm = $(abspath $(TOP_BANK_VIEWS)/aqm_bank.lef $(TOP_DECISION_VIEWS)/aqm_decision.lef)
 SPARE_PICTURE_RESOLUTION_aqm_bank = 0.1
-SPARE_PICTURE_RESOLUTION_aqm_decision = 0.3
-SPARE_PICTURE_RESOLUTION_lombok_aqm = 0.4
+SPARE_PICTURE_RESOLUTION_aqm_decision = 0.15
+SPARE_PICTURE_RESOLUTION_lombok_aqm = 0.25
 
 .PHONY: spare-pictures
 spare-pictures: $(foreach level,$(SPARE_PICTURE_LEVELS),runs/spares_$(level)$(if $(filter aqm_bank,$(level)),,$(REVISION_SUFFIX)).png)
@@ -39,7 +39,7 @@ spare-pictures: $(foreach level,$(SPARE_PICTURE_LEVELS),runs/spares_$(level)$(if
 define spare_picture_rule
 runs/spares_$(1)$(if $(filter aqm_bank,$(1)),,$(REVISION_SUFFIX)).png: $(call layout_dir,$(1))/final.def flow/spare_picture.tcl
 	DEF_IN=$$(abspath $$<) IMAGE_OUT=$(CURDIR)/$$@ IMAGE_RESOLUTION=$(SPARE_PICTURE_RESOLUTION_$(1)) \
-	  IMAGE_SOURCE="the $(REVISION) revision's final DEF of $(1)" MACRO_LEFS="$(SPARE_PICTURE_LEFS_$(1))" \
+	  IMAGE_SOURCE="the $(REVISION) revision's final DEF of $(1)" MACRO_LEFS="$$(SPARE_PICTURE_LEFS_$(1))" \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/spare_picture.tcl
 endef
 $(foreach level,$(SPARE_PICTURE_LEVELS),$(eval $(call spare_picture_rule,$(level))))
