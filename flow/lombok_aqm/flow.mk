@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS_lombok_aqm = \
   flow/lombok_aqm/config.mk $(wildcard flow/lombok_aqm/*.tcl) flow/common/asap7.mk flow/common/spares.mk \
   flow/pin_groups.tcl flow/lombok_aqm/flow.mk flow/levels.mk tools/pnr.mk
 GLOBAL_PLACE_INPUTS_lombok_aqm = \
-  $(BUILD)/lombok_aqm/pnr/floorplan.done flow/global_place_check.tcl flow/spare_cells.tcl
+  $(BUILD)/lombok_aqm/pnr/floorplan.done flow/global_place_check.tcl flow/spare_cells.tcl $(TOP_PARTITION_VIEWS)
 
 .PHONY: floorplan-lombok_aqm global-place-lombok_aqm place-lombok_aqm global-route-lombok_aqm route-lombok_aqm \
   eco-lombok_aqm \
@@ -63,7 +63,8 @@ $(BUILD)/lombok_aqm/pnr/floorplan.done: $(BUILD)/lombok_aqm/pnr/floorplan.inputs
 	sha256sum $(RESULTS_lombok_aqm)/2_floorplan.odb $< > $@
 
 # Global placement, then the checks of flow/global_place_check.tcl, which
-# also write this stage's netlist and layout
+# also write this stage's netlist and layout. The placement is timing
+# driven, so its record holds the partitions' timing models as well.
 $(BUILD)/lombok_aqm/pnr/global_place.done: $(BUILD)/lombok_aqm/pnr/global_place.inputs
 	$(call pnr_flow,lombok_aqm,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$(call pnr_flow,lombok_aqm,run RUN_SCRIPT=$(CURDIR)/flow/global_place_check.tcl RUN_LOG_NAME_STEM=3_3_place_gp_check \
