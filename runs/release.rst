@@ -1,6 +1,144 @@
 Release sign-off runs
 =====================
 
+Release 2.0 run
+---------------
+
+Release 2.0 is a new implementation of every level of both revisions with
+spare cells (``runs/spare_cells.rst``), from RTL that holds the
+certain-base change (frozen at ``93ab706``). A clean clone of commit
+``b20c5a7`` with an empty ``build/`` and home folder ran ``make signoff
+SIGNOFF_FLAGS=--release`` from 16:43:22 to 18:29:57 UTC (107 min). It is
+not signed off: every run failed ``record``, or ``levels`` behind it, and
+the hand-off and partition view checks failed with them.
+
+::
+
+   SIGNOFF FAIL aqm_bank (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL aqm_decision (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL aqm_decision_narrow (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL lombok_aqm (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL lombok_aqm_narrow (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+           fail setup_slack_ns: 0.030904, recorded as 0.056138 (within 0.0235)
+           fail cell_area_um2: 4555.2, recorded as 4456.6 (within 89.1)
+           fail aqm_bank: build/signoff/aqm_bank/report.json says FAIL
+
+``record`` compares each run's figures with ``runs/signoff.csv``, which
+still held release 1.3's. The bank's setup slack, the decision unit's cell
+area and the base top's setup slack moved by more than its tolerance, the
+narrower top's figures stayed within it. ``levels`` fails at a top when a
+partition's run does not read PASS. The record is renewed after the run,
+at a later commit, from ``signoff run --record`` runs of the same layouts,
+and each of its rows equals the figure of this run's report. A new clean
+release run at that commit remains to be made. Every other check of the
+five runs passed, among them DRC and LVS, ``ir``, ``gatesim``, coverage
+(100% lines, 99.4% branches) and mutants (86.7% of all, 95% of the control
+mutants, 19 of 20 with survivor 104 caught by the congestion run).
+
+Every layout was rebuilt, and the stage records chained as before. The
+partitions' final DEFs equal those of a working build made from the same
+sources, the tops' do not (the working top had been placed on partition
+models from before the macro clock change, see ``runs/spare_cells.rst``).
+
+The project's checks
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-checks`` ran on both revisions. Every check passed but two,
+which read the sign-off runs' verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - narrower
+   * - ``check-routed-*``
+     - every rule met; utilization 54.2% and 52.7%; channels 11.88, 8.10
+       and 4.32 um; a third of every M7 period free
+     - every rule met; the same partitions and channels
+   * - ``check-four-state``, ``check-scan``
+     - PASS; chains of 2,366 (bank), 3,670 and 3,671 (decision unit) and
+       4,413 to 4,733 and 80 (top), no spare flop on a chain
+     - PASS, the same lengths
+   * - ``check-flat-timing``
+     - PASS: func SS setup +30.9 ps, hold +26.3 ps; FF hold +7.6 ps;
+       shift SS setup +985 ps
+     - PASS: the same func figures; shift SS setup +995 ps
+   * - ``check-slvt``
+     - PASS: top 2.13%, block 1.73%
+     - PASS: top 2.65%, block 1.83%
+   * - ``check-spares``
+     - PASS: 16, 36 and 33 complete groups; farthest logic cell 16.4,
+       16.8 and 16.2 um from a group
+     - PASS: the top's 34 groups, farthest 16.3 um
+   * - ``check-handoff``
+     - FAIL on the top's run verdict alone; 948 arcs at SS and FF at both
+       points within 1.25 ps
+     - FAIL: the run verdict, and 10 setup arcs of ``dep_data[0]``,
+       ``[6]``, ``[16]``, ``[17]`` and ``req0_data[1]`` 2.0 to 3.2 ps
+       pessimistic at SS and FF
+   * - ``check-partition-views``
+     - FAIL on the partitions' run verdicts alone; 1,200 and 1,904 arcs
+       within 0.94 ps
+     - the same
+   * - ``check-handoff-bad``, ``check-partition-views-bad``,
+       ``check-spares-bad``, ``check-claims``
+     - PASS
+     - (base only)
+   * - ``compare-revisions``
+     - (narrower only)
+     - PASS: pins, partition placements and the bank GDS identical
+
+The narrower top's ten failing arcs are the ones that ``make handoff``
+raised. The raise times the routed top with the router and moved each of
+them by 2.0 to 3.1 ps towards the router's figure, while the hand-off
+check's timing of the same database put them back where the writer had
+them, within 0.05 ps of the written values::
+
+   raise-model-arcs: setup clk -> dep_data[17] rise max: written -239.98 ps, routed -236.92 ps, moved +3.06 ps
+   check-handoff: FAIL arc SS setup clk -> dep_data[17] rise max: model -236.92 ps, routed -240.01 ps, +3.09 ps
+
+The two timers disagree by about 3 ps on these input paths of the narrower
+top only. The cause is not found yet.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``aqm_bank``
+     - ``aqm_decision`` (both)
+     - ``lombok_aqm`` base
+     - ``lombok_aqm`` narrower
+   * - setup at SS, functional (ps)
+     - +30.9
+     - +51.3
+     - +98.0
+     - +125.4
+   * - hold at SS / FF (ps)
+     - +28.1 / +8.8
+     - +26.3 / +7.6
+     - +48.1 / +19.6
+     - +30.0 / +15.2
+   * - static drop, VDD / VSS
+     - 0.48% / 0.48% (share 0.5%)
+     - 0.31% / 0.21% (share 0.5%)
+     - 1.28% / 1.17% (share 1.5%)
+     - 1.27% / 1.17% (share 1.5%)
+   * - power at TT on the workload (mW)
+     - 34.68
+     - 34.65
+     - 178.00
+     - 177.94
+   * - placed cells of the level
+     - 15,305
+     - 24,923
+     - 21,886
+     - 21,243
+
+
 Release 1.3
 -----------
 

@@ -54,3 +54,8 @@ release13_decision_eco,aqm_decision_eco,sign-off (release 1.3 whole run with --r
 release13_decision_narrow_eco,aqm_decision_narrow_eco,sign-off (release 1.3 whole run with --release),45.9,0,8.4,0,0,4461,release.rst
 release13_top_eco,lombok_aqm_eco,sign-off (release 1.3 whole run with --release),58.8,0,8.4,0,0,2865,release.rst
 release13_top_narrow_eco,lombok_aqm_narrow_eco,sign-off (release 1.3 whole run with --release),110.6,0,9.2,0,0,2855,release.rst
+release20_bank,aqm_bank,sign-off (release 2.0 run at b20c5a7 with --release; failed record),30.9,0,8.8,0,0,2833,release.rst
+release20_decision,aqm_decision,sign-off (release 2.0 run at b20c5a7 with --release; failed record),51.3,0,7.6,0,0,4555,release.rst
+release20_decision_narrow,aqm_decision_narrow,sign-off (release 2.0 run at b20c5a7 with --release; failed record),51.3,0,7.6,0,0,4555,release.rst
+release20_top,lombok_aqm,sign-off (release 2.0 run at b20c5a7 with --release; failed levels and record),98.0,0,19.6,0,0,2905,release.rst
+release20_top_narrow,lombok_aqm_narrow,sign-off (release 2.0 run at b20c5a7 with --release; failed levels),125.4,0,15.2,0,0,2842,release.rst
