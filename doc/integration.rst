@@ -562,8 +562,45 @@ The scan flip-flops of the kit (``SDFHx1``) have only an inverted output, so
 the chains invert between some stages (chains 1, 6 and 7 end uninverted, the
 others inverted). The chain order can be read from the netlist. The reset
 synchronizers and the core-ready register stay off the chains, because they
-have an asynchronous clear. In functional operation, tie ``scan_en`` and
+have an asynchronous clear. The spare flip-flops are on no chain either
+(section Spare cells). In functional operation, tie ``scan_en`` and
 ``test_mode`` to 0.
+
+Spare cells
+-----------
+
+Every level holds spare cells for a fix made in metal and vias alone, in
+groups spread over its rows so that every logic cell lies within 20 um of
+a complete group (the plan's Spare cells section). A group's cells are
+named ``spare_g<group>_<index>``, the index counting through the level's
+mix in ``flow/common/spares.mk``, and its tie cell ``spare_g<group>_tie``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - level
+     - groups
+     - one group
+   * - ``aqm_bank``
+     - 16
+     - 2 ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,
+       ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, 2 ``SDFHx1``
+   * - ``aqm_decision``
+     - 36
+     - the bank's mix
+   * - ``lombok_aqm``
+     - 34
+     - ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,
+       ``OAI21x1``, ``XOR2x2``, ``SDFHx1``
+
+Every spare is RVT. Its inputs are tied low through a ``TIELOx1``: the
+group's tie net for the gates, and a tie cell of its own next to each data,
+scan and enable input of a flip-flop. Outputs are unconnected. A spare
+flip-flop's clock pin is on a leaf of the functional clock tree, so a fix
+that uses it changes no clock net. To use a spare, cut its input from the
+tie's wire and route the new connections in metal. ``make check-spares``
+lists the inventory and checks each level's final DEF and netlist.
 
 What you provide
 ----------------
@@ -664,10 +701,23 @@ and the partitions' view check, ``make check-partition-views``
 release run, and release 1.3's ``make signoff`` did not yet include the
 view check.
 
-Release 2.0 is in progress on main and is not yet signed off. It places
-spare cells at every level, and its RTL takes the certain-base change that
-release 1.3 made as an ECO (commit ``93ab706``), so main no longer holds
-the ECO's targets. Its figures are not known yet.
+Release 2.0 is on main and is not yet signed off. It places spare cells at
+every level (section Spare cells), and its RTL takes the certain-base
+change that release 1.3 made as an ECO (frozen at ``93ab706``), so main no
+longer holds the ECO's targets. Its clean release run at ``b20c5a7``
+rebuilt every layout and passed every check of the five runs and every
+project check except these (``runs/release.rst``):
+
+* ``record`` in four runs, which compared with release 1.3's figures, and
+  ``levels`` at both tops, which reads the partitions' verdicts. The view
+  checks failed with those verdicts. The record now holds release 2.0's
+  figures, and a new clean release run is still to be made.
+* Ten setup arcs of the narrower top's SS and FF models, from ``clk`` to
+  ``dep_data[0]``, ``[6]``, ``[16]``, ``[17]`` and ``req0_data[1]``, lie 2.0
+  to 3.2 ps pessimistic against the hand-off check's timing of the routed
+  top, after the models' raise moved them by as much towards the router's
+  timing. They err on the safe side: on these inputs the models ask up to
+  3.2 ps more setup time than the routed top needs.
 
 Open items of release 1.3
 -------------------------
