@@ -35,7 +35,7 @@ From the congestion run in the sign-off simulator::
 
 With control mutant 104 written into every bank's issue logic (the
 ``1'b1`` of lines 137 and 141 of ``rtl/aqm_bank_issue.sv`` cleared in a
-scratch copy), the same run fails in Poppy::
+scratch copy), the same run fails in the simulator::
 
    [17475] congest: bank 3: 34 VOQs swept idle from local index 484, expected 58..83
    ERROR cycle 17475: aging bank 3: 34 VOQs swept idle, expected 58..83
@@ -44,7 +44,7 @@ scratch copy), the same run fails in Poppy::
 Release 1.2's probability stage
 -------------------------------
 
-``make bench-certain-release12`` runs ``+test=certain`` in Poppy on the
+``make bench-certain-release12`` runs ``+test=certain`` in the simulator on the
 current design with the probability stage of commit ``3951350`` (release
 1.2). It passes only when the run fails, every wrong verdict is the one that
 a probability of 1023 in place of 1024 gives, there are as many as the run

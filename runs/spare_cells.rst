@@ -74,9 +74,10 @@ found the cause:
      - 2,226
      - 3,107
 
-The router warns that constant outputs under do-not-touch were left with
-too many pins (RSZ-9918), and with them marked its repair skipped most of
-its flavour swaps, so that the unit stayed fast and short of hold. The last
+With the tie cells and their nets marked, the repair skipped most of its
+flavour swaps, so that the unit stayed fast and short of hold. Why a
+marked tie net holds back the swaps across the whole unit was not found;
+the runs above only show that it does. The last
 variant is the flow. Its tie repair now gives each input of a spare flop,
 which is not marked, a tie cell of its own next to the pin, and
 ``check-spares`` accepts a tie cell that drives spare inputs alone. Its bad
