@@ -99,7 +99,10 @@ them, within 0.05 ps of the written values::
    check-handoff: FAIL arc SS setup clk -> dep_data[17] rise max: model -236.92 ps, routed -240.01 ps, +3.09 ps
 
 The two timers disagree by about 3 ps on these input paths of the narrower
-top only. The cause is not found yet.
+top, more than the raise's threshold, and the written model follows the
+open timer there (tools/README.rst). A raise that moves an arc only where
+both timers find the model optimistic would leave them as written. It is
+not made yet.
 
 Figures
 ~~~~~~~
