@@ -178,3 +178,7 @@ jobs for the mutants::
 Two whole sign-off runs of the partitions ran on the other cores
 meanwhile, so the machine alone would be a little faster. The top's
 mutants end CI, well within the project's 20 minutes.
+
+At commit ``ac5767c``, with the sign-off record renewed and nothing else
+running, a fresh clone's ``.ci/run`` with an empty home folder, held to 8
+cores, passed in 503 s.
