@@ -166,7 +166,11 @@ module aqm_bank_issue
 
   // Pick an event in round robin
   logic [1:0] round_robin;
+  logic [1:0] round_robin_next;
+  logic [2:0] offered;
   logic [2:0] pick;
+
+  assign offered = {dep_valid, req1_valid, req0_valid};
 
   always_comb begin
     pick = 3'b000;
@@ -185,6 +189,37 @@ module aqm_bank_issue
         if (eligible[2]) pick = 3'b100;
         else if (eligible[0]) pick = 3'b001;
         else if (eligible[1]) pick = 3'b010;
+      end
+    endcase
+  end
+
+  // Move the turn past the issued stream
+  // A stream that is offered but not eligible keeps the turn until it issues. Result credits and
+  // closed macros come back one at a time, and a turn that moved on could fall in a cycle without
+  // one every time.
+  always_comb begin
+    round_robin_next = round_robin;
+    case (round_robin)
+      2'd0: begin
+        if (pick[0]) round_robin_next = 2'd1;
+        else if (offered[0]) round_robin_next = 2'd0;
+        else if (pick[1]) round_robin_next = 2'd2;
+        else if (offered[1]) round_robin_next = 2'd1;
+        else if (pick[2]) round_robin_next = 2'd0;
+      end
+      2'd1: begin
+        if (pick[1]) round_robin_next = 2'd2;
+        else if (offered[1]) round_robin_next = 2'd1;
+        else if (pick[2]) round_robin_next = 2'd0;
+        else if (offered[2]) round_robin_next = 2'd2;
+        else if (pick[0]) round_robin_next = 2'd1;
+      end
+      default: begin
+        if (pick[2]) round_robin_next = 2'd0;
+        else if (offered[2]) round_robin_next = 2'd2;
+        else if (pick[0]) round_robin_next = 2'd1;
+        else if (offered[0]) round_robin_next = 2'd0;
+        else if (pick[1]) round_robin_next = 2'd2;
       end
     endcase
   end
@@ -251,13 +286,7 @@ module aqm_bank_issue
       round_robin <= 2'd0;
     end else begin
       ev_valid <= event_go;
-      if (pick[0]) begin
-        round_robin <= 2'd1;
-      end else if (pick[1]) begin
-        round_robin <= 2'd2;
-      end else if (pick[2]) begin
-        round_robin <= 2'd0;
-      end
+      round_robin <= round_robin_next;
     end
   end
 
