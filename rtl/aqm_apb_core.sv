@@ -117,21 +117,18 @@ module aqm_apb_core (
   end
 
   // Hold the response while acknowledged
+  // These registers take no reset. The pclk side can still see the acknowledge for two pclk
+  // edges after a core reset clears it, and then takes the response, which must be the access's.
   aqm_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (respond | !rst_n),
+    .enable      (respond),
     .test_enable (scan_en),
     .gated_clk   (response_gated_clk)
   );
 
   always_ff @(posedge response_gated_clk) begin
-    if (!rst_n) begin
-      bridge_rdata <= '0;
-      bridge_error <= 1'b0;
-    end else begin
-      bridge_rdata <= access_rdata;
-      bridge_error <= access_error;
-    end
+    bridge_rdata <= access_rdata;
+    bridge_error <= access_error;
   end
 
 endmodule
