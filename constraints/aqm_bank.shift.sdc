@@ -7,10 +7,10 @@ source [file join [file dirname [info script]] common.sdc]
 
 # Derate the typical-only register files
 # Their view is typical only, and the kit's cells are about 1.45 times slower at SS and 0.75 times
-# as fast at FF. Derating late to 1.45 and early to 0.75 at every corner covers both corners and
-# keeps at least the 10% margin that a typical-only view needs in each direction.
-set_timing_derate -late 1.45 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early 0.75 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# as fast at FF. The timer takes this derate in place of the design's 5%, so each value is the
+# corner scale times the OCV factor (1.45 x 1.05 late, 0.75 x 0.95 early) at every corner.
+set_timing_derate -late 1.5225 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.7125 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Hold scan enable on, because this mode shifts every chain
 set_case_analysis 1 [get_ports scan_en]
