@@ -73,9 +73,11 @@ check-handoff-bad: $(HANDOFF)/SHA256SUMS
 	@echo "check-handoff-bad: the check fails on the moved pin, the changed arc, the arc steepened beyond the first point (at the second point alone), the changed GDS and the moved component as it should"
 
 # Show that the model arc raise moves the arcs that are more optimistic
-# than the measures, and only those, by the right amount, and that it fails
-# on measures that end early, on a measured arc that the model lacks and on
-# a line it can't read
+# than the measures, and only those, by the right amount, that with a
+# second timer's measures it moves only what both find optimistic, by the
+# smaller difference, and that it fails on measures that end early, on a
+# measured arc that the model lacks and on a line it can't read in either
+# file
 MODEL_ARCS_BAD = $(BUILD)/checks/model_arcs
 RAISE_MODEL_ARCS = $(PYTHON) scripts/raise_model_arcs.py --model tests/cases/model_arcs.lib --clock-slew 40 \
   --data-slew 40 --load 5 --threshold 2
@@ -92,9 +94,19 @@ check-model-arcs-bad:
 	grep -v '^# end' tests/cases/model_arcs.arcs > $(MODEL_ARCS_BAD)/early.arcs
 	sed 's/^ARC hold d_in/ARC hold d_other/' tests/cases/model_arcs.arcs > $(MODEL_ARCS_BAD)/unknown.arcs
 	sed 's/^ARC hold d_in clk rise min 21.000/ARC hold d_in clk rise min 2l.000/' tests/cases/model_arcs.arcs > $(MODEL_ARCS_BAD)/unread.arcs
+	$(RAISE_MODEL_ARCS) --arcs tests/cases/model_arcs.arcs --second-arcs tests/cases/model_arcs_second.arcs \
+	  --out $(MODEL_ARCS_BAD)/both.lib > $(MODEL_ARCS_BAD)/both.log
+	grep -q '1 of 5 measured arcs moved, 1 left as written' $(MODEL_ARCS_BAD)/both.log
+	grep -q '"-37.00,-35.00,-33.00",' $(MODEL_ARCS_BAD)/both.lib
+	grep -q '"140,150,160",' $(MODEL_ARCS_BAD)/both.lib
+	sed 's/^MEASURE hold d_in clk rise min 21.000/MEASURE hold d_in clk rise min 2l.000/' tests/cases/model_arcs_second.arcs \
+	  > $(MODEL_ARCS_BAD)/second_unread.arcs
+	$(RAISE_MODEL_ARCS) --arcs tests/cases/model_arcs.arcs --second-arcs $(MODEL_ARCS_BAD)/second_unread.arcs \
+	  --out $(MODEL_ARCS_BAD)/second_unread.lib > $(MODEL_ARCS_BAD)/second_unread.log; test $$? -eq 1
+	grep -q 'raise-model-arcs: FAIL' $(MODEL_ARCS_BAD)/second_unread.log && test ! -e $(MODEL_ARCS_BAD)/second_unread.lib
 	$(foreach case,early unknown unread,$(RAISE_MODEL_ARCS) --arcs $(MODEL_ARCS_BAD)/$(case).arcs \
 	  --out $(MODEL_ARCS_BAD)/$(case).lib > $(MODEL_ARCS_BAD)/$(case).log; test $$? -eq 1 && \
 	  grep -q 'raise-model-arcs: FAIL' $(MODEL_ARCS_BAD)/$(case).log && test ! -e $(MODEL_ARCS_BAD)/$(case).lib &&) true
-	@echo "check-model-arcs-bad: the raise moves the two optimistic arcs alone, and fails on the early end, the unknown arc and the unreadable line as it should"
+	@echo "check-model-arcs-bad: the raise moves the two optimistic arcs alone, with a second timer only the one both find optimistic by the smaller difference, and fails on the early end, the unknown arc and the unreadable line in either file as it should"
 
 check-cases: check-model-arcs-bad

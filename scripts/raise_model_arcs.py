@@ -10,6 +10,11 @@ threshold, moves the whole table by the difference: up for a setup, a hold
 or a late delay, down for an early delay. Every other line is copied as it
 is. A comment at the head of the written file lists what was moved.
 
+With --second-arcs, the same arcs measured by a second timer
+(scripts/handoff_timing.tcl), an arc is moved only where both timers find
+the model more optimistic than the threshold, and by the smaller of the two
+differences, so that a difference between the timers alone moves nothing.
+
 It fails, and writes nothing, on a measure line that it can't read, on a
 measured arc that the model lacks, on a model table it can't read, or when
 the measures end early.
@@ -37,10 +42,10 @@ class Failure(Exception):
     pass
 
 
-def read_measures(path):
+def read_measures(path, tag="ARC", end_line=True):
     """Worst measured figure of each arc, keyed (kind, pin, related, edge, limit)"""
     worst = {}
-    ended = False
+    ended = not end_line
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip():
             continue
@@ -50,7 +55,7 @@ def read_measures(path):
         if line.startswith("#"):
             continue
         words = line.split()
-        if len(words) != 8 or words[0] != "ARC":
+        if len(words) != 8 or words[0] != tag:
             raise Failure(f"{path}:{number}: can't read {line!r}")
         kind, pin, related, edge, limit, value, end = words[1:]
         if kind not in ("setup", "hold", "clock_to_output", "combinational") or edge not in ("rise", "fall") \
@@ -190,6 +195,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--model", required=True, help="model as the writer wrote it")
     parser.add_argument("--arcs", required=True, help="arcs measured on the routed database")
+    parser.add_argument("--second-arcs", help="the same arcs as MEASURE lines from a second timer")
     parser.add_argument("--out", required=True, help="model to write")
     parser.add_argument("--clock-slew", type=float, required=True, help="slew at the clock ports, ps")
     parser.add_argument("--data-slew", type=float, required=True, help="slew at the data inputs, ps")
@@ -201,6 +207,9 @@ def main():
         measures = read_measures(args.arcs)
         if not measures:
             raise Failure(f"{args.arcs}: no arcs")
+        second = read_measures(args.second_arcs, "MEASURE", False) if args.second_arcs else None
+        if second is not None and not second:
+            raise Failure(f"{args.second_arcs}: no arcs")
         lines = Path(args.model).read_text().splitlines()
         arcs, capacitance = read_model(lines)
         missing = sorted(set(measures) - set(arcs))
@@ -211,6 +220,7 @@ def main():
         return 1
 
     moved = []
+    unconfirmed = []
     for key, measured in sorted(measures.items()):
         kind, pin, related, edge, limit = key
         table, start, end = arcs[key]
@@ -228,6 +238,16 @@ def main():
         optimism = measured - model if later else model - measured
         if optimism <= args.threshold:
             continue
+        if second is not None:
+            if key not in second:
+                unconfirmed.append((key, model, measured, None))
+                continue
+            second_optimism = second[key] - model if later else model - second[key]
+            if second_optimism <= args.threshold:
+                unconfirmed.append((key, model, measured, second[key]))
+                continue
+            if second_optimism < optimism:
+                measured = second[key]
         shift = measured - model
         rows = [[value + shift for value in row] for row in table.rows]
         indent = re.match(r"\s*", lines[start + 1]).group(0)
@@ -236,7 +256,9 @@ def main():
 
     head = [f"/* Port arcs moved to the routed design's timing by scripts/raise_model_arcs.py at a clock slew of "
             f"{args.clock_slew:g} ps, a data slew of {args.data_slew:g} ps and a load of {args.load:g} fF, where the "
-            f"written model was more than {args.threshold:g} ps optimistic: {len(moved)} of {len(measures)} arcs. */"]
+            f"written model was more than {args.threshold:g} ps optimistic"
+            f"{' to both timers, by the smaller difference' if second is not None else ''}: "
+            f"{len(moved)} of {len(measures)} arcs. */"]
     for (kind, pin, related, edge, limit), model, measured, shift in moved:
         head.append(f"/* {kind} {related} -> {pin} {edge} {limit}: written {model:.2f} ps, routed {measured:.2f} ps, "
                     f"table moved {shift:+.2f} ps */")
@@ -245,7 +267,12 @@ def main():
     for (kind, pin, related, edge, limit), model, measured, shift in moved:
         print(f"raise-model-arcs: {kind} {related} -> {pin} {edge} {limit}: written {model:.2f} ps, "
               f"routed {measured:.2f} ps, moved {shift:+.2f} ps")
-    print(f"raise-model-arcs: {len(moved)} of {len(measures)} measured arcs moved, model in {args.out}")
+    for (kind, pin, related, edge, limit), model, measured, other in unconfirmed:
+        found = "no path" if other is None else f"{other:.2f} ps"
+        print(f"raise-model-arcs: {kind} {related} -> {pin} {edge} {limit}: written {model:.2f} ps, "
+              f"routed {measured:.2f} ps, second timer {found}, left as written")
+    print(f"raise-model-arcs: {len(moved)} of {len(measures)} measured arcs moved, {len(unconfirmed)} left as written "
+          f"without the second timer's agreement, model in {args.out}")
     return 0
 
 

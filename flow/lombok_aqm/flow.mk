@@ -128,9 +128,13 @@ $(BUILD)/lombok_aqm/final.gds: $(BUILD)/lombok_aqm/pnr/final.done
 # full adder's carry to its sum, which the timer follows (Tools, section
 # Timing models). So a second session a corner times every port arc
 # on the routed database, without the port budgets, at the operating point
-# below, and scripts/raise_model_arcs.py moves each arc of the written model
-# that is more optimistic than that by more than MODEL_RAISE_THRESHOLD (ps)
-# to it. The hand-off check reads the models at that point and one more,
+# below, and the open timer times them again from the final netlist and
+# parasitics with the hand-off check's script. scripts/raise_model_arcs.py
+# moves an arc of the written model only where both timers find it more
+# optimistic than MODEL_RAISE_THRESHOLD (ps), and by the smaller of their
+# differences, because the two timers differ by up to 3 ps on some inputs
+# and a raise that follows one of them alone moved arcs away from the
+# other. The hand-off check reads the models at that point and one more,
 # with that threshold as its tolerance.
 MODEL_CLOCK_SLEW = 40
 MODEL_DATA_SLEW = 40
@@ -140,6 +144,16 @@ MODEL_POINT = --clock-slew $(MODEL_CLOCK_SLEW) --data-slew $(MODEL_DATA_SLEW) --
 
 # Write, time and raise one corner's model in FOLDER, which holds the
 # constraints: $(call top_model,CORNER,FOLDER,LOG_PREFIX,FLOW_ARGS)
+MODEL_CORNER_slow = SS
+MODEL_CORNER_fast = FF
+model_second_timer = HANDOFF_CORNER=$(MODEL_CORNER_$(1)) HANDOFF_TOP=lombok_aqm \
+  HANDOFF_MEASURES=$(CURDIR)/$(2)/written/lombok_aqm_$(1).measures \
+  HANDOFF_MACRO_LIBS="$(abspath $(TOP_BANK_VIEWS)/aqm_bank_$(1).lib $(TOP_DECISION_VIEWS)/aqm_decision_$(1).lib)" \
+  HANDOFF_NETLIST=$(CURDIR)/$(RESULTS_lombok_aqm)/6_final.v HANDOFF_SPEF=$(CURDIR)/$(RESULTS_lombok_aqm)/6_final.spef \
+  HANDOFF_SDC=$(CURDIR)/$(2)/written/arcs.sdc HANDOFF_CLOCK_SLEW=$(MODEL_CLOCK_SLEW) \
+  HANDOFF_DATA_SLEW=$(MODEL_DATA_SLEW) HANDOFF_LOAD=$(MODEL_LOAD) \
+  $(subst {script},scripts/handoff_timing.tcl,$(HANDOFF_TIMER)) > $(2)/written/second_timer_$(1).log 2>&1 && \
+  grep -q 'handoff-timing: DONE' $(2)/written/second_timer_$(1).log
 top_model = $(call pnr_flow,lombok_aqm,run CORNERS=$(1) \
   RUN_SCRIPT=$(CURDIR)/flow/lombok_aqm/views.tcl RUN_LOG_NAME_STEM=$(3)views_$(1) \
   VIEW_SDC=$(CURDIR)/$(2)/views.sdc VIEW_DIR=$(CURDIR)/$(2) MODEL_DIR=$(CURDIR)/$(2)/written $(4)) && \
@@ -147,8 +161,10 @@ top_model = $(call pnr_flow,lombok_aqm,run CORNERS=$(1) \
   RUN_SCRIPT=$(CURDIR)/flow/lombok_aqm/model_arcs.tcl RUN_LOG_NAME_STEM=$(3)model_arcs_$(1) \
   ARCS_SDC=$(CURDIR)/$(2)/written/arcs.sdc ARCS_OUT=$(CURDIR)/$(2)/written/lombok_aqm_$(1).arcs \
   MODEL_CLOCK_SLEW=$(MODEL_CLOCK_SLEW) MODEL_DATA_SLEW=$(MODEL_DATA_SLEW) MODEL_LOAD=$(MODEL_LOAD) $(4)) && \
+  $(call model_second_timer,$(1),$(2)) && \
   $(PYTHON) scripts/raise_model_arcs.py --model $(2)/written/lombok_aqm_$(1).lib \
-  --arcs $(2)/written/lombok_aqm_$(1).arcs --out $(2)/lombok_aqm_$(1).lib $(MODEL_POINT) \
+  --arcs $(2)/written/lombok_aqm_$(1).arcs --second-arcs $(2)/written/lombok_aqm_$(1).measures \
+  --out $(2)/lombok_aqm_$(1).lib $(MODEL_POINT) \
   --threshold $(MODEL_RAISE_THRESHOLD) | tee $(2)/written/raise_$(1).log
 
 # Constraints of the models, without the board's driving cells, and of the
@@ -162,7 +178,7 @@ endef
 
 TOP_VIEWS = $(BUILD)/lombok_aqm/views
 $(TOP_VIEWS)/done: $(BUILD)/lombok_aqm/pnr/final.done flow/lombok_aqm/views.tcl flow/lombok_aqm/model_arcs.tcl \
-  scripts/raise_model_arcs.py
+  scripts/raise_model_arcs.py scripts/handoff_timing.tcl
 	$(top_model_constraints)
 	$(foreach corner,slow fast,$(call top_model,$(corner),$(@D),,) &&) true
 	cp $(RESULTS_lombok_aqm)/6_final.v $(@D)/lombok_aqm.v
