@@ -77,7 +77,8 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # APB bridge crossings
 # The bridge holds request, address and data stable in pclk registers, and the response in core
-# registers, across a four-phase handshake, so a crossing needs only a bound on its skew.
+# registers, across a four-phase handshake, so a crossing needs only a bound on its skew. None of
+# these registers takes a reset, so a reset on either side can't change one under the other side.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 

@@ -84,7 +84,7 @@ reason = "four-phase request and acknowledge, and the core-ready level, each thr
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_pclk.bridge_write", "u_apb_pclk.bridge_addr", "u_apb_pclk.bridge_wdata", "u_apb_core.bridge_rdata", "u_apb_core.bridge_error"]
-reason = "held stable while the request or acknowledge is high, and taken only behind the synchronized handshake"
+reason = "held stable while the request or acknowledge is high, and taken only behind the synchronized handshake; the registers take no reset, so a reset on either side leaves them unchanged while the other side may still sample them"
 
 # Scan
 [[inserted]]
