@@ -202,14 +202,18 @@ The engine steers requests and departures to one of four banks by
 ``voq[1:0]``. A request that waits for room in its bank holds its pipe's ready
 low, so requests behind it wait too, while the other pipe and the departures go
 on. Ready can fall for other internal reasons, but a request or departure
-that is offered is taken within a bounded time while ``clk`` runs.
+that is offered is taken within a bounded time while ``clk`` runs. How a bank
+shares its issue slots among the pipes and the departures is free within that
+bound.
 
 The request-to-decision latency is the number of ``clk`` edges from the one at
 which a request transfers to the one at which its decision is seen. With that
 request the only one in the engine and no departure or register access
 pending, it is at most 28 cycles, the specification's limit. Sweeps may run
-during this measurement. With VOQs spread evenly over the banks, the engine
-takes a request on both pipes and a departure in every cycle in steady state.
+during this measurement. With VOQs spread evenly over the banks (both pipes
+and the departures take the four banks in turn, each in a different bank in
+every cycle), the engine takes a request on both pipes and a departure in
+every cycle in steady state.
 
 Function
 --------
@@ -282,11 +286,13 @@ cycles goes ahead of its bank's other maintenance work and closes its macro
 to events, so it is taken within 12 cycles of the end of its interval. At a
 ``SWEEP_INTERVAL`` of 16 or more, every interval therefore gets its sweep
 whatever the traffic. At 2 or more, a bank with no traffic and no record
-access takes each sweep when it asks for it. Under traffic, the cycle at
+access takes each sweep when it asks for it. At 0 or 1 a bank sweeps every
+second cycle, so a pass takes 1,024 cycles. Under traffic, the cycle at
 which a given VOQ is swept is not fixed, and the order in which a sweep and
 an event on the same VOQ are counted is free.
 Clearing ``sweep_enable`` stops the sweeps, and setting it again resumes them
-at the next local index.
+at the next local index. After a core reset each bank sweeps from local
+index 0.
 
 Predicted delay
 ^^^^^^^^^^^^^^^
@@ -521,7 +527,8 @@ when the bank has returned the record, so a read of ``RECORD_DEPTH`` after it
 returns the new value. A ``PROFILE_COMMIT`` completes when all four replicas
 hold the row, and a ``RECORD_PROFILE`` when the record holds the new index. A
 write to ``CONTROL``, ``SWEEP_INTERVAL`` or ``RATE_FLOOR`` completes when the
-register holds the value, and the banks use it from a few cycles later. A
+register holds the value, and the banks use it at most three cycles later,
+before the access completes. A
 commit does not clear the staging row, so you can commit one row into several
 rows with one staging.
 
@@ -580,7 +587,8 @@ match the depth and rate of the order that the engine chose.
      - The correction is counted after its enqueue. Between the two, other
        events see the depth with the dropped packet in it, and whether the
        correction is counted before or after the drop's decision leaves is
-       free.
+       free. Corrections of one VOQ are counted in the order in which their
+       enqueues were counted.
    * - a record read and traffic on that VOQ
      - The record is read as one event in the counting order, so its four
        fields belong to one point in that order. Which events still in the
@@ -598,7 +606,7 @@ match the depth and rate of the order that the engine chose.
        flight come before it is free.
    * - a configuration write and traffic
      - Which events in flight use the old value of ``CONTROL``,
-       ``SWEEP_INTERVAL`` or ``RATE_FLOOR`` is free.
+       ``SWEEP_INTERVAL`` or ``RATE_FLOOR`` is free for each event.
    * - a counter write and decisions delivered during it
      - Whether those decisions are counted before the clear is free.
    * - a ``STATUS`` or counter read and traffic
@@ -619,7 +627,9 @@ counted before its decision is delivered, so an event that transfers after
 a decision is delivered is counted after that decision's enqueue. Once no
 request or departure has transferred for 64 cycles and all decisions have been
 delivered, all events and corrections have been counted, and a record read
-returns the final depth.
+returns the final depth. How long after its transfer a departure is counted,
+and how long after its decision a correction is counted, is free. Only the
+64-cycle rule bounds it.
 
 Resets
 ------
@@ -643,7 +653,9 @@ engine has initialized. A core reset alone does the following:
 * An APB access that is waiting completes with ``apb_pslverr`` set, or
   completes normally if the core had finished it before the reset. An access
   that starts before initialization ends completes with ``apb_pslverr`` set and
-  has no effect. The ``pclk`` side of the bridge is not reset.
+  has no effect. An access starts at the ``pclk`` edge that begins its setup
+  cycle, and one that starts within one ``pclk`` cycle of the readies rising
+  may complete either way. The ``pclk`` side of the bridge is not reset.
 
 A pulse on ``rst_n`` shorter than one clock period, and down to the minimum
 pulse width of the synchronizer's flip-flops, is a full core reset. The readies

@@ -37,7 +37,9 @@ Targets
    * - modes
      - ``func``, and ``shift`` at 100 MHz
    * - throughput
-     - two decisions and one departure per cycle, VOQs spread evenly
+     - two decisions and one departure per cycle, VOQs spread evenly (both
+       pipes and the departures take the four banks in turn, each in a
+       different bank in every cycle)
    * - request-to-decision latency
      - at most 28 cycles, uncontended
    * - utilization
@@ -196,7 +198,7 @@ result credits.
    * - event bus to the bank
      - 1
    * - bank queue, bypassed when empty
-     - 1
+     - 0
    * - issue, read, modify
      - 3
    * - divider
@@ -214,15 +216,16 @@ result credits.
    * - return queue and output register
      - 2
    * - total
-     - 23
+     - 22
 
-The uncontended latency is 23 cycles, or 24 when the request's macro has just
-been swept, against the specification's 28. The five spare cycles are kept
-for timing repair on the spine or the divider.
+Each row counts the registers of its stage. The uncontended latency, counted
+as the interface counts it, is 22 cycles, or 23 when the request's macro has
+just been swept, against the specification's 28. The six spare
+cycles are kept for timing repair on the spine or the divider.
 
-The in-flight limit follows from the latency. At one request per cycle and 23
-cycles of latency, a pipe has 23 requests in flight, so ``INFLIGHT_MAX`` of 32
-leaves 9 cycles of queueing before its ready falls. The return queues hold 32
+The in-flight limit follows from the latency. At one request per cycle and 22
+cycles of latency, a pipe has 22 requests in flight, so ``INFLIGHT_MAX`` of 32
+leaves 10 cycles of queueing before its ready falls. The return queues hold 32
 entries each, so the decision return never stalls.
 
 The result credits cover the loop from a bank's issue through the divider,
