@@ -147,8 +147,9 @@ testbench checks is described in the Lombok-AQM interface.
        against 240), and the modify stage with the sweep average missed by
        about 14 ps.
      - medium
-     - The constraints derate the macros to 1.45 times typical at SS and 0.75
-       at FF, and the sweep average takes a second cycle.
+     - The constraints derate the macros' arcs by the corner scale times the
+       5% OCV (1.45 x 1.05 late, 0.75 x 0.95 early), and the sweep average
+       takes a second cycle.
      - the bank's routed timing at SS, and ``+test=order`` for events right
        behind sweeps
    * - R15

@@ -624,7 +624,8 @@ Estimates
 
 The kit gives both SRAM macros a typical timing view only and no layout.
 Every timing figure on a path through a macro rests on a derate of that view
-(1.45 at SS and 0.75 at FF) and is an estimate. That covers the setup and
+and is an estimate. The constraints apply 1.5225 late and 0.7125 early at
+every corner, the corner scales of 1.45 and 0.75 times the 5% OCV. That covers the setup and
 hold figures of the partitions and of flat timing across the levels. The
 macros' power of 3 mW and
 5 mW is the specification's estimate, so the IR figures above are estimates

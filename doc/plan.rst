@@ -265,12 +265,15 @@ not match the LEF pins, so the project writes its own models in ``macros/``.
 
 Sign-off asks for a derate of at least 10% on an instance that has only a
 typical view. The kit's own cells are about 1.45 times slower at SS than at
-TT and about 0.75 times as slow at FF (the flip-flop's clock-to-output is
-52 ps at SS, 37 ps at TT and 28 ps at FF). A 10% derate would leave the macro
-read about 75 ps faster at SS than the logic around it. The constraints
-therefore derate the macros' arcs to 1.45 times their typical delay at SS and
-0.75 times at FF, which gives a read of about 316 ps at SS. Every timing
-figure on a path through a macro rests on this derate and is an estimate.
+TT and about 0.75 times as slow at FF. The flip-flop's clock-to-output (52 ps
+at SS, 37 ps at TT and 28 ps at FF) gives 1.41 and 0.76, so these scales keep
+about 3% late and 1% early above the cells. A 10% derate would leave the
+macro read about 75 ps faster at SS than the logic around it. The timer takes
+a library cell's derate in place of the design's 5% OCV, not on top of it,
+so the constraints derate the macros' arcs at every corner by the corner
+scale times the OCV: 1.45 x 1.05 = 1.5225 late and 0.75 x 0.95 = 0.7125
+early. That gives a read of about 332 ps at SS. Every timing figure on a path
+through a macro rests on this derate and is an estimate.
 
 Clocks, resets and modes
 ------------------------
