@@ -135,7 +135,12 @@ arrive in every cycle, half of the requests must be dropped in steady state.
 Each bank then sees 0.5 enqueues and 0.25 departures per cycle on its event
 lane, and 0.25 corrections per cycle plus sweeps on its maintenance lane.
 
-The event lane takes its three event queues in round robin. The maintenance
+The event lane takes its three event queues in round robin. A queue whose
+head is offered but can't issue, for want of a result credit or because its
+macro is closed to events, keeps its turn until it issues, while the others
+use the cycles that it can't. Credits and closed macros come back one at a
+time, so a turn that moved on could otherwise fall in a cycle without one
+every time, and one pipe could starve. The maintenance
 lane takes initialization first, then corrections, management and sweeps. A
 sweep that has waited longer than one sweep interval is promoted above
 management. Both lanes issue in the same cycle when they use different
@@ -324,7 +329,9 @@ initialization even for a pulse shorter than one clock. It reaches the
 The bridge uses a four-phase request and acknowledge handshake. The ``pclk``
 side holds the address, write flag and write data stable while its request is
 high, and the core side holds read data and error while its acknowledge is
-high. The ``pclk`` side raises a new request only when the synchronized
+high. None of these registers takes a reset, because the other side can still
+sample them for two of its clock edges after a reset clears the request or
+acknowledge. The ``pclk`` side raises a new request only when the synchronized
 acknowledge is low. The core side completes an access whose request has
 fallen early, discards its result without acknowledging it, and only then
 takes a new request. After its own reset, it waits to see the request low
