@@ -42,6 +42,7 @@ Y_GRID = 2.16
 BASE_WIDTH_STEP = 10.8
 NARROW_FRACTION = 0.88
 TARGET_ASPECT = 1.6
+ASPECT_TOLERANCE = 0.05
 
 # The top's core margin equals the south margin, so the decision unit
 # stands on the core's south edge, and bank 3 on the narrower core's east
@@ -337,14 +338,22 @@ class Block:
 
 
 def choose_block(inputs=None, build=None, netlists=None):
-    """The block whose base outline comes nearest the target aspect"""
+    """The smallest block whose base outline lies within the tolerance of the target aspect"""
     inputs = inputs or Inputs(build, netlists)
     candidates = []
     width = snap_up(Bank(inputs, 40.0).blocked_width + 14.0, X_GRID)
     while width < 120.0:
         candidates.append(Block(inputs, width))
         width += X_GRID
-    best = min(candidates, key=lambda block: abs(block.aspect - TARGET_ASPECT))
+
+    # Take the least area among the outlines near the aspect. The nearest
+    # aspect alone can jump to a wider base step on a few more cells, since
+    # both the width and the height move in steps.
+    near = [block for block in candidates if abs(block.aspect - TARGET_ASPECT) <= ASPECT_TOLERANCE + 1e-9]
+    if near:
+        best = min(near, key=lambda block: (block.base_width * block.height, abs(block.aspect - TARGET_ASPECT)))
+    else:
+        best = min(candidates, key=lambda block: abs(block.aspect - TARGET_ASPECT))
     best.candidates = candidates
     return best
 
@@ -462,7 +471,8 @@ def report(block, revision):
     add(f"  lane N spans x = N * {bank.width + BANK_GAP:.3f} to N * {bank.width + BANK_GAP:.3f} "
         f"+ {bank.width:.3f} um, under bank N")
     add("")
-    add("Bank core width against the block's aspect (target 1.6)")
+    add(f"Bank core width against the block's aspect (target {TARGET_ASPECT:g}, the least area within "
+        f"{ASPECT_TOLERANCE:g})")
     for candidate in block.candidates:
         if abs(candidate.bank.core_width - bank.core_width) < 2.0:
             mark = "  <- chosen" if candidate is block else ""
