@@ -31,7 +31,7 @@ export FLOORPLAN_MK ?= $(PROJECT_ROOT)/build/aqm_decision/pnr/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOW_SOURCE_DIR)/aqm_decision/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_SOURCE_DIR)/aqm_decision/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SOURCE_DIR)/scan_swap.tcl
-export PDN_TCL = $(FLOW_SOURCE_DIR)/partition_grid.tcl
+export PDN_TCL = $(FLOW_SOURCE_DIR)/aqm_decision/grid.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
