@@ -38,6 +38,7 @@ package aqm_tb_pkg;
   localparam logic [11:0] COUNT_ACCEPT = 12'h0A0;
   localparam logic [11:0] COUNT_MARK = 12'h0A4;
   localparam logic [11:0] COUNT_DROP = 12'h0A8;
+  localparam logic [11:0] UNMAPPED = 12'h0FC;
   localparam logic [31:0] ID_VALUE = 32'h4C4B0001;
 
   function automatic int bank_of(int voq);

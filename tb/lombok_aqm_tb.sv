@@ -311,6 +311,10 @@ module lombok_aqm_tb;
   longint depth_at_burst;
   bit watch_holds;
   longint departures_held;
+  bit watch_waits;
+  int wait_bound;
+  int offer_wait [2];
+  int offer_wait_max [2];
   bit rotate_banks;
   bit rotating;
 
@@ -963,6 +967,27 @@ module lombok_aqm_tb;
   always @(posedge clk)
     if (watch_holds && rst_n && dep_valid && !dep_ready)
       departures_held++;
+
+  // Time each pipe's offer until it is taken
+  always @(posedge clk) begin
+    bit offered [2];
+    bit taken [2];
+    offered[0] = req0_valid;
+    offered[1] = req1_valid;
+    taken[0] = req0_valid && req0_ready;
+    taken[1] = req1_valid && req1_ready;
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      if (!watch_waits || !rst_n || !offered[pipe] || taken[pipe]) begin
+        offer_wait[pipe] = 0;
+        continue;
+      end
+      offer_wait[pipe]++;
+      if (offer_wait[pipe] > offer_wait_max[pipe])
+        offer_wait_max[pipe] = offer_wait[pipe];
+      if (offer_wait[pipe] == wait_bound)
+        fail($sformatf("pipe %0d offer not taken in %0d cycles", pipe, wait_bound));
+    end
+  end
 
   // APB master and the register shadow
 
@@ -1905,6 +1930,8 @@ module lombok_aqm_tb;
     int neighbours [4];
     bit swept [4];
     int apart [$];
+    int storm_voq;
+    int storm_departure_voq;
 
     hot = voq_in(2, 1, 50);
     neighbour = voq_in(2, 1, 51);
@@ -1998,13 +2025,82 @@ module lombok_aqm_tb;
     for (int bank = 0; bank < 4; bank++)
       read_record(hots[bank], depth, acc, rate, profile);
 
+    storm_with_departures(storm_voq, storm_departure_voq);
+
     // Count the sweeps under congestion and with no traffic
-    apart = {hot, neighbour};
+    apart = {hot, neighbour, storm_voq, storm_departure_voq};
     for (int bank = 0; bank < 4; bank++) begin
       apart.push_back(hots[bank]);
       apart.push_back(neighbours[bank]);
     end
     check_sweep_pace(apart);
+  endtask
+
+  // Both pipes offer a request to one fully dropped VOQ in every cycle, and
+  // the departure stream offers one to another VOQ of its bank. Each drop
+  // also sends the bank a correction, so the bank can't keep up, and each
+  // pipe's offer must still be taken within a bounded time.
+  task automatic storm_with_departures(output int voq, output int departure_voq);
+    localparam int STORM_CYCLES = 3000;
+    longint taken [2];
+    longint decided [2];
+    longint dropped [2];
+    int first_id;
+
+    // Each pipe gets about one decision in four cycles here when the bank
+    // serves both alike, so an offer waits a few cycles even with 32 requests
+    // in flight. A bound of 256 cycles leaves a wide margin and still ends
+    // well inside the storm.
+    wait_bound = 256;
+
+    voq = voq_in(3, 1, 80);
+    departure_voq = voq_in(3, 2, 81);
+    write_register(CONTROL, 32'h30);
+    write_register(RATE_FLOOR, 32'h80000);
+    load_row(1, flat_row(1024, 0));
+    set_profile(voq, 1);
+
+    note($sformatf("both pipes on dropped voq %0d and departures on voq %0d, every cycle for %0d cycles", voq,
+                   departure_voq, STORM_CYCLES));
+    first_id = request_count;
+    voq_list = {voq};
+    departure_voqs = {departure_voq};
+    departure_every = 1;
+    departure_fixed_length = 1000;
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      offer_wait[pipe] = 0;
+      offer_wait_max[pipe] = 0;
+    end
+    start_requests(VOQ_LIST, 0, 16383);
+    start_departures(PERIODIC);
+    watch_waits = 1'b1;
+    wait_cycles(STORM_CYCLES);
+    watch_waits = 1'b0;
+    stop_traffic();
+
+    // every request taken in the storm is decided and dropped
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      taken[pipe] = 0;
+      decided[pipe] = 0;
+      dropped[pipe] = 0;
+    end
+    for (int id = first_id; id < request_count; id++) begin
+      taken[rq_pipe[id]]++;
+      if (rq_decided[id])
+        decided[rq_pipe[id]]++;
+      if (rq_decided[id] && rq_verdict[id] == DROP)
+        dropped[rq_pipe[id]]++;
+    end
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      note($sformatf("pipe %0d: %0d requests taken, %0d decided, %0d dropped, longest wait %0d cycles", pipe,
+                     taken[pipe], decided[pipe], dropped[pipe], offer_wait_max[pipe]));
+      if (decided[pipe] != taken[pipe])
+        fail($sformatf("pipe %0d: %0d of %0d requests taken in the storm were not decided", pipe,
+                       taken[pipe] - decided[pipe], taken[pipe]));
+      if (dropped[pipe] != decided[pipe])
+        fail($sformatf("pipe %0d: %0d of %0d decisions on a fully dropped VOQ were not drops", pipe,
+                       decided[pipe] - dropped[pipe], decided[pipe]));
+    end
   endtask
 
   // Fill one bank's departure queue and hold it full
@@ -2171,6 +2267,78 @@ module lombok_aqm_tb;
     stop_traffic();
     check_records(8);
     keep_backlog = 1'b0;
+
+    // CONTROL takes a value other than its reset value, so that a result
+    // from after the reset can't pass for the read's own
+    sweep_reset_over_read(CONTROL, 1'b1, 32'h71);
+    sweep_reset_over_read(UNMAPPED, 1'b0, 32'h0);
+  endtask
+
+  // Pull rst_n low at each delay after the setup edge of a read, in steps
+  // finer than a clk period, and check how the read completes. Some delays
+  // fall after the core has answered but before the pclk side has taken the
+  // answer, where the read must still complete with its own result or with
+  // apb_pslverr.
+  task automatic sweep_reset_over_read(input logic [11:0] address, input bit mapped, input logic [31:0] expected);
+    localparam real STEP_NS = 1.0;
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    longint started;
+    longint ended;
+    real span_ns;
+    int attempts;
+    int normal;
+    int refused;
+
+    // time a read with no reset
+    if (mapped)
+      write_register(address, expected);
+    apb_transfer(1'b0, address, 32'h0, data, error, completed, started, ended);
+    span_ns = real'(ended - started + 1) * clk_period_ns;
+    if (!completed || error != !mapped || (mapped && data != expected))
+      fail($sformatf("read of 0x%03h with no reset: completed %0d, pslverr %0d, prdata 0x%08h", address, completed,
+                     error, data));
+    note($sformatf("read of 0x%03h completes within %0.1f ns of its setup edge, core reset swept over it in %0.1f ns steps",
+                   address, span_ns, STEP_NS));
+
+    attempts = 0;
+    normal = 0;
+    refused = 0;
+    for (real delay = STEP_NS; delay < span_ns; delay += STEP_NS) begin
+      if (mapped)
+        write_register(address, expected);
+      fork
+        begin
+          automatic real fall = delay;
+          @(posedge apb_psel);
+          #(fall);
+          rst_n = 1'b0;
+          clear_scoreboard();
+        end
+      join_none
+      apb_transfer(1'b0, address, 32'h0, data, error, completed, started, ended);
+      wait (!rst_n);
+      attempts++;
+      if (completed && error)
+        refused++;
+      else if (completed && mapped && data == expected)
+        normal++;
+      else
+        fail($sformatf("read of 0x%03h with rst_n low %0.1f ns after its setup edge: pslverr %0d, prdata 0x%08h",
+                       address, delay, error, data));
+
+      // hold the reset for a few edges, then initialize again
+      #(clk_period_ns * 3);
+      release_core_reset();
+      wait_engine_ready();
+    end
+    note($sformatf("read of 0x%03h: %0d attempts, %0d completed with its own result, %0d with apb_pslverr, %0d wrong",
+                   address, attempts, normal, refused, attempts - normal - refused));
+
+    // A mapped read must see both outcomes, or the sweep missed the answer
+    if (mapped && (normal == 0 || refused == 0))
+      fail($sformatf("read of 0x%03h: the reset sweep never crossed the core's answer", address));
   endtask
 
   task automatic run_apb();
@@ -2849,6 +3017,8 @@ module lombok_aqm_tb;
     depth_at_burst = 0;
     watch_holds = 1'b0;
     departures_held = 0;
+    watch_waits = 1'b0;
+    wait_bound = 0;
     rotate_banks = 1'b0;
     rotating = 1'b0;
     if (!$value$plusargs("seed=%d", seed))
