@@ -6,8 +6,10 @@ banks and a decision unit, built in ASAP7 at 850 MHz. Before design work
 began, its plan was checked against the specification by working concrete
 cases through it: traffic patterns, limits, resets and mode changes, and the
 timing, area and power budgets. A second reading of the revised plan found
-four more cases (R16 to R19). Every finding below was shown with a failing
-case, and the plan was changed before the RTL was written. The fix of R7 was
+four more cases (R16 to R19). Every finding up to R19 was shown with a
+failing case, and the plan was changed before the RTL was written. R20 to
+R22 were found in the design after release 2.0's first run, each with its
+failing case, and changed the plan, the RTL and the constraints. The fix of R7 was
 completed after RTL freeze, first as an ECO in release 1.3 and then in the
 RTL itself at commit ``93ab706``.
 
@@ -201,3 +203,33 @@ testbench checks is described in the Lombok-AQM interface.
        new request.
      - ``+test=apb``, an APB reset during a record read and the first access
        after it
+   * - R20
+     - Both pipes offering to one fully dropped VOQ in every cycle, with
+       departures to its bank, held every result credit behind a pending
+       correction. The round-robin pointer went to pipe 0 after each
+       departure, so pipe 1's turn always fell in a cycle without a credit,
+       and pipe 1 was never taken again.
+     - high
+     - A queue whose head is offered but can't issue keeps its turn until it
+       issues.
+     - ``+test=congest``, the storm at its end, each offer taken within 256
+       cycles and every request decided
+   * - R21
+     - A core reset that met a read after the core had answered cleared the
+       response registers while the ``pclk`` side still saw the acknowledge,
+       so the read returned 0 without an error, and an unmapped read
+       completed without ``apb_pslverr``.
+     - high
+     - The bridge's response registers take no reset, as its command
+       registers already did.
+     - ``+test=reset``, a core reset at every nanosecond of a read of
+       ``CONTROL`` and of an unmapped address
+   * - R22
+     - The macros' derates of 1.45 and 0.75 replaced the 5% OCV on their
+       arcs instead of adding to it, because the timer takes a library
+       cell's derate in place of the design's.
+     - medium
+     - The macros' arcs are derated by the corner scale times the OCV,
+       1.5225 late and 0.7125 early.
+     - sign-off ``slack`` of both partitions and both tops, and ``make
+       check-flat-timing``
