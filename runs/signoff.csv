@@ -6,18 +6,18 @@ aqm_bank,bench_same_macro_decision_rate,2
 aqm_bank,bench_same_macro_departure_rate,1
 aqm_bank,bench_same_macro_drop_fraction,0.249
 aqm_bank,bench_uncontended_latency_cycles,22
-aqm_bank,cell_area_um2,2832.85
+aqm_bank,cell_area_um2,2822.43
 aqm_bank,core_area_um2,6775.38
 aqm_bank,die_area_um2,7155.16
 aqm_bank,excepted_endpoints,0
 aqm_bank,exceptions,2
-aqm_bank,hold_slack_ns,0.008775
+aqm_bank,hold_slack_ns,0.001831
 aqm_bank,period_ns,1.176
-aqm_bank,power_mw,34.6848
-aqm_bank,setup_slack_ns,0.030904
-aqm_bank,synth_cells,11470
+aqm_bank,power_mw,34.7017
+aqm_bank,setup_slack_ns,0.047166
+aqm_bank,synth_cells,11536
 aqm_bank,timed_endpoints,20072
-aqm_bank,wire_length_um,100048
+aqm_bank,wire_length_um,100377
 aqm_decision,bench_decision_rate,2
 aqm_decision,bench_departure_rate,1
 aqm_decision,bench_drop_fraction,0.48
@@ -25,18 +25,18 @@ aqm_decision,bench_same_macro_decision_rate,2
 aqm_decision,bench_same_macro_departure_rate,1
 aqm_decision,bench_same_macro_drop_fraction,0.249
 aqm_decision,bench_uncontended_latency_cycles,22
-aqm_decision,cell_area_um2,4555.16
+aqm_decision,cell_area_um2,4559.05
 aqm_decision,core_area_um2,16738.5
 aqm_decision,die_area_um2,17437.7
 aqm_decision,excepted_endpoints,0
 aqm_decision,exceptions,2
-aqm_decision,hold_slack_ns,0.007584
+aqm_decision,hold_slack_ns,0.008317
 aqm_decision,period_ns,1.176
-aqm_decision,power_mw,34.6501
-aqm_decision,setup_slack_ns,0.051278
-aqm_decision,synth_cells,17383
+aqm_decision,power_mw,34.7348
+aqm_decision,setup_slack_ns,0.046599
+aqm_decision,synth_cells,17380
 aqm_decision,timed_endpoints,32134
-aqm_decision,wire_length_um,222416
+aqm_decision,wire_length_um,224296
 aqm_decision_eco,bench_decision_rate,2
 aqm_decision_eco,bench_departure_rate,1
 aqm_decision_eco,bench_drop_fraction,0.48
@@ -64,18 +64,18 @@ aqm_decision_narrow,bench_same_macro_decision_rate,2
 aqm_decision_narrow,bench_same_macro_departure_rate,1
 aqm_decision_narrow,bench_same_macro_drop_fraction,0.249
 aqm_decision_narrow,bench_uncontended_latency_cycles,22
-aqm_decision_narrow,cell_area_um2,4555.16
+aqm_decision_narrow,cell_area_um2,4559.05
 aqm_decision_narrow,core_area_um2,16738.5
 aqm_decision_narrow,die_area_um2,17437.7
 aqm_decision_narrow,excepted_endpoints,0
 aqm_decision_narrow,exceptions,2
-aqm_decision_narrow,hold_slack_ns,0.007584
+aqm_decision_narrow,hold_slack_ns,0.008317
 aqm_decision_narrow,period_ns,1.176
-aqm_decision_narrow,power_mw,34.6501
-aqm_decision_narrow,setup_slack_ns,0.051278
-aqm_decision_narrow,synth_cells,17383
+aqm_decision_narrow,power_mw,34.7348
+aqm_decision_narrow,setup_slack_ns,0.046599
+aqm_decision_narrow,synth_cells,17380
 aqm_decision_narrow,timed_endpoints,32134
-aqm_decision_narrow,wire_length_um,222416
+aqm_decision_narrow,wire_length_um,224296
 aqm_decision_narrow_eco,bench_decision_rate,2
 aqm_decision_narrow_eco,bench_departure_rate,1
 aqm_decision_narrow_eco,bench_drop_fraction,0.48
@@ -103,19 +103,19 @@ lombok_aqm,bench_same_macro_decision_rate,2
 lombok_aqm,bench_same_macro_departure_rate,1
 lombok_aqm,bench_same_macro_drop_fraction,0.249
 lombok_aqm,bench_uncontended_latency_cycles,22
-lombok_aqm,cell_area_um2,2904.73
+lombok_aqm,cell_area_um2,2903.8
 lombok_aqm,core_area_um2,56710.4
 lombok_aqm,die_area_um2,66834.7
 lombok_aqm,excepted_endpoints,380
 lombok_aqm,exceptions,20
-lombok_aqm,hold_slack_ns,0.019576
+lombok_aqm,hold_slack_ns,0.00508
 lombok_aqm,max_delays_ns,1.176
 lombok_aqm,period_ns,1.176
 lombok_aqm,power_mw,178.002
-lombok_aqm,setup_slack_ns,0.097954
-lombok_aqm,synth_cells,10335
+lombok_aqm,setup_slack_ns,0.064244
+lombok_aqm,synth_cells,10342
 lombok_aqm,timed_endpoints,14521
-lombok_aqm,wire_length_um,190016
+lombok_aqm,wire_length_um,199060
 lombok_aqm_eco,bench_decision_rate,2
 lombok_aqm_eco,bench_departure_rate,1
 lombok_aqm_eco,bench_drop_fraction,0.48
@@ -143,19 +143,19 @@ lombok_aqm_narrow,bench_same_macro_decision_rate,2
 lombok_aqm_narrow,bench_same_macro_departure_rate,1
 lombok_aqm_narrow,bench_same_macro_drop_fraction,0.249
 lombok_aqm_narrow,bench_uncontended_latency_cycles,22
-lombok_aqm_narrow,cell_area_um2,2841.9
+lombok_aqm_narrow,cell_area_um2,2937.97
 lombok_aqm_narrow,core_area_um2,56710.4
 lombok_aqm_narrow,die_area_um2,58814.6
 lombok_aqm_narrow,excepted_endpoints,380
 lombok_aqm_narrow,exceptions,20
-lombok_aqm_narrow,hold_slack_ns,0.015195
+lombok_aqm_narrow,hold_slack_ns,0.022438
 lombok_aqm_narrow,max_delays_ns,1.176
 lombok_aqm_narrow,period_ns,1.176
 lombok_aqm_narrow,power_mw,177.937
-lombok_aqm_narrow,setup_slack_ns,0.125369
-lombok_aqm_narrow,synth_cells,10335
+lombok_aqm_narrow,setup_slack_ns,0.096613
+lombok_aqm_narrow,synth_cells,10342
 lombok_aqm_narrow,timed_endpoints,14521
-lombok_aqm_narrow,wire_length_um,190556
+lombok_aqm_narrow,wire_length_um,203672
 lombok_aqm_narrow_eco,bench_decision_rate,2
 lombok_aqm_narrow_eco,bench_departure_rate,1
 lombok_aqm_narrow_eco,bench_drop_fraction,0.48
