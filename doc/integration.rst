@@ -169,7 +169,7 @@ Each port arc of the SS and FF timing models is compared with the routed
 design's own timing at the same corner. The design is timed from the
 signed-off netlist, the hand-off parasitics and the constraints that the
 models were written with, by the open timer rather than the router that
-wrote and raised the models, at 40 ps slew on every input and 5 fF on every
+wrote the models, at 40 ps slew on every input and 5 fF on every
 output, and again at 80 ps and 10 fF. Setup and hold are compared for each
 input and clock, and clock-to-output and input-to-output delays, early and
 late, for each output. An arc must lie within 2 ps of the routed figure at
@@ -186,25 +186,21 @@ table, such as at the smallest slews or the largest loads, would pass. ``make ch
 and of the routed DEF, and shows that the check fails on each kind of
 fault.
 
-In the release 1.2 run both revisions' views passed every comparison. The
-base's 948 arcs at each corner and point lie within 1.50 ps of the routed
-figures at SS (the worst ``clk`` to ``scan_out[0]``) and 0.54 ps at FF, the
-narrower's within 1.07 ps at SS and 0.71 ps at FF, and both tops' runs read
-PASS. Release 1.1's run gave the same figures, but its narrower check failed
-on that last item, since the width goal of the narrower top's limits named
-a figure that sign-off does not measure until the limits were corrected.
+The writer leaves out output-to-output arcs inside a cell, such as a full
+adder's carry to its sum, so the models are raised before the check reads
+them. An arc's table is moved only where both the router's timer and the
+open timer find it more than 2 ps optimistic, by the smaller of the two
+differences, because the two timers differ by up to 3.1 ps on some of the
+top's inputs. In release 2.0 no arc needed it. In release 1.1 to 1.3 the
+raise moved one arc of the narrower SS model, the setup from ``clk`` to a
+falling ``req0_valid``, by +5.67 ps, for a path through a chain of full
+adders into ``u_inflight0.count[4]``, so take the views of release 1.1 or
+later.
 
-The raised table in the narrower SS model is the setup arc from ``clk`` to a
-falling ``req0_valid``: the writer gave -138.81 ps, and the routed design
--133.14 ps. The worst path runs into ``u_inflight0.count[4]`` through a
-chain of full adders, and in the last one from ``A`` through the carry
-output ``CON`` to the sum output ``SN``, the output-to-output arc of
-``FAx1`` that the writer leaves out: timed with the arc disabled, the routed
-path arrives 5.64 ps earlier and matches the written figure. After the
-raise the open timer reads the same as the model at both points (within
-0.02 ps). Release 1.0's narrower model was written without the raise and is
-5.67 ps optimistic there; take the views of release 1.1 or later. The base model's
-worst ``req0_valid`` path ends elsewhere and is within 0.13 ps as written.
+In release 2.0's run both revisions' views passed every comparison. The
+base's 948 arcs at each corner and point lie within 1.52 ps of the routed
+figures (the worst ``clk`` to ``dec0_valid`` at SS at the second point) and
+the narrower's within 1.33 ps, and both tops' runs read PASS.
 
 Checking the partitions' views
 ------------------------------
@@ -670,6 +666,12 @@ one arc.
      - ``78e334b``
      - release 1.2 with the certain-drop ECO in the decision unit of both
        revisions (``runs/eco_certain.rst``)
+     - both revisions, five runs (``runs/signoff_verdicts_release13.rst``)
+   * - 2.0
+     - ``ace10d3``
+     - every level rebuilt with spare cells, the certain-base change in the
+       RTL, the mended event lane and bridge, and the macros' derates with
+       the OCV (``runs/release20_mends.rst``)
      - both revisions, five runs (``runs/signoff_verdicts.rst``)
 
 In release 1.3 the RTL is the one frozen at commit ``3532689``, and the
@@ -702,45 +704,35 @@ and the partitions' view check, ``make check-partition-views``
 release run, and release 1.3's ``make signoff`` did not yet include the
 view check.
 
-Release 2.0 is on main and is not yet signed off. It places spare cells at
-every level (section Spare cells), and its RTL takes the certain-base
-change that release 1.3 made as an ECO (frozen at ``93ab706``), so main no
-longer holds the ECO's targets. Its clean release run at ``b20c5a7``
-rebuilt every layout and passed every check of the five runs and every
-project check except these (``runs/release.rst``):
+Release 2.0 places spare cells at every level (section Spare cells), and
+its RTL takes the certain-base change that release 1.3 made as an ECO
+(frozen at ``93ab706``), so the layouts need no ECO. Its release run gave
+SIGNOFF PASS in the five runs ``aqm_bank``, ``aqm_decision``,
+``aqm_decision_narrow``, ``lombok_aqm`` and ``lombok_aqm_narrow``, none with
+an open item, and passed every project check on both revisions
+(``runs/release.rst``). Its top models are raised only where both the
+router's timer and the open timer find them optimistic (section Checking
+the views).
 
-* ``record`` in four runs, which compared with release 1.3's figures, and
-  ``levels`` at both tops, which reads the partitions' verdicts. The view
-  checks failed with those verdicts. The record now holds release 2.0's
-  figures, and a new clean release run is still to be made.
-* Ten setup arcs of the narrower top's SS and FF models, from ``clk`` to
-  ``dep_data[0]``, ``[6]``, ``[16]``, ``[17]`` and ``req0_data[1]``, lie 2.0
-  to 3.2 ps pessimistic against the hand-off check's timing of the routed
-  top, after the models' raise moved them by as much towards the router's
-  timing. They err on the safe side: on these inputs the models ask up to
-  3.2 ps more setup time than the routed top needs.
-
-Open items of release 1.3
+Open items of release 2.0
 -------------------------
 
 * Four of the top's 30 mutants survive (86.7%, above the bar), and two of
-  the 20 in control logic (90%). The top's run record
-  (``runs/lombok_aqm_signoff.rst``) gives the reason for the four and for
-  control survivor 97. The claims behind three of them are assertions that
-  ``make check-claims`` holds on every top bench run, outside sign-off's own
-  count. Control survivor 104, with which bank 3 takes a sweep only once it
-  has waited 8 cycles, is caught by the sweep aging run. ``make
-  mutants-lombok_aqm_eco`` at commit ``1335fbd`` read 19 of the 20 (95%)
-  with the run as an extra bench. A run with ``--release`` counts the
-  design's own twelve bench runs alone, where 104 still survives.
-* The ECO's script finds its patch by simulating the routed and the patched
-  netlists on shared patterns, not by proof. The equivalence check and
-  sign-off's ``equiv`` and ``rtl`` checks prove the result.
-* The top's models are raised to the router's timing of the routed
-  database where they were more than 2 ps optimistic, which moved one arc
-  of the narrower top at SS by +5.67 ps (section Checking the views). A
-  raised table keeps the writer's slopes, and the hand-off check compares
-  two points of each table, not the whole table. The partitions' models,
+  the 20 in control logic (90%). The four (7, 10, 11 and 14) are release
+  1.3's, whose reasons the top's run record gives
+  (``runs/lombok_aqm_signoff.rst``); the claims behind three of them are
+  assertions that ``make check-claims`` holds on every top bench run,
+  outside sign-off's own count. Control survivor 98 holds pipe 1's skid
+  spare register's clock enable in reset, which the claim that covers
+  survivor 97 also covers. Control survivor 92 makes bank 2's event lane
+  pass the turn on from a blocked pipe 1, the fault that release 2.0 mends.
+  The release bench storms bank 3 alone, so bank 2's copy of the logic went
+  unchecked. The bench after the release storms every bank in turn
+  (``runs/release20_mends.rst``).
+* The top's models are raised where both timers find them more than 2 ps
+  optimistic, and in release 2.0 no arc needed it. A raised table keeps
+  the writer's slopes, and the hand-off check compares two points of each
+  table, not the whole table. The partitions' models,
   which the top's sign-off reads, are not raised, and their own check is
   described in section Checking the partitions' views.
 * Every timing figure on a path through an SRAM macro and every drop is an
@@ -785,6 +777,11 @@ on 15 cores::
      - ``78e334b``
      - ``make signoff SIGNOFF_FLAGS=--release``
      - 142 minutes
+   * - 2.0
+     - ``ace10d3``
+     - ``make signoff SIGNOFF_FLAGS=--release``
+     - 17 minutes of layouts and 93 of runs and checks, made in three
+       steps (``runs/release.rst``)
 
 Release 1.0's own README gives ``make signoff`` alone. Its Makefile passes
 ``SIGNOFF_FLAGS`` to every sign-off run, and its release run added

@@ -1,10 +1,126 @@
 Release sign-off runs
 =====================
 
-Release 2.0 run
----------------
+Release 2.0
+-----------
 
-Release 2.0 is a new implementation of every level of both revisions with
+Release 2.0 is its first run's design (below) with the three mends and the
+two fixes of the rebuild that ``runs/release20_mends.rst`` records. It was
+made in three steps in one clean clone, with an empty ``build/`` and home
+folder, on 15 cores:
+
+1. At commit ``3b6c07a``, ``make signoff-layouts`` synthesized every level
+   and built both revisions' layouts, 03:07 to 03:24 UTC. The first call
+   was stopped at the top's placement by a command meant for another
+   build, and a second call went on from the stages already saved, since
+   their inputs had not changed.
+2. ``signoff run --only bench,design,size,placement,routing,power,slack,sdc,constrained,exceptions,record --record``
+   ran for each of the five configurations on those layouts, each in a
+   checkout of its own that shares the clone's ``build/``, partitions
+   first. Their rows make the record of commit ``ace10d3``. The tops' power
+   rows keep release 2.0's first figures, because a partial run reads the
+   top's own power alone (4.6 mW) and the whole run adds the partitions'.
+3. The clone moved to ``ace10d3``, which differs from ``3b6c07a`` only in
+   ``runs/signoff.csv`` and the design review, and ran ``make signoff
+   SIGNOFF_FLAGS=--release`` from 03:44:52 to 05:17:30 UTC (93 min). Every
+   layout stage found its inputs unchanged and rebuilt nothing.
+
+::
+
+   SIGNOFF PASS aqm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aqm_decision: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aqm_decision_narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lombok_aqm_narrow: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lombok_aqm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: finished 2026-12-23 05:17:30
+
+The make log lists no failure. Each run's check lines are in
+``runs/signoff_verdicts.rst``. The tops' power came out at 178.11 and
+178.19 mW, within the record's 2% of the kept 178.00 and 177.94 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup SS
+     - hold SS / FF
+     - drop
+     - power
+     - cell area
+   * - ``aqm_bank``
+     - +47.2 ps
+     - +29.2 / +1.8 ps
+     - 0.35%
+     - 34.70 mW
+     - 2,822 um2
+   * - ``aqm_decision``, both revisions
+     - +46.6 ps
+     - +29.3 / +8.3 ps
+     - 0.26%
+     - 34.73 mW
+     - 4,559 um2
+   * - ``lombok_aqm``
+     - +64.2 ps
+     - +17.9 / +5.1 ps
+     - 1.28% VDD, 1.17% VSS
+     - 178.11 mW
+     - 2,904 um2
+   * - ``lombok_aqm_narrow``
+     - +96.6 ps
+     - +55.2 / +22.4 ps
+     - 1.28% VDD, 1.17% VSS
+     - 178.19 mW
+     - 2,938 um2
+
+Mutants: the top 26 of 30 and 18 of 20 control (survivors 7, 10, 11 and
+14, control 92 and 98), the bank 28 of 30 and 16 of 20, the decision unit
+29 of 30 and 19 of 20. Coverage: 100% of lines and 99.4% of branches at
+the top.
+
+The project's checks all passed on both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - narrower
+   * - ``check-routed-*``
+     - utilization 54.0% and 52.8%; channels 11.88, 8.10 and 4.32 um; a
+       third of every M7 period free, 26 whole periods
+     - the same partitions and channels; 23 whole periods
+   * - ``check-flat-timing``
+     - func SS setup +40.2 ps, hold +15.7 ps; FF hold +2.1 ps; shift SS
+       setup +990 ps
+     - func SS setup +40.2 ps, hold +29.5 ps; FF hold +8.3 ps; shift SS
+       setup +934 ps
+   * - ``check-slvt``
+     - bank 1.66%, decision unit 1.72%, top 3.16%, block 1.98%
+     - top 1.92%, block 1.73%
+   * - ``check-spares``
+     - 16, 37 and 34 complete groups (1.36%, 1.95%, 1.38%); farthest logic
+       cell 16.6, 16.6 and 16.4 um from a group
+     - the top's 34 groups (1.39%), farthest 17.8 um
+   * - ``check-handoff``
+     - 948 arcs at SS and FF at both points, worst 1.52 ps
+     - 948 arcs, worst 1.33 ps
+   * - ``check-partition-views``
+     - 1,200 bank and 1,904 decision-unit arcs, worst 1.00 ps
+     - the same
+   * - ``check-scan``, ``check-four-state``, ``compare-revisions``,
+       ``check-claims`` and the bad-input checks
+     - PASS
+     - PASS
+
+The model raise moved no arc in either revision. It left 4 (base) and 6
+(narrower) arcs at SS as written, such as the setup of ``req1_data[28]``,
+which the router's timer read 2.2 ps later than the model and the open
+timer 0.15 ps earlier.
+
+Release 2.0's first run
+-----------------------
+
+Release 2.0's first build is a new implementation of every level of both revisions with
 spare cells (``runs/spare_cells.rst``), from RTL that holds the
 certain-base change (frozen at ``93ab706``). A clean clone of commit
 ``b20c5a7`` with an empty ``build/`` and home folder ran ``make signoff
@@ -208,7 +324,7 @@ first made. All five whole runs read SIGNOFF PASS with the release bars::
 Each ECO run passes ``frozen`` against the released database, and the
 tops' ``levels`` check found the bank's and the decision unit's passing
 runs on the GDS that each top merges. Each run's check lines are in
-``runs/signoff_verdicts.rst``.
+``runs/signoff_verdicts_release13.rst``.
 
 .. list-table::
    :header-rows: 1

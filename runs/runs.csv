@@ -54,8 +54,16 @@ release13_decision_eco,aqm_decision_eco,sign-off (release 1.3 whole run with --r
 release13_decision_narrow_eco,aqm_decision_narrow_eco,sign-off (release 1.3 whole run with --release),45.9,0,8.4,0,0,4461,release.rst
 release13_top_eco,lombok_aqm_eco,sign-off (release 1.3 whole run with --release),58.8,0,8.4,0,0,2865,release.rst
 release13_top_narrow_eco,lombok_aqm_narrow_eco,sign-off (release 1.3 whole run with --release),110.6,0,9.2,0,0,2855,release.rst
-release20_bank,aqm_bank,sign-off (release 2.0 run at b20c5a7 with --release; failed record),30.9,0,8.8,0,0,2833,release.rst
-release20_decision,aqm_decision,sign-off (release 2.0 run at b20c5a7 with --release; failed record),51.3,0,7.6,0,0,4555,release.rst
-release20_decision_narrow,aqm_decision_narrow,sign-off (release 2.0 run at b20c5a7 with --release; failed record),51.3,0,7.6,0,0,4555,release.rst
-release20_top,lombok_aqm,sign-off (release 2.0 run at b20c5a7 with --release; failed levels and record),98.0,0,19.6,0,0,2905,release.rst
-release20_top_narrow,lombok_aqm_narrow,sign-off (release 2.0 run at b20c5a7 with --release; failed levels),125.4,0,15.2,0,0,2842,release.rst
+release20_bank,aqm_bank,sign-off (release 2.0 first run at b20c5a7 with --release; failed record),30.9,0,8.8,0,0,2833,release.rst
+release20_decision,aqm_decision,sign-off (release 2.0 first run at b20c5a7 with --release; failed record),51.3,0,7.6,0,0,4555,release.rst
+release20_decision_narrow,aqm_decision_narrow,sign-off (release 2.0 first run at b20c5a7 with --release; failed record),51.3,0,7.6,0,0,4555,release.rst
+release20_top,lombok_aqm,sign-off (release 2.0 first run at b20c5a7 with --release; failed levels and record),98.0,0,19.6,0,0,2905,release.rst
+release20_top_narrow,lombok_aqm_narrow,sign-off (release 2.0 first run at b20c5a7 with --release; failed levels),125.4,0,15.2,0,0,2842,release.rst
+dev_bank_geometry,aqm_bank,sign-off (first build after the mends; failed goals on die area),31.1,0,7.5,0,0,2840,release20_mends.rst
+dev_decision_ir,aqm_decision,sign-off (first build after the mends; failed ir at 0.50143%),35.5,0,7.6,0,0,4579,release20_mends.rst
+trial_decision_straps,aqm_decision,"sign-off ir, slack, power, drc (lane straps, decision unit alone)",46.6,0,8.3,0,0,4559,release20_mends.rst
+release20_second_bank,aqm_bank,sign-off (release 2.0 run at ace10d3 with --release),47.2,0,1.8,0,0,2822,release.rst
+release20_second_decision,aqm_decision,sign-off (release 2.0 run at ace10d3 with --release),46.6,0,8.3,0,0,4559,release.rst
+release20_second_decision_narrow,aqm_decision_narrow,sign-off (release 2.0 run at ace10d3 with --release),46.6,0,8.3,0,0,4559,release.rst
+release20_second_top,lombok_aqm,sign-off (release 2.0 run at ace10d3 with --release),64.2,0,5.1,0,0,2904,release.rst
+release20_second_top_narrow,lombok_aqm_narrow,sign-off (release 2.0 run at ace10d3 with --release),96.6,0,22.4,0,0,2938,release.rst
