@@ -182,3 +182,11 @@ mutants end CI, well within the project's 20 minutes.
 At commit ``ac5767c``, with the sign-off record renewed and nothing else
 running, a fresh clone's ``.ci/run`` with an empty home folder, held to 8
 cores, passed in 503 s.
+
+At commit ``a4e4b2d`` (release 2.0 and its records), on a quiet machine, a
+fresh clone's ``.ci/run`` with an empty home folder, held to 8 cores,
+passed in 604 s. The bench's storm and reset sweep lengthen the top's
+mutant runs, which still end CI::
+
+    604 PASS  mutants      2 of 2 items passed, 602 s
+    604 ci: passed
