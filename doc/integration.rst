@@ -705,8 +705,8 @@ release run, and release 1.3's ``make signoff`` did not yet include the
 view check.
 
 Release 2.0 places spare cells at every level (section Spare cells), and
-its RTL takes the certain-base change that release 1.3 made as an ECO
-(frozen at ``93ab706``), so the layouts need no ECO. Its release run gave
+its RTL, last changed at ``f3542a0``, takes the certain-base change that
+release 1.3 made as an ECO, so the layouts need no ECO. Its release run gave
 SIGNOFF PASS in the five runs ``aqm_bank``, ``aqm_decision``,
 ``aqm_decision_narrow``, ``lombok_aqm`` and ``lombok_aqm_narrow``, none with
 an open item, and passed every project check on both revisions
@@ -726,9 +726,8 @@ Open items of release 2.0
   spare register's clock enable in reset, which the claim that covers
   survivor 97 also covers. Control survivor 92 makes bank 2's event lane
   pass the turn on from a blocked pipe 1, the fault that release 2.0 mends.
-  The release bench storms bank 3 alone, so bank 2's copy of the logic went
-  unchecked. The bench after the release storms every bank in turn
-  (``runs/release20_mends.rst``).
+  The bench storms bank 3 alone (task ``storm_with_departures``), so bank
+  2's copy of the turn logic, where survivor 92 lies, is not reached.
 * The top's models are raised where both timers find them more than 2 ps
   optimistic, and in release 2.0 no arc needed it. A raised table keeps
   the writer's slopes, and the hand-off check compares two points of each
