@@ -8,8 +8,9 @@ cases through it: traffic patterns, limits, resets and mode changes, and the
 timing, area and power budgets. A second reading of the revised plan found
 four more cases (R16 to R19). Every finding up to R19 was shown with a
 failing case, and the plan was changed before the RTL was written. R20 to
-R22 were found in the design after release 2.0's first run, each with its
-failing case, and changed the plan, the RTL and the constraints. The fix of R7 was
+R22 were found in the design after release 2.0's first run and R23 after
+release 2.0, each with its failing case, and each changed the plan and the
+RTL or the constraints. The fix of R7 was
 completed after RTL freeze, first as an ECO in release 1.3 and then in the
 RTL itself at commit ``93ab706``.
 
@@ -233,3 +234,16 @@ testbench checks is described in the Lombok-AQM interface.
        1.5225 late and 0.7125 early.
      - sign-off ``slack`` of both partitions and both tops, and ``make
        check-flat-timing``
+   * - R23
+     - A core reset of a few nanoseconds just after a write's setup edge
+       released the bridge's core side before the ``pclk`` side, still
+       seeing the core ready through its synchronizer, raised the request.
+       The core side took the request during initialization and performed
+       the write, and the access then completed with ``apb_pslverr``.
+       ``CONTROL`` kept the written value and a ``RECORD_PROFILE`` write its
+       index.
+     - high
+     - After a core reset, the core side takes no request until the engine
+       has finished initializing and the request has been seen low.
+     - ``+test=reset``, short core resets of 0.5 to 25.5 ns at every
+       nanosecond of a ``CONTROL`` and a ``RECORD_PROFILE`` write

@@ -334,9 +334,17 @@ sample them for two of its clock edges after a reset clears the request or
 acknowledge. The ``pclk`` side raises a new request only when the synchronized
 acknowledge is low. The core side completes an access whose request has
 fallen early, discards its result without acknowledging it, and only then
-takes a new request. After its own reset, it waits to see the request low
-once before it takes one. A reset of either side therefore can neither repeat
-an access nor complete one with another's result.
+takes a new request. After its own reset, it takes no request until the
+engine has finished initializing, which a core-domain flag set on the same
+edge as the core-ready level and cleared by the synchronized reset tells it,
+and it has seen the request low once. The ``pclk`` side decides from the synchronized core-ready
+level, which is two ``pclk`` edges old, so after a short core reset it can
+still raise a request that reaches a core side already released. That
+request waits there, and the ``pclk`` side refuses the access with
+``apb_pslverr`` once the level shows the core not ready, which it does for
+the whole initialization. A reset of either side therefore can neither
+repeat an access nor complete one with another's result, and no access is
+performed while the engine initializes.
 
 Scan and clock gating
 ---------------------

@@ -5,6 +5,9 @@ module aqm_apb_core (
   input  logic        rst_n,
   input  logic        scan_en,
 
+  // the engine has finished initializing since the last core reset
+  input  logic        running,
+
   // handshake with the pclk side
   input  logic        bridge_req,
   input  logic        bridge_write,
@@ -49,10 +52,15 @@ module aqm_apb_core (
   assign accept = (state == IDLE) & req_sync;
   assign respond = (state == BUSY) & access_done & !aborted & req_sync;
 
-  // Sequence the handshake. After a core reset the request must be seen low
-  // once, so that a request raised before the reset is never performed. A
-  // request that falls before its access completes (an APB reset) is finished
-  // here and its response dropped without an acknowledge.
+  // Sequence the handshake. After a core reset no request is taken until the
+  // engine has finished initializing and the request has been seen low once.
+  // The pclk side decides from a core-ready level that is two pclk edges old,
+  // so after a short core reset it can raise a request that this side sees
+  // only once released, and it then refuses that access with pslverr: such a
+  // request must find this side waiting, as must one raised before the reset.
+  // A request that falls before its access completes (an APB reset, or the
+  // pclk side refusing) is finished here and its response dropped without an
+  // acknowledge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= WAIT_LOW;
@@ -63,7 +71,7 @@ module aqm_apb_core (
       access_valid <= accept;
       case (state)
         WAIT_LOW: begin
-          if (!req_sync) begin
+          if (running && !req_sync) begin
             state <= IDLE;
           end
         end

@@ -478,6 +478,7 @@ module lombok_aqm (
     .clk          (clk),
     .rst_n        (rst_core_n),
     .scan_en      (scan_en),
+    .running      (running),
     .bridge_req   (bridge_req),
     .bridge_write (bridge_write),
     .bridge_addr  (bridge_addr),

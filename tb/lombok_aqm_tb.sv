@@ -2272,6 +2272,108 @@ module lombok_aqm_tb;
     // from after the reset can't pass for the read's own
     sweep_reset_over_read(CONTROL, 1'b1, 32'h71);
     sweep_reset_over_read(UNMAPPED, 1'b0, 32'h0);
+
+    // Short core resets over writes whose effect would outlast
+    // initialization: a register and a record's profile index in each bank
+    sweep_short_reset_over_write(CONTROL, 32'h71);
+    sweep_short_reset_over_write(RECORD_PROFILE, 32'h0);
+  endtask
+
+  // Pull rst_n low at each delay after the setup edge of a write, in steps
+  // finer than a clk period, for a pulse of 0.5 to 25.5 ns that changes from
+  // step to step. A short pulse can release the core before the pclk side
+  // has raised its request, so the request then meets a core that is still
+  // initializing. Whether the write completes with apb_pslverr or, when the
+  // core finished it before the reset, normally, the core reset undoes it:
+  // after initialization CONTROL reads its reset value and the record its
+  // profile index 0. A RECORD_PROFILE write uses local index 0 of a bank in
+  // turn, the first record that initialization clears, so that a write
+  // performed during initialization outlasts it.
+  task automatic sweep_short_reset_over_write(input logic [11:0] address, input logic [31:0] value);
+    localparam real STEP_NS = 1.0;
+    localparam int WIDTHS = 26;
+    logic [31:0] data;
+    logic [31:0] written;
+    logic [31:0] unused;
+    bit error;
+    bit completed;
+    longint started;
+    longint ended;
+    real span_ns;
+    int voq;
+    int attempts;
+    int normal;
+    int refused;
+    int kept;
+    int step;
+    real width;
+    bit write_error;
+    bit pulse_done;
+
+    // time a write with no reset
+    written = (address == RECORD_PROFILE) ? {5'b0, 11'd0, 10'b0, 6'd37} : value;
+    apb_transfer(1'b1, address, written, unused, error, completed, started, ended);
+    span_ns = real'(ended - started + 1) * clk_period_ns;
+    if (!completed || error)
+      fail($sformatf("write of 0x%03h with no reset: completed %0d, pslverr %0d", address, completed, error));
+    note($sformatf("write of 0x%03h completes within %0.1f ns of its setup edge, short core resets swept over it in %0.1f ns steps",
+                   address, span_ns, STEP_NS));
+
+    attempts = 0;
+    normal = 0;
+    refused = 0;
+    kept = 0;
+    step = 0;
+    for (real delay = 0.3; delay < span_ns; delay += STEP_NS) begin
+      voq = step % 4;
+      written = (address == RECORD_PROFILE) ? {5'b0, 11'(voq), 10'b0, 6'(37 + step % 20)} : value;
+      width = 0.5 + real'((step * 11) % WIDTHS);
+      pulse_done = 1'b0;
+      fork
+        begin
+          automatic real fall = delay;
+          automatic real low = width;
+          @(posedge apb_psel);
+          #(fall);
+          rst_n = 1'b0;
+          clear_scoreboard();
+          #(low);
+          release_core_reset();
+          pulse_done = 1'b1;
+        end
+      join_none
+      apb_transfer(1'b1, address, written, unused, write_error, completed, started, ended);
+      wait (pulse_done);
+      attempts++;
+      if (!completed)
+        fail($sformatf("write of 0x%03h with rst_n low %0.1f ns after its setup edge did not complete", address, delay));
+      else if (write_error)
+        refused++;
+      else
+        normal++;
+      wait_engine_ready();
+
+      // the write must have left nothing behind the reset
+      if (address == RECORD_PROFILE) begin
+        apb_transfer(1'b1, RECORD_READ, 32'(voq), unused, error, completed, started, ended);
+        apb_transfer(1'b0, RECORD_PROFILE_INDEX, 32'h0, data, error, completed, started, ended);
+        if (!completed || error || data != 0) begin
+          kept++;
+          fail($sformatf("VOQ %0d's profile index reads %0d after a RECORD_PROFILE write that rst_n met %0.1f ns after its setup edge for %0.1f ns (write pslverr %0d)",
+                         voq, data, delay, width, write_error));
+        end
+      end else begin
+        apb_transfer(1'b0, address, 32'h0, data, error, completed, started, ended);
+        if (!completed || error || data != 32'h31) begin
+          kept++;
+          fail($sformatf("CONTROL reads 0x%08h after a write of 0x%08h that rst_n met %0.1f ns after its setup edge for %0.1f ns (write pslverr %0d)",
+                         data, written, delay, width, write_error));
+        end
+      end
+      step++;
+    end
+    note($sformatf("write of 0x%03h: %0d attempts, %0d completed normally, %0d with apb_pslverr, %0d left an effect after initialization",
+                   address, attempts, normal, refused, kept));
   endtask
 
   // Pull rst_n low at each delay after the setup edge of a read, in steps
