@@ -103,19 +103,19 @@ lombok_aqm,bench_same_macro_decision_rate,2
 lombok_aqm,bench_same_macro_departure_rate,1
 lombok_aqm,bench_same_macro_drop_fraction,0.249
 lombok_aqm,bench_uncontended_latency_cycles,22
-lombok_aqm,cell_area_um2,2903.8
+lombok_aqm,cell_area_um2,2932.36
 lombok_aqm,core_area_um2,56710.4
 lombok_aqm,die_area_um2,66834.7
 lombok_aqm,excepted_endpoints,380
 lombok_aqm,exceptions,20
-lombok_aqm,hold_slack_ns,0.00508
+lombok_aqm,hold_slack_ns,0.017272
 lombok_aqm,max_delays_ns,1.176
 lombok_aqm,period_ns,1.176
 lombok_aqm,power_mw,178.002
-lombok_aqm,setup_slack_ns,0.064244
-lombok_aqm,synth_cells,10342
+lombok_aqm,setup_slack_ns,0.028527
+lombok_aqm,synth_cells,10341
 lombok_aqm,timed_endpoints,14521
-lombok_aqm,wire_length_um,199060
+lombok_aqm,wire_length_um,201467
 lombok_aqm_eco,bench_decision_rate,2
 lombok_aqm_eco,bench_departure_rate,1
 lombok_aqm_eco,bench_drop_fraction,0.48
@@ -143,19 +143,19 @@ lombok_aqm_narrow,bench_same_macro_decision_rate,2
 lombok_aqm_narrow,bench_same_macro_departure_rate,1
 lombok_aqm_narrow,bench_same_macro_drop_fraction,0.249
 lombok_aqm_narrow,bench_uncontended_latency_cycles,22
-lombok_aqm_narrow,cell_area_um2,2937.97
+lombok_aqm_narrow,cell_area_um2,2832.03
 lombok_aqm_narrow,core_area_um2,56710.4
 lombok_aqm_narrow,die_area_um2,58814.6
 lombok_aqm_narrow,excepted_endpoints,380
 lombok_aqm_narrow,exceptions,20
-lombok_aqm_narrow,hold_slack_ns,0.022438
+lombok_aqm_narrow,hold_slack_ns,0.021162
 lombok_aqm_narrow,max_delays_ns,1.176
 lombok_aqm_narrow,period_ns,1.176
 lombok_aqm_narrow,power_mw,177.937
-lombok_aqm_narrow,setup_slack_ns,0.096613
-lombok_aqm_narrow,synth_cells,10342
+lombok_aqm_narrow,setup_slack_ns,0.043068
+lombok_aqm_narrow,synth_cells,10341
 lombok_aqm_narrow,timed_endpoints,14521
-lombok_aqm_narrow,wire_length_um,203672
+lombok_aqm_narrow,wire_length_um,194890
 lombok_aqm_narrow_eco,bench_decision_rate,2
 lombok_aqm_narrow_eco,bench_departure_rate,1
 lombok_aqm_narrow_eco,bench_drop_fraction,0.48
