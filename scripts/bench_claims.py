@@ -15,13 +15,15 @@ ROOT = Path(__file__).resolve().parent.parent
 DESIGN = ROOT / "designs" / "lombok_aqm.json"
 CHECKERS = Path("tb") / "aqm_claims.sv"
 BREAKER = Path("tests") / "claims_bad_tb.sv"
-CLAIMS = ("head_never_waits", "reset_two_edges", "queue_never_full")
+CLAIMS = ("head_never_waits", "reset_two_edges", "queue_never_full", "turn_valid", "turn_kept_blocked",
+          "turn_kept_idle", "turn_passed")
 
 # Each broken claim, the bench run that breaks it, and the checker that must fire
 BROKEN = (
     ("head", "head_never_waits"),
     ("reset", "reset_two_edges"),
     ("queue", "queue_never_full"),
+    ("turn", "turn_kept_idle"),
 )
 BROKEN_RUN = ("+test=congest", "+watchdog_us=200")
 

@@ -75,6 +75,39 @@ module aqm_claim_queue (
 
 endmodule
 
+// Event lane turn of a bank
+module aqm_claim_turn (
+  input logic       clk,
+  input logic       reset_n,
+  input logic [2:0] offered,
+  input logic [2:0] issued,
+  input logic [1:0] turn
+);
+
+  bit armed = 1'b0;
+
+  always @(posedge clk)
+    if (reset_n === 1'b0)
+      armed <= 1'b1;
+
+  // Check the round robin of the event lane
+  // The turn names pipe 0, pipe 1 or the departures. A stream that holds the
+  // turn and is offered but can't issue keeps it, a bank with nothing
+  // offered keeps its turn, and a stream that issues passes the turn on.
+  turn_valid: assert property (@(posedge clk) !(armed && reset_n && turn == 2'd3))
+    else $error("claim turn_valid failed in %m: the turn names no stream");
+  turn_kept_blocked: assert property (@(posedge clk)
+      armed && reset_n && turn != 2'd3 && offered[turn] && !issued[turn] |=> !reset_n || turn == $past(turn))
+    else $error("claim turn_kept_blocked failed in %m: a blocked stream lost its turn");
+  turn_kept_idle: assert property (@(posedge clk)
+      armed && reset_n && offered == 3'b000 |=> !reset_n || turn == $past(turn))
+    else $error("claim turn_kept_idle failed in %m: the turn moved with nothing offered");
+  turn_passed: assert property (@(posedge clk)
+      armed && reset_n && issued != 3'b000 |=> !reset_n || turn == 2'd3 || (($past(issued) >> turn) & 3'b001) == 3'b000)
+    else $error("claim turn_passed failed in %m: the stream that issued kept the turn");
+
+endmodule
+
 bind aqm_top_ingress aqm_claim_head #(
   .REQUEST_PIPE (DATA_W - 2 == aqm_pkg::REQ_W)
 ) u_claim_head (
@@ -93,4 +126,12 @@ bind aqm_decision_fifo aqm_claim_queue u_claim_queue (
   .clk   (clk),
   .rst_n (rst_n),
   .full  (count == DEPTH)
+);
+
+bind aqm_bank_issue aqm_claim_turn u_claim_turn (
+  .clk     (clk),
+  .reset_n (reset_n),
+  .offered (offered),
+  .issued  (pick),
+  .turn    (round_robin)
 );

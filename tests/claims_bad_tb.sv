@@ -45,6 +45,19 @@ module aqm_claims_bad;
         release lombok_aqm_tb.dut.u_decision.table_hold;
       end
 
+      // Move bank 2's turn from pipe 0 to the departures while nothing is
+      // offered, as a turn logic that passes the turn on from an idle pipe
+      // would
+      "turn": begin
+        do
+          @(negedge lombok_aqm_tb.clk);
+        while (!(lombok_aqm_tb.dut.u_bank2.u_issue.offered === 3'b000
+                 && lombok_aqm_tb.dut.u_bank2.u_issue.round_robin === 2'd0));
+        force lombok_aqm_tb.dut.u_bank2.u_issue.round_robin_next = 2'd2;
+        @(negedge lombok_aqm_tb.clk);
+        release lombok_aqm_tb.dut.u_bank2.u_issue.round_robin_next;
+      end
+
       default: $display("claims-bad: no claim named %s is broken", broken);
     endcase
   end
