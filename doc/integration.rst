@@ -191,16 +191,18 @@ adder's carry to its sum, so the models are raised before the check reads
 them. An arc's table is moved only where both the router's timer and the
 open timer find it more than 2 ps optimistic, by the smaller of the two
 differences, because the two timers differ by up to 3.1 ps on some of the
-top's inputs. In release 2.0 no arc needed it. In release 1.1 to 1.3 the
+top's inputs. In release 2.1 the raise moved one arc, the setup from
+``clk`` to a rising ``req1_valid`` in the narrower SS model, by +3.25 ps,
+and in release 2.0 none. In release 1.1 to 1.3 the
 raise moved one arc of the narrower SS model, the setup from ``clk`` to a
 falling ``req0_valid``, by +5.67 ps, for a path through a chain of full
 adders into ``u_inflight0.count[4]``, so take the views of release 1.1 or
 later.
 
-In release 2.0's run both revisions' views passed every comparison. The
-base's 948 arcs at each corner and point lie within 1.52 ps of the routed
-figures (the worst ``clk`` to ``dec0_valid`` at SS at the second point) and
-the narrower's within 1.33 ps, and both tops' runs read PASS.
+In release 2.1's run both revisions' views passed every comparison. The
+base's 948 arcs at each corner and point lie within 1.37 ps of the routed
+figures (the worst ``clk`` to ``dec1_valid`` at SS at the second point) and
+the narrower's within 0.95 ps, and both tops' runs read PASS.
 
 Checking the partitions' views
 ------------------------------
@@ -672,6 +674,12 @@ one arc.
      - every level rebuilt with spare cells, the certain-base change in the
        RTL, the mended event lane and bridge, and the macros' derates with
        the OCV (``runs/release20_mends.rst``)
+     - both revisions, five runs (``runs/signoff_verdicts_release20.rst``)
+   * - 2.1
+     - ``aaf5eb8``
+     - release 2.0 with the APB bridge's core side waiting for the end of
+       initialization after a core reset; both tops built again, the
+       partitions' layouts unchanged (``runs/bridge_short_reset.rst``)
      - both revisions, five runs (``runs/signoff_verdicts.rst``)
 
 In release 1.3 the RTL is the one frozen at commit ``3532689``, and the
@@ -714,7 +722,16 @@ an open item, and passed every project check on both revisions
 router's timer and the open timer find them optimistic (section Checking
 the views).
 
-Open items of release 2.0
+Release 2.1 mends a fault of the APB bridge: after a short core reset, the
+core side could take a request that the ``pclk`` side raised from its
+stale view of core ready, and perform it during initialization, although
+the access then completed with ``apb_pslverr``. The core side now waits for
+the end of initialization (design review R23). The change lies in the top.
+Release 2.1's clean build gave the bank and the decision unit the layouts
+of release 2.0, DEF and timing views byte for byte, so both revisions keep
+the same bank, and both tops were built again from the mended RTL.
+
+Open items of release 2.1
 -------------------------
 
 * Four of the top's 30 mutants survive (86.7%, above the bar), and two of
@@ -725,15 +742,25 @@ Open items of release 2.0
   outside sign-off's own count. Control survivor 98 holds pipe 1's skid
   spare register's clock enable in reset, which the claim that covers
   survivor 97 also covers. Control survivor 92 makes bank 2's event lane
-  pass the turn on from a blocked pipe 1, the fault that release 2.0 mends.
-  The bench storms bank 3 alone (task ``storm_with_departures``), so bank
-  2's copy of the turn logic, where survivor 92 lies, is not reached.
+  pass the turn on from a blocked pipe 1 or an idle pipe 0. The bench's
+  storm (task ``storm_with_departures``) uses bank 3 alone, so it does not
+  reach bank 2's copy of the turn logic, where survivor 92 lies. Other runs
+  do reach it, but the mutant changes only the order between a bank's
+  streams, which the interface leaves free. The claim checker
+  ``aqm_claim_turn``, which ``make check-claims`` binds into every bank
+  after the release commit, fails on survivor 92 in every bench run
+  (``runs/turn_claim.rst``). Sign-off's count, whose bench leaves the
+  claims out, still lists it.
 * The top's models are raised where both timers find them more than 2 ps
-  optimistic, and in release 2.0 no arc needed it. A raised table keeps
+  optimistic, and in release 2.1 one arc of the narrower SS model needed
+  it. A raised table keeps
   the writer's slopes, and the hand-off check compares two points of each
   table, not the whole table. The partitions' models,
   which the top's sign-off reads, are not raised, and their own check is
   described in section Checking the partitions' views.
+* The thinnest timing margins are the bank's FF hold, +1.8 ps in its own
+  sign-off run, and the flat FF hold across the levels, +8.3 ps, inside the
+  decision unit.
 * Every timing figure on a path through an SRAM macro and every drop is an
   estimate (section Estimates).
 * Sign-off's DRC deck runs on a sample of each die's windows (122 of 609 in
@@ -780,6 +807,11 @@ on 15 cores::
      - ``ace10d3``
      - ``make signoff SIGNOFF_FLAGS=--release``
      - 17 minutes of layouts and 93 of runs and checks, made in three
+       steps (``runs/release.rst``)
+   * - 2.1
+     - ``aaf5eb8``
+     - ``make signoff SIGNOFF_FLAGS=--release``
+     - 5 minutes of layouts and 92 of runs and checks, made in three
        steps (``runs/release.rst``)
 
 Release 1.0's own README gives ``make signoff`` alone. Its Makefile passes

@@ -1,6 +1,132 @@
 Release sign-off runs
 =====================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the APB bridge's mend that
+``runs/bridge_short_reset.rst`` records. It was made in three steps in one
+clean clone, with an empty ``build/`` and home folder, on 15 cores:
+
+1. At commit ``634be02``, ``make signoff-layouts`` synthesized every level
+   and built both revisions' layouts, 06:15:52 to 06:20:51 UTC. A call at
+   ``7f319c6`` had built the partitions a few minutes before; their
+   synthesis reads the whole RTL file list, so they were synthesized and
+   laid out again and came out as before. The bank's and the decision
+   unit's DEF, netlist, parasitics, abstract and SS, FF and typical views
+   equal release 2.0's byte for byte (their GDS differ in time stamps
+   alone), in both revisions.
+2. ``signoff run --only bench,design,size,placement,routing,power,slack,sdc,constrained,exceptions,record --record``
+   ran for both tops on those layouts, each in a checkout of its own that
+   shares the clone's ``build/``. Their rows make the record of commit
+   ``aaf5eb8``. The tops' power rows keep release 2.0's, since a partial
+   run reads the top's own power alone (4.66 mW); the partitions' rows are
+   unchanged.
+3. The clone moved to ``aaf5eb8``, which differs from ``634be02`` only in
+   ``runs/signoff.csv``, and ran ``make signoff SIGNOFF_FLAGS=--release``
+   from 06:39:54 to 08:11:52 UTC (92 min). Every layout stage found its
+   inputs unchanged and rebuilt nothing.
+
+::
+
+   SIGNOFF PASS aqm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aqm_decision: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aqm_decision_narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lombok_aqm_narrow: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lombok_aqm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: finished 2026-12-23 08:11:52
+
+The make log lists no failure. Each run's check lines are in
+``runs/signoff_verdicts.rst``. The tops' power came out at 178.20 and
+178.17 mW, within the record's 2% of the kept 178.00 and 177.94 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup SS
+     - hold SS / FF
+     - drop
+     - power
+     - cell area
+   * - ``aqm_bank``
+     - +47.2 ps
+     - +29.2 / +1.8 ps
+     - 0.35%
+     - 34.70 mW
+     - 2,822 um2
+   * - ``aqm_decision``, both revisions
+     - +46.6 ps
+     - +29.3 / +8.3 ps
+     - 0.26%
+     - 34.73 mW
+     - 4,559 um2
+   * - ``lombok_aqm``
+     - +28.5 ps
+     - +50.9 / +17.3 ps
+     - 1.28% VDD, 1.17% VSS
+     - 178.20 mW
+     - 2,932 um2
+   * - ``lombok_aqm_narrow``
+     - +43.1 ps
+     - +56.6 / +21.2 ps
+     - 1.28% VDD, 1.17% VSS
+     - 178.17 mW
+     - 2,832 um2
+
+The base top's worst setup path runs from bank 2's ``scan_out[1]`` to its
+lockup latch, timed in the functional mode; the narrower top's from
+``req0_valid`` into ``u_inflight0.count[5]``.
+
+Mutants: the top 26 of 30 and 18 of 20 control (survivors 7, 10, 11 and
+14, control 92 and 98, as in release 2.0), the bank 28 of 30 and 16 of 20,
+the decision unit 29 of 30 and 19 of 20. Coverage: 100% of lines and
+99.7% of branches at the top (341 of 342; the one left is a branch of
+``rtl/aqm_reset_sync.sv``).
+
+The project's checks all passed on both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - narrower
+   * - ``check-routed-*``
+     - utilization 54.0% and 52.8%; channels 11.88, 8.10 and 4.32 um; a
+       third of every M7 period free, 26 whole periods
+     - the same partitions and channels; 23 whole periods
+   * - ``check-flat-timing``
+     - func SS setup +28.4 ps, hold +29.5 ps; FF hold +8.3 ps; shift SS
+       setup +981 ps
+     - func SS setup +39.5 ps, hold +29.5 ps; FF hold +8.3 ps; shift SS
+       setup +954 ps
+   * - ``check-slvt``
+     - bank 1.66%, decision unit 1.72%, top 2.31%, block 1.81%
+     - top 1.67%, block 1.68%
+   * - ``check-spares``
+     - 16, 37 and 34 complete groups (1.36%, 1.95%, 1.39%); farthest logic
+       cell 16.6, 16.6 and 16.8 um from a group
+     - the top's 34 groups (1.45%), farthest 16.2 um
+   * - ``check-handoff``
+     - 948 arcs at SS and FF at both points, worst 1.37 ps
+     - 948 arcs, worst 0.95 ps
+   * - ``check-partition-views``
+     - 1,200 bank and 1,904 decision-unit arcs, worst 1.00 ps
+     - the same
+   * - ``check-scan``, ``check-four-state``, ``compare-revisions``,
+       ``check-claims`` and the bad-input checks
+     - PASS
+     - PASS
+
+The model raise moved no arc of the base top and one of the narrower SS
+model, the setup from ``clk`` to a rising ``req1_valid``, by +3.25 ps
+(written 27.34 ps, routed 30.59 ps), where both timers agreed. No arc was
+left as written for want of the second timer's agreement.
+
+The release's ``check-claims`` ran the three claims of its commit. The
+event lane's turn claim came after it (``runs/turn_claim.rst``).
+
 Release 2.0
 -----------
 
@@ -35,7 +161,7 @@ folder, on 15 cores:
    signoff: finished 2026-12-23 05:17:30
 
 The make log lists no failure. Each run's check lines are in
-``runs/signoff_verdicts.rst``. The tops' power came out at 178.11 and
+``runs/signoff_verdicts_release20.rst``. The tops' power came out at 178.11 and
 178.19 mW, within the record's 2% of the kept 178.00 and 177.94 mW.
 
 .. list-table::

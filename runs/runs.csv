@@ -67,3 +67,8 @@ release20_second_decision,aqm_decision,sign-off (release 2.0 run at ace10d3 with
 release20_second_decision_narrow,aqm_decision_narrow,sign-off (release 2.0 run at ace10d3 with --release),46.6,0,8.3,0,0,4559,release.rst
 release20_second_top,lombok_aqm,sign-off (release 2.0 run at ace10d3 with --release),64.2,0,5.1,0,0,2904,release.rst
 release20_second_top_narrow,lombok_aqm_narrow,sign-off (release 2.0 run at ace10d3 with --release),96.6,0,22.4,0,0,2938,release.rst
+release21_bank,aqm_bank,sign-off (release 2.1 run at aaf5eb8 with --release),47.2,0,1.8,0,0,2822,release.rst
+release21_decision,aqm_decision,sign-off (release 2.1 run at aaf5eb8 with --release),46.6,0,8.3,0,0,4559,release.rst
+release21_decision_narrow,aqm_decision_narrow,sign-off (release 2.1 run at aaf5eb8 with --release),46.6,0,8.3,0,0,4559,release.rst
+release21_top,lombok_aqm,sign-off (release 2.1 run at aaf5eb8 with --release),28.5,0,17.3,0,0,2932,release.rst
+release21_top_narrow,lombok_aqm_narrow,sign-off (release 2.1 run at aaf5eb8 with --release),43.1,0,21.2,0,0,2832,release.rst
