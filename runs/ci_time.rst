@@ -190,3 +190,10 @@ mutant runs, which still end CI::
 
     604 PASS  mutants      2 of 2 items passed, 602 s
     604 ci: passed
+
+At commit ``eb6e908`` (release 2.1, its records and the turn claim), on a
+quiet machine, a fresh clone's ``.ci/run`` with an empty home folder, held
+to 8 cores, passed in 518 s. The top's mutant runs still end CI::
+
+    518 PASS  mutants      2 of 2 items passed, 516 s
+    518 ci: passed
